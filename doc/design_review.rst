@@ -1,0 +1,153 @@
+==============================
+Galliwasp-KGU design review
+==============================
+
+1. Review
+=========
+
+The plan was reviewed before any design work, from the requirements and the plan alone. Each
+finding was shown by a concrete case worked step by step through the plan, with its budgets
+recomputed. The plan was then fixed, and the changes made for the findings were reviewed in the
+same way. Every fix below stands in the Galliwasp-KGU plan and the Galliwasp-KGU interface
+specification.
+
+A name of the form ``test=NAME`` is a run of the top-level testbench. The other names are runs
+of the flow and of sign-off.
+
+
+2. First review
+===============
+
+The findings of the first review are listed below.
+
+===  ==================================  ========  ========================================  ======================
+No.  Failing case                        Severity  Fix, or reason for none                   Covered by
+===  ==================================  ========  ========================================  ======================
+R1   Full rate, four lookups, every      high      Context taken at the packet's first       ``test=workload``
+     response 850 ns late. A context               request. The head retires in the cycle    (``cycles_per_packet``
+     taken at intake is free again                 after its last response is registered,    4.00)
+     after 1,034 cycles, so the block              and slots are reused one by one, with
+     runs at 4.04 cycles per packet                the generation in the pending state
+R2   Saturated two-beat headers. The     high      A buffer is released only after crossbar  ``test=saturate``,
+     first beat of packet N+2 lands in             stage 1 has read it for the last lookup,  ``test=backpressure``
+     N's buffer before N's fourth                  and ``hdr_ready`` is low on every beat
+     lookup is read                                while no buffer is free
+R3   Core reset alone with about 1,000   high      Drain of ``DRAIN`` cycles after the       ``test=reset_core``
+     requests outstanding. A pre-reset             reset, in which every response is
+     response matches a new packet's               dropped and ``hdr_ready`` is low, then
+     context, and the parser still                 resynchronization to ``hdr_first``. The
+     holds a header's tail                         configuration survives a core reset (S3)
+R4   Timeout of 1,000 cycles. A          medium    A timed-out slot is marked not pending    ``test=late``
+     response is written to the bank               one cycle before the retirement read,
+     word that the timeout read takes              and later responses are dropped. The
+     in the same cycle. A 1-bit                    generation is 4 bits, so aliasing needs
+     generation aliases after two                  16 reuses (13.6 us), a stated limit
+     reuses
+R5   Template lines at the ring's full   medium    Separate staging and hold registers, a    ``test=ring``,
+     rate overrun the handshake, and               two-phase handshake with a 30 ns round    shift-mode timing run
+     ring-domain data launched into                trip against 40 ns between lines, and a
+     SRAM inputs needs hold delay on               ``clk`` line register ahead of the SRAM
+     about 140 nets in shift mode                  write
+R6   The kit's 256x128 SRAM model ORs    medium    The project's own overwriting models of   ``test=ring``
+     new data into the word, so a                  both macros
+     rewrite never clears a bit
+R7   Registers behind a closed clock     medium    The synchronized reset is ORed into       ``test=reset_core``,
+     gate miss the synchronous reset,              every clock gate's enable                 four-state reset
+     and ``res_valid`` is unknown                                                            simulation
+R8   One header after idle. The join     medium    Issue times and lookup mask pass from     ``test=edges``,
+     reads the head's issue time before            the formatter to the join in registers    ``test=reset_core``
+     it is written, and the packet                 with the first request
+     times out at once
+R9   IR drop judged at the typical       medium    The power corner is SS in the             sign-off ir check
+     corner. A macro column at 2.6%                specification's limits
+     there reads 3.2% at SS
+R10  A header for an unprogrammed        medium    A 4-bit lookup enable per profile, in     ``test=ring``,
+     profile reads unknown template                flip-flops reset to 0 and written after   ``test=edges``
+     words                                         the template words
+R11  Outline drawn before the window     low       ``WINDOW_BYTES`` is set at the first      first synthesis
+     size is chosen lands at 50.2% or              synthesis, and the outline is derived
+     46%                                           from that netlist
+R12  No time budget for CI, and an RVT   low       CI is planned at about 20 minutes and     clock report
+     clock tree of this size reaches               its first time is recorded. The tree
+     about 380 ps against the 350 ps               uses LVT buffers, with SLVT only where
+     cap                                           the cap needs it
+===  ==================================  ========  ========================================  ======================
+
+
+3. Second review
+================
+
+The second review of the plan found the cases below. Each stands in the design as given in the
+Fix column.
+
+===  ==================================  ========  ========================================  ======================
+No.  Failing case                        Severity  Fix                                       Covered by
+===  ==================================  ========  ========================================  ======================
+S1   ``res_ready`` low with the result   high      Slot s of a context is free again only    ``test=backpressure``,
+     FIFO full. Packet n has all four              when retirement has captured the old      ``test=late``
+     responses but cannot retire.                  occupant's slot s, or when that occupant
+     Packet n+256 takes its context                retires. The new packet writes the
+     because no slot is pending, its               context words only after retirement has
+     context words and responses                   captured the old ones. The check is made
+     replace packet n's, and packet n              at the request FIFO output, so a waiting
+     retires with them. A response                 request holds the FIFO, never the
+     lost at the head does the same to             crossbar
+     the answered packet behind it
+     without back-pressure
+S2   Ring handshake against one reset    high      The core side of the handshake belongs    ``test=reset_ring``,
+     alone. With both toggles at 1, a              to the ring reset, which reaches it       ``test=reset_core``,
+     ring reset clears the request                 through a synchronizer on ``clk`` within  both toggle parities
+     toggle, and the core takes the                3 cycles of the pin. The ring side
+     change as a new line and writes               clears the request only after 2
+     the hold register, possibly zeros             ``ring_clk`` cycles, while the core side
+     to address 0. With the request                is still held, and both sides start from
+     toggle just cleared, a core reset             0. A core reset leaves the handshake
+     clears the acknowledge, and the               alone, so a waiting line is written
+     ring node takes a line as written             after it
+     that never was
+S3   Core reset alone in traffic. The    medium    The lookup enables, ``TIMEOUT`` and       ``test=reset_core``
+     lookup enables in the core return             ``DRAIN`` in the core belong to the ring
+     to 0 and only ``TIMEOUT`` and                 reset. A core reset keeps them, so
+     ``DRAIN`` are fetched again, so               nothing is fetched again
+     every packet after the drain
+     retires with no lookups, although
+     templates and ring registers are
+     intact
+S4   ``TIMEOUT`` of 1,500 cycles and a   medium    Each slot has its own issue time, taken   ``test=late``,
+     600-cycle stall of ``req_ready``              when its own request transfers, and its   ``test=backpressure``
+     after slot 0. The head's timer                own timeout. The context word holds the
+     runs from slot 0, so slots 1 to 3             four 15-bit issue times beside the mask.
+     time out at cycle 1,500, before               A packet never retires with a request
+     their good responses at about                 not yet sent
+     1,622. A stall longer than the
+     timeout retires the packet before
+     slots 1 to 3 are sent, and a lost
+     response then leaves a pending
+     slot that no timer clears
+S5   Request outputs against clock       low       Port budgets count from the mean clock    first synthesis,
+     insertion. Counted from the clock             arrival, as sign-off counts them, which   clock report
+     pin, 833 - 25 - 420 = 388 ps                  leaves 316 ps at an ordinary leaf. The
+     remain. A request register at 300             request output registers are clocked
+     ps of insertion, 315 ps with 5%               from early taps 25 ps before the mean,
+     OCV, leaves 73 ps for                         inside sign-off's 30 ps window, which
+     clock-to-output and route, and 20             leaves 384 ps. The paths into them are
+     ps at the 350 ps cap. The miss                timed for the earlier capture from the
+     would first show after the clock              first synthesis on
+     tree is built
+S6   A one-beat header reuses the        medium    Window bytes that a header did not send   ``test=edges``
+     window buffer of a three-beat                 read as zero. The first beat clears the
+     header two packets earlier, and               rest of its buffer on the same edge
+     its template selects byte 40. The
+     key takes the older packet's byte
+     40, so one header gives different
+     keys under different traffic
+===  ==================================  ========  ========================================  ======================
+
+S1 and S2 are high, because a retired result would carry another packet's data and a template
+word would be written that software never sent, or lost while reported as written. S3 is medium,
+because every affected result shows code 00 for each slot and writing the lookup enables again
+recovers. S4 is medium, because the lost responses show as failed (code 01), and the hang needs
+a stall longer than ``TIMEOUT`` and a lost response together. S6 is medium, because only a
+template that selects bytes beyond the header sent is affected. S5 is low, because the case
+counts the budget from the clock pin, and sign-off counts it from the mean clock arrival, where
+more than 300 ps remain without early taps.

@@ -1,0 +1,488 @@
+====================
+Galliwasp-KGU plan
+====================
+
+1. Design
+=========
+
+Galliwasp-KGU builds lookup keys from packet headers and joins the search results for one 200G
+packet pipe. It takes one header every four core cycles (300 Mpps), reads up to four 640-bit
+templates for the header's profile, builds one 320-bit key per cycle in a byte-select crossbar
+and sends each key as a 384-bit request to the look-aside controller. Responses return out of
+order into result banks, and packets retire in arrival order as one 320-bit merged result. What
+is seen at the ports and registers is given in the Galliwasp-KGU interface specification.
+
+The block is built flat as one level, ``galliwasp_kgu``, in ASAP7. At about 48,000 cells and 17
+macros it fits one flat run of synthesis, layout and sign-off. No unit repeats often enough to
+repay a hardened partition, and a partition boundary would add its own clock latency under the
+350 ps insertion cap.
+
+The specification's targets are listed below. They stand in the locked limits under
+``signoff/``, and the project's own scripts measure those that sign-off does not.
+
+==================================================  ========================================
+Target                                              Value
+==================================================  ========================================
+Setup at SS, 0.63 V, 100 C, 5% OCV                  0.833 ns, uncertainty 25 ps
+Hold at SS and FF                                   uncertainty 8 ps
+Insertion delay, every flop and macro pin           at most 350 ps
+Skew                                                at most 80 ps
+Hold buffers                                        at most 10% of cell area
+SLVT cells                                          at most 35% of cells
+Static IR drop at SS                                at most 3% per rail
+Header to first request                             at most 8 cycles
+Throughput                                          one packet every 4 cycles
+==================================================  ========================================
+
+
+2. Units
+========
+
+The block contains the units below, one module each.
+
+==================  ======================  ============================================================
+Unit                Module                  Function
+==================  ======================  ============================================================
+Header intake       ``kgu_intake``          Beat handshake, two window buffers of ``WINDOW_BYTES``,
+                                            profile and metadata capture, lookup tokens, four-cycle
+                                            pacing, credits
+Template store      ``kgu_template``        Five 256x128 SRAMs addressed by {profile, lookup}, one
+                                            template read per cycle, ring writes in free read slots
+Key crossbar        ``kgu_xbar``            40 byte selectors over the window in eight bit planes, three
+                                            pipeline stages, bit masks
+Request formatter   ``kgu_format``          Tag, type and target, eight-entry request FIFO, credits to
+                                            intake, context allocation, issue check at the FIFO output
+Join unit           ``kgu_join``            Response register, tag check against the slot states, result
+                                            bank writes, timeouts, in-order retirement, result FIFO,
+                                            drain
+Context store       ``kgu_context``         Four 128x64 1R1W macros with metadata, lookup mask and the
+                                            issue time of each slot
+Register ring node  ``kgu_ring``            Ring frames and registers on ``ring_clk``, handover to the
+                                            core, configuration registers in the core
+Wrappers            ``sram_sp_256x128``,    Macros, clock gates and synchronizers
+                    ``sram_1r1w_128x64``,
+                    ``clock_gate``,
+                    ``sync_2ff``
+==================  ======================  ============================================================
+
+
+3. Pipeline and latency
+=======================
+
+The latency from the last header beat to the first request is counted in clock edges after
+the edge that accepts the last beat. The budget is 7 edges against the specification's 8, for a
+one-beat header, which is the worst case because its profile arrives with its last beat.
+
+========  ======================================================================
+Edge      Action
+========  ======================================================================
+0         Last header beat accepted
+1         Template address registered into the SRAMs
+2         Template captured in registers beside the macros
+3 to 5    Crossbar stages 1 and 2, then mask and key register
+6         Request written into the FIFO head register
+7         First request transfers with ``req_ready`` high
+========  ======================================================================
+
+Intake keeps at least four cycles between the last beats of two headers, so a packet never
+waits behind the lookups of the packet ahead, and the latency is the same at full rate. The
+template and crossbar pipeline never stalls, so no enable fans out across its registers.
+Back-pressure on ``req_ready`` stops issue through credits, one per request FIFO entry. A window
+buffer is released only when crossbar stage 1 has read it for the packet's last lookup. A ring
+write takes a template read slot only when no lookup is due, and intake leaves one packet slot
+free while a write waits.
+
+
+4. Main sizes
+=============
+
+4.1 Contexts
+------------
+
+A context is held from its packet's first request to its retirement. At full rate each of the
+256 contexts must be free again 1,024 cycles after it was taken, and the 850 ns round trip of a
+lookup takes 1,020 of them. The block's own share is therefore 4 cycles, and the spread of a
+packet's four requests already takes 3. The table below gives the fastest retirement, in which
+retirement reads each bank as soon as the head's result is written, takes the last result from
+the response register, and has fetched the head's context words before the head completes.
+
+==============  ======================================================================
+Cycle           Event
+==============  ======================================================================
+0 to 3          Four requests transfer, one each cycle
+1,020 to 1,023  Responses reach the pins, 1,020 cycles after each request
+1,024           Last response registered. The context's next packet sends its first
+                request
+1,025           Results merged, the packet retires
+==============  ======================================================================
+
+One cycle is still missing, so a context is taken again slot by slot before its old occupant
+has left. Slot s of the new packet is sent only when slot s of the context is free, which it
+becomes when retirement has captured the old occupant's slot s into its own registers, or when
+that occupant retires. The new packet's context words are written only after retirement has
+captured the old ones, or after the old occupant retires. The check is made at the request FIFO
+output, so a waiting request holds the FIFO and never the crossbar. The state of each slot carries the generation of its owner.
+The sustained rate is one packet every max(4, (R + 4) / 256) cycles for a round trip of R
+cycles.
+
+4.2 Derived sizes
+-----------------
+
+The other main sizes and their derivations are listed below.
+
+======================  ==================  ==========================================================
+Item                    Value               Derivation
+======================  ==================  ==========================================================
+Contexts                256                 850 ns / 0.833 ns = 1,020 cycles of round trip, plus 4 of
+                                            the block's own, fits 256 x 4 = 1,024 cycles
+Generation              4 bits              16 reuses x 1,024 cycles = 16,384 cycles (13.6 us) before
+                                            a late response can alias
+``TIMEOUT``             0 to 16,383 cycles  14 bits, up to 13.6 us, just under the aliasing time.
+                                            Default 2,048 cycles (1.7 us), twice the round trip
+Cycle counter           15 bits             Twice the largest timeout. Elapsed times up to 32,767
+                                            cycles (27.3 us) are read correctly
+``DRAIN``               0 to 65,535 cycles  16 bits. Default 4,096 cycles (3.4 us), above the default
+                                            timeout plus one lap of the contexts (3,072)
+Request FIFO            8 entries           The credit loop from token launch to the credit's use is 8
+                                            cycles, and full rate launches one token per cycle
+Window buffers          2                   Three-beat headers at full rate. Packet N+2's first beat
+                                            lands on the edge at which stage 1 reads N's last lookup
+======================  ==================  ==========================================================
+
+The header window is 64 bytes as planned. The 7-bit source field reaches any depth up to 128
+bytes and throughput does not depend on the depth, so depths of 48 to 96 bytes are accepted.
+Each 32 bytes add about 1,100 um2 of window registers and crossbar. The depth is chosen at the first
+synthesis to bring the cell count nearest 48,000 (section 11).
+
+
+5. Memories
+===========
+
+The 17 macros are the kit's fake memories, listed below. They have a typical-only Liberty view,
+a LEF and no layout, so every figure that rests on them is an estimate, and their timing carries
+a 10% derate.
+
+==============  ======================  =====  ========================================================
+Store           Macro                   Count  Organisation
+==============  ======================  =====  ========================================================
+Template        ``fakeram_256x128``     5      Address {profile, lookup}, 128 bits each, one 640-bit
+                                               template across the five
+Result banks    ``fakeregfile_128x64``  8      One bank per slot, two macros per bank, 256 contexts of
+                                               64 bits
+Context store   ``fakeregfile_128x64``  4      Two macros of metadata, two of mask and issue times
+==============  ======================  =====  ========================================================
+
+Their areas follow from the LEF sizes.
+
+======================  ==============  =====  ==========
+Macro                   Size (um)       Count  Area (um2)
+======================  ==============  =====  ==========
+``fakeram_256x128``     16.72 x 84.0    5      7,022.4
+``fakeregfile_128x64``  8.36 x 33.6     12     3,370.8
+Total                                   17     10,393.2
+======================  ==============  =====  ==========
+
+The kit's model of the 1R1W macro has the wrong ports, and its model of the 256x128 SRAM ORs
+new data into the old word, so the project has its own model of both. Read and write of one
+1R1W address never fall in one cycle. Retirement reads a result only after it has been written,
+and a slot that times out is marked not pending one cycle before the retirement read. The issue
+times and lookup mask of a packet pass from the formatter to the join in registers with its
+first request, so the head's timer never reads a context word that is still being written.
+
+The template SRAM is read every cycle at full load, and a template update is five separate word
+writes. A lookup-enable register of four bits for each profile, reset to zero and written after
+the template words, keeps unprogrammed templates from being read.
+
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks
+----------
+
+The clocks of each mode are listed below.
+
+============  ==========  ========  ============================================================
+Clock         Period      Mode      Source
+============  ==========  ========  ============================================================
+``clk``       0.833 ns    func      Pin at mid-west, core logic and all macros
+``ring_clk``  10 ns       func      Pin on the south edge, ring node only, asynchronous to
+                                    ``clk``
+``clk``       10 ns       shift     Tester clock
+``ring_clk``  10 ns       shift     Same tester clock, timed together with ``clk``
+============  ==========  ========  ============================================================
+
+Ring writes reach the core through a two-phase handshake over two-flop synchronizers. The ring
+node assembles a line in its staging registers and hands it to a separate hold register, which
+stays stable until the acknowledge returns. The core copies the hold register into a ``clk``
+register when the synchronized request arrives, so every SRAM and configuration input is
+launched from the core tree, in shift mode too. The drop and timeout counters cross to the ring
+in Gray code. Every crossing has a bounded delay in the constraints, with its reason.
+
+6.2 Resets
+----------
+
+Both resets are active low at the pins, pass two-flop synchronizers in their own domain and act
+synchronously, so every register can be a scan flip-flop. The ring reset also passes a
+synchronizer on ``clk``, which resets the core's configuration registers and the core side of
+the handshake. The synchronized reset is ORed into the enable of every clock gate, so that it
+reaches gated registers. What each reset clears is given in the Galliwasp-KGU interface
+specification, section 11.
+
+6.3 Modes and scan
+------------------
+
+The two modes are named as sign-off names them. In ``func`` ``scan_en`` is 0, and in ``shift``
+it is 1. Full scan uses eight balanced chains, stitched by location after the first global
+placement, from ``scan_in[i]`` to ``scan_out[i]``. The ``ring_clk`` flip-flops form the tail of
+one chain behind a lockup latch (``DLLx1_ASAP7_75t_R``). The kit's scan flip-flops have only
+an inverting output, so the chains invert. No chain ends on the first stage of a synchronizer,
+and ``scan_en`` is buffered as a tree. Clock gates are ICG cells behind ``clock_gate`` with
+their test enable on ``scan_en``. They gate the window buffers, the staging line, the request
+FIFO entries, the slot states and the result registers.
+
+
+7. Clock tree
+=============
+
+7.1 Budgets
+-----------
+
+The clock enters at mid-west. A trunk of placed buffers runs along the core's centre line to tap
+points spread over the standard-cell area, and the tree builder builds the leaves below the
+taps. The tree uses LVT buffers, with SLVT only where the cap needs it, because an RVT tree of
+this size reaches about 380 ps. The budgets at the slow corner are listed below.
+
+====================================  ==================  ================================================
+Item                                  Budget at SS        Note
+====================================  ==================  ================================================
+Trunk, pin to taps                    150 ps              Placed LVT buffers on M6 and M7, double width
+                                                          and spacing
+Leaves, taps to sinks                 150 ps              Built by the tree builder below the taps
+Insertion, planned                    300 ps
+Insertion, every flop and macro pin   350 ps              The specification's cap
+Skew among flip-flops                 50 ps
+Macro clock pins                      20 to 30 ps early   Ahead of the mean flip-flop arrival, on the
+                                                          register tree
+Spread of all sinks                   80 ps               The specification's cap
+Port registers                        within 30 ps        Of the mean arrival, sign-off's window for the
+                                                          kit
+Request output registers              20 to 30 ps early   Early taps of the trunk (section 7.2)
+====================================  ==================  ================================================
+
+The macro clock pins hang on the register tree. They are scheduled early, so that the 50 ps of
+hold into the SRAM inputs is met by the launching register's clock-to-output with at most one
+delay cell on a pin. The ``ring_clk`` tree is local to the ring zone.
+
+7.2 Request output budget
+-------------------------
+
+The request outputs have the longest output delay of the block and the widest bus, routed along
+the north edge. Of the period, 833 - 25 - 420 = 388 ps are left after the reference edge. The
+table below sets this against the clock insertion with 5% OCV, late on the launch clock and
+early on the reference. The mean arrival is the planned 300 ps, an ordinary leaf is taken 40 ps
+after it, and an early tap 25 ps before it.
+
+========================================  ==============  ==============  ================
+Item (ps)                                 From the pin    Mean, leaf      Mean, early tap
+========================================  ==============  ==============  ================
+Left after the reference edge             388             388             388
+Reference arrival, early                  0               285             285
+Launch clock arrival                      350             340             275
+Launch clock arrival, late                367.5           357             288.8
+Left for clock-to-output and route        20.5            316             384
+========================================  ==============  ==============  ================
+
+Counted from the clock pin, the budget cannot be met, since an RVT flip-flop alone takes about
+80 ps from clock to output at SS. Sign-off counts port budgets from the mean clock arrival, and
+the controller meets the same insertion cap at its ports. The request output registers are
+clocked from early taps of the trunk, inside sign-off's 30 ps window around the mean, which
+leaves 384 ps for the clock-to-output, the port buffer and the route. From the first synthesis
+on, the constraints give the clock pins of these registers an ideal latency 25 ps below the
+others, so the paths into them are timed for the earlier capture before the tree is built. The early tap costs output
+hold at the fast corner by its own advance. The clock-to-output and the port buffer must cover
+that advance, 10% of the insertion and the 8 ps hold uncertainty.
+
+
+8. Port budgets
+===============
+
+The port budgets in each mode are listed below. Each budget applies to its interface in both
+directions, counts from the mean clock arrival at the registers, and has a minimum of 0.
+Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF.
+
+================================  ======  ========  ========  ==============  ====================================
+Ports                             Mode    Input     Output    Clock           Reason
+================================  ======  ========  ========  ==============  ====================================
+``hdr_*``                         func    330 ps    330 ps    ``clk``         The specification's
+``req_*``                         func    420 ps    420 ps    ``clk``         The specification's
+``rsp_*``                         func    420 ps              ``clk``         The specification's
+``res_*``                         func    330 ps    330 ps    ``clk``         The specification's
+``ring_in_*``, ``ring_out_*``     func    4.5 ns    4.5 ns    ``ring_clk``    The specification's
+``scan_in``, ``scan_out``         func    330 ps    330 ps    ``clk``         Chain ends stay timed, so no
+                                                                              exception is needed
+``scan_out`` of the ring chain    func              4.5 ns    ``ring_clk``    Its last flip-flop is on
+                                                                              ``ring_clk``
+``scan_in``, ``scan_out``         shift   2 ns      2 ns      tester          Leaves 8 ns of each 10 ns cycle to
+                                                                              the block's side, the rest to the
+                                                                              chip's scan routing
+``scan_en``                       both                                        Held by case analysis, 0 in func and
+                                                                              1 in shift
+Other ports                       shift   as func   as func   tester          Far inside the 10 ns cycle
+================================  ======  ========  ========  ==============  ====================================
+
+In ``func`` the scan inputs reach only the scan input pins of flip-flops, whose checks the timer
+keeps, and ``scan_out`` is driven by the chains' last flip-flops. Giving them the header budget
+keeps every chain end timed without an exception, and the chain ends lie at the south pins. In
+``shift`` the tester drives and samples at 100 MHz, and 2 ns each way leaves the chip's scan
+routing its share while the block's side takes far less than the 8 ns left.
+
+
+9. Power grid and IR drop
+=========================
+
+The grid uses M1 and M2 rails, sparse M5 and M6 straps and an M8 and M9 mesh, with the supply
+pins on M9 straps. M7 carries only the sparse straps that join M6 to the mesh, because M6 and M8
+run in the same direction. Macro grids connect the macros' M4 supply pins with M5 straps. The drop is
+judged at SS, where the targets stand, with the specification's macro powers. The block is the
+only level of the design, so it takes the whole 3% on each rail.
+
+==================================================  ======================
+Item                                                Value
+==================================================  ======================
+Supply at SS                                        0.63 V
+Allowance per rail, 3%                              18.9 mV
+Template macros, 5 x 3.0 mW                         15 mW
+Other macros, 12 x 1.5 mW                           18 mW
+Macro current at 0.63 V                             52.4 mA
+Logic current                                       From the power check
+                                                    on the workload
+==================================================  ======================
+
+The template SRAMs draw the most current in the smallest area, so the macro straps over the
+south edge are the first place to add metal.
+
+
+10. Floorplan
+=============
+
+10.1 Outline
+------------
+
+The outline is a 2:1 rectangle, east-west, at 48% utilization, counted as standard cells plus
+macros over the core area on the synthesized netlist with scan flip-flops. A first estimate is
+8,200 um2 of cells (48,000 cells at about 0.17 um2) and 10,393 um2 of macros. The core is then
+(8,200 + 10,393) / 0.48 = 38,736 um2, or about 278 x 139 um. The outline is derived again from
+the first synthesized netlist, once ``WINDOW_BYTES`` is chosen, and frozen at RTL freeze.
+
+10.2 Zones
+----------
+
+Placement follows the data flow from west to east. The zones are listed below.
+
+==============================  ==================================================================
+Zone                            Place
+==============================  ==================================================================
+Header intake and window        West band, beside the header pins
+Template SRAMs                  South edge, west of centre, upright in mirrored pairs with the pin
+                                edges facing a shared channel that holds the address drivers and
+                                template registers
+Key crossbar                    Between the window and the request pins, north of the template
+                                SRAMs, in eight bit planes that each hold one bit of every window
+                                byte
+Request formatter and FIFO      North, under the request pins
+Ring node and synchronizers     South, beside the ring and scan pins, in a gap between the macro
+                                groups
+Context store                   South edge, centre
+Join unit and result banks      East half, banks on the south edge, response logic under the
+                                response pins, result registers at the east edge
+==============================  ==================================================================
+
+10.3 Pins and layers
+--------------------
+
+Pins are placed by interface prefix. The pin counts per edge follow from the port widths.
+
+========  ======================================================================  ======
+Edge      Ports                                                                   Pins
+========  ======================================================================  ======
+West      ``hdr_*``, 330 pins (data 256, meta 64, profile 6 and four controls),   332
+          ``clk`` at the middle, ``rst_n``
+North     ``req_*`` in the west part, 386 pins (data 384, valid, ready),          467
+          ``rsp_*`` in the east part, 81 pins (data 80, valid)
+East      ``res_*``, 330 pins (data 320, status 8, valid, ready)                  330
+South     ``ring_*``, 68 pins (two data buses of 32, two valids, clock, reset),   85
+          ``scan_*``, 17 pins (in 8, out 8, enable)
+Total                                                                             1,214
+========  ======================================================================  ======
+
+Pins on the west and east edges use M4, and those on the north and south edges use M5. The
+``clk`` pin is on M6 at the middle of the west edge, where the trunk starts. Signals route on M1
+to M7, and M8 and M9 carry only power.
+
+
+11. Figures from the first synthesis
+====================================
+
+The figures below are set from the first synthesis and layout of the full design.
+
+========================================  ==============================
+Figure                                    Value
+========================================  ==============================
+``WINDOW_BYTES`` chosen                   set at first synthesis
+Cells, ``kgu_intake``                     set at first synthesis
+Cells, ``kgu_template``                   set at first synthesis
+Cells, ``kgu_xbar``                       set at first synthesis
+Cells, ``kgu_format``                     set at first synthesis
+Cells, ``kgu_join``                       set at first synthesis
+Cells, ``kgu_context``                    set at first synthesis
+Cells, ``kgu_ring``                       set at first synthesis
+Cells, total                              set at first synthesis
+Die size                                  set at first synthesis
+Core size                                 set at first synthesis
+Utilization                               set at first synthesis
+========================================  ==============================
+
+
+12. Verification
+================
+
+The interface specification and a Python reference model come before the RTL. The top-level
+testbench is self-checking and written from the specification. Its runs are listed below, and
+take under 40 seconds together.
+
+======================  ==========================================================================
+Run                     Covers
+======================  ==========================================================================
+``test=workload``       Full rate with four lookups and every response 1,020 cycles late. Prints
+                        ``FIGURE cycles_per_packet`` and ``FIGURE latency_cycles``, and gives the
+                        activity for power
+``test=saturate``       Saturated one-, two- and three-beat headers with four lookups
+``test=backpressure``   Back-pressure on requests and results, contexts wrapping while
+                        ``res_ready`` is low
+``test=late``           Responses late, at the timeout edge, after timeout, retirement and reuse,
+                        timeouts under request back-pressure, and a response lost at the head
+                        while its context is reused
+``test=ring``           Ring writes at the ring's full rate in traffic, rewrites that clear bits,
+                        unprogrammed profiles, a profile rewritten with packets in flight
+``test=reset_core``     Core reset alone in traffic with late responses, lookups after the drain,
+                        a handover at either toggle parity, and an access in the first cycle
+                        after it
+``test=reset_ring``     Ring reset alone in traffic, a handover at either toggle parity, and an
+                        access in the first cycle after it
+``test=edges``          One packet after idle and after reset, zero to four lookups, window edges,
+                        short and abandoned headers, a short header in a buffer that held a long
+                        one, beats without ``hdr_first``
+======================  ==========================================================================
+
+The project's own scripts add a scan shift simulation through every chain, a four-state reset
+simulation in which no control output is unknown after reset, the floorplan and scan check, and
+the clock report at both corners.
+
+
+13. Protocol model results
+==========================
+
+The response tag protocol and the join pipeline are model-checked in Murphi before the join RTL
+is written. Their results and the decisions taken from them are entered here when both models
+have run.
