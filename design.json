@@ -63,7 +63,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/settings.mk",
+    "config": "flow/settings.tcl",
     "sdc": [
       "constraints/func.sdc"
     ]
