@@ -6,7 +6,7 @@
 module galliwasp_kgu
   import kgu_pkg::*;
 #(
-  parameter int WINDOW_BYTES = 64
+  parameter int WINDOW_BYTES = 48
 ) (
   // Core clock and reset
   input  logic                    clk,

@@ -45,3 +45,57 @@ hold   = { scan_en = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# ----------------------------------------------------------------------------
+# Port budgets of the design's own choosing
+# ----------------------------------------------------------------------------
+
+# Shift mode keeps the functional budgets on the functional ports, so that one
+# set of port delays serves both modes at the 100 MHz test clock
+[[timing.port]]
+name      = "hdr_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name      = "req_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name      = "rsp_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.420]
+
+[[timing.port]]
+name      = "res_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name      = "ring_in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.5]
+
+[[timing.port]]
+name      = "ring_out_*"
+modes     = ["shift"]
+output_ns = [0.0, 4.5]
+
+# Scan ports: 2 ns each way leaves the tester 8 ns of its 10 ns shift cycle
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# In functional mode the scan ports carry no data, and take the result port's
+# budget so that the last flip-flop of each chain stays timed
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.330]
+output_ns = [0.0, 0.330]

@@ -1,0 +1,96 @@
+# ============================================================================
+# Makefile
+# Build of the Galliwasp-KGU block
+# ============================================================================
+
+SHELL       := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+TOP          := galliwasp_kgu
+WINDOW_BYTES ?= 48
+PYTHON       ?= python3
+FLOW_HOME    ?= /opt/orfs/flow
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TOP_RTL   := $(filter %/$(TOP).sv,$(RTL_FILES))
+
+# ----------------------------------------------------------------------------
+# Libraries: ASAP7 slow corner, macros last
+# ----------------------------------------------------------------------------
+
+LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+VT_CLASSES ?= RVT LVT SLVT
+CELL_LIBS  := $(foreach vt,$(VT_CLASSES), \
+                $(foreach group,INVBUF SIMPLE AO OA, \
+                  $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
+
+include tools/tools.mk
+
+# Content stamps: a stage runs again when the hash of its inputs changes
+STAMP = $(PYTHON) scripts/stamp.py
+
+.PHONY: all synth equiv-synth equiv-placed FORCE
+FORCE:
+
+all: synth
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_DIR     := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_INPUTS  := $(RTL_FILES) constraints/func.sdc /opt/signoff/sdc.tcl \
+                 $(SYNTH_SCRIPT) tools/tools.mk $(CELL_LIBS) $(MACRO_LIBS)
+
+synth: $(SYNTH_DIR)/cell_counts.txt
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	@$(STAMP) $@ $(SYNTH_INPUTS) --text "$(TOP) $(WINDOW_BYTES) $(TOOL_VERSIONS)"
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	$(call synthesize,$(SYNTH_DIR),constraints/func.sdc)
+
+# The specification's SLVT limit, checked here on the synthesized netlist
+SLVT_MAX_PCT := 35
+
+$(SYNTH_DIR)/cell_counts.txt: $(SYNTH_NETLIST) scripts/cell_counts.py
+	@$(PYTHON) scripts/cell_counts.py $< --top $(TOP) --rtl $(TOP_RTL) \
+	    $(addprefix --lib ,$(CELL_LIBS)) $(addprefix --macro-lib ,$(MACRO_LIBS)) \
+	    --max-slvt-pct $(SLVT_MAX_PCT) --json $(SYNTH_DIR)/cell_counts.json | tee $@
+
+# ----------------------------------------------------------------------------
+# Equivalence of the synthesized and the placed netlist with the RTL
+# ----------------------------------------------------------------------------
+
+EQUIV_DIR    := build/eqcheck
+EQUIV_INPUTS  = $(RTL_FILES) $(SYNTH_DIR)/stages tools/eqcheck.yaml tools/tools.mk \
+                scripts/drop_ports.py $(CELL_LIBS) $(MACRO_LIBS)
+
+equiv-synth: $(EQUIV_DIR)/synth/pass
+
+$(EQUIV_DIR)/synth.sha: $(SYNTH_NETLIST) FORCE
+	@$(STAMP) $@ $(SYNTH_NETLIST) $(EQUIV_INPUTS) --text "$(TOP) $(WINDOW_BYTES) $(TOOL_VERSIONS)"
+
+$(EQUIV_DIR)/synth/pass: $(EQUIV_DIR)/synth.sha
+	$(call prove_equal,$(EQUIV_DIR)/synth,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages)
+
+PLACED_NETLIST := build/layout/placed.v
+
+equiv-placed: $(EQUIV_DIR)/placed/pass
+
+$(EQUIV_DIR)/placed.sha: $(PLACED_NETLIST) FORCE
+	@$(STAMP) $@ $(PLACED_NETLIST) $(EQUIV_INPUTS) --text "$(TOP) $(WINDOW_BYTES) $(TOOL_VERSIONS)"
+
+$(EQUIV_DIR)/placed/pass: $(EQUIV_DIR)/placed.sha
+	$(call prove_equal,$(EQUIV_DIR)/placed,$(PLACED_NETLIST),$(SYNTH_DIR)/stages)
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+-include flow/flow.mk
