@@ -94,3 +94,13 @@ $(EQUIV_DIR)/placed/pass: $(EQUIV_DIR)/placed.sha
 # ----------------------------------------------------------------------------
 
 -include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Protocol models and the reference model
+# ----------------------------------------------------------------------------
+
+include model/murphi/murphi.mk
+
+.PHONY: test-model
+test-model:
+	$(PYTHON) -m pytest -q model/

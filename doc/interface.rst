@@ -100,7 +100,7 @@ is byte i-32k of beat k. Bytes at and beyond ``WINDOW_BYTES`` are dropped, and b
 third are accepted and dropped. Window bytes that the header did not send read as zero.
 
 The packet's lookups are the bits of its profile's lookup-enable mask (section 10.2), taken at
-the edge that accepts the first beat. Bit j set means that slot j is looked up. A packet whose
+the edge after the one that accepts the first beat. Bit j set means that slot j is looked up. A packet whose
 mask is zero makes no request, but it still takes a context and retires in order with every
 slot not looked up.
 
@@ -111,7 +111,7 @@ must not depend on it beyond the throughput of section 5.
 - The core is draining after a core reset.
 - Both window buffers are in use, so ``hdr_ready`` is low for every beat, the first included.
 - The request FIFO has no room for the packet's lookups.
-- Fewer than four cycles would lie between the accepted last beats of two headers.
+- Fewer than four cycles would lie between the accepted first beats of two headers.
 
 A beat without ``hdr_first`` while no header is open is accepted and discarded. A beat with
 ``hdr_first`` while a header is open abandons the open header, which makes no packet, and
@@ -511,7 +511,11 @@ writes must go in separate frames at least four ``ring_clk`` cycles apart.
 A core reset alone in mid-traffic loses every packet that has not transferred its result. Late
 responses to its requests are dropped during the drain. The ring keeps running, a handover in
 progress completes, and the lookup enables, ``TIMEOUT`` and ``DRAIN`` keep their values.
-Numbering restarts at packet 0 in context 0, generation 0.
+Numbering restarts at packet 0 in context 0, generation 0. Because of that, the aliasing limit
+of 16 reuses does not hold across a core reset. A response to a request sent before the reset
+is dropped only if it arrives before the drain ends, and one that arrives later can match a new
+packet of the first lap with the same context, slot and generation. ``DRAIN`` must therefore be
+programmed longer than the controller's longest response time.
 
 A ring reset alone loses the frame in flight and any handover not yet acknowledged. A template
 word handed over before the reset is written completely or not at all. Packets in flight go on,

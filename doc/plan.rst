@@ -84,11 +84,12 @@ Edge      Action
 7         First request transfers with ``req_ready`` high
 ========  ======================================================================
 
-Intake keeps at least four cycles between the last beats of two headers, so a packet never
-waits behind the lookups of the packet ahead, and the latency is the same at full rate. The
+Intake keeps at least four cycles between the first beats of two headers, and a packet's
+lookups leave at one per cycle. The
 template and crossbar pipeline never stalls, so no enable fans out across its registers.
-Back-pressure on ``req_ready`` stops issue through credits, one per request FIFO entry. A window
-buffer is released only when crossbar stage 1 has read it for the packet's last lookup. A ring
+Back-pressure on ``req_ready`` stops issue through credits, one per request FIFO entry. Two edges
+after launching a lookup, intake copies its window into the crossbar's input register, and a
+window buffer is released on the edge that copies it for the packet's last lookup. A ring
 write takes a template read slot only when no lookup is due, and intake leaves one packet slot
 free while a write waits.
 
@@ -483,6 +484,19 @@ the clock report at both corners.
 13. Protocol model results
 ==========================
 
-The response tag protocol and the join pipeline are model-checked in Murphi before the join RTL
-is written. Their results and the decisions taken from them are entered here when both models
-have run.
+The response tag protocol and the join pipeline are model-checked in Murphi, at two contexts,
+two slots and two generations, the smallest size at which requests collide. Both models pass
+(6.4 million states in about 35 s, and 6.2 million states in about 95 s). Each rule below was
+switched off once in a variant of a model, and each variant fails as expected.
+
+- A slot is reused only after retirement has captured the old packet's result. Reuse on "not
+  pending" alone deadlocks, or gives the old packet the new packet's result.
+- A response and its slot's timeout can fall in one cycle. The response is then written, and the
+  slot is marked timed out only one cycle before retirement takes it, so a bank address is never
+  read and written in one cycle.
+- A new packet writes its context words only after the head has captured the old ones.
+- A response later than 15 reuses of its context can be written into a later packet. This is the
+  stated limit of the 4-bit generation. Across a core reset the limit does not hold, because
+  numbering restarts, so the drain must outlast the controller's longest response time.
+
+The models, their sizes and what they leave out are described with them in the model folder.
