@@ -242,7 +242,9 @@ module kgu_format
   assign words_ok         = ~packets_ahead_q[8] | (head_is_previous & head_words_done);
 
   // Output register
+  // req_held_q is a copy of req_valid_q for the wide internal loads
   logic                  req_valid_q;
+  logic                  req_held_q;
   logic [FIELD_BITS-1:0] req_fields_q;
   logic                  req_last_q;
 
@@ -289,8 +291,10 @@ module kgu_format
   always_ff @(posedge clk) begin
     if (core_rst) begin
       req_valid_q <= 1'b0;
+      req_held_q  <= 1'b0;
     end else if (output_free) begin
       req_valid_q <= load;
+      req_held_q  <= load;
     end
   end
 
@@ -316,15 +320,23 @@ module kgu_format
   // Packet in the output register
   // --------------------------------------------------------------------------
 
-  logic [META_BITS-1:0]             out_meta_q;
-  logic [SLOTS-1:0]                 out_mask_q;
+  // Two copies by context parity. The candidate's last key writes its own
+  // copy whether or not it moves, so that req_ready stays out of the enable;
+  // the copy of the packet in the output register is the other one.
+  logic [1:0][META_BITS-1:0]        out_meta_q;
+  logic [1:0][SLOTS-1:0]            out_mask_q;
   logic [SLOTS-1:0][TIME_BITS-1:0]  issue_time_q;
   logic [SLOTS-1:0][TIME_BITS-1:0]  issue_time_now;
+  logic                             candidate_parity;
 
-  always_ff @(posedge clk) begin
-    if (load && candidate_last) begin
-      out_meta_q <= info_head[META_BITS-1:0];
-      out_mask_q <= info_head[INFO_BITS-1:META_BITS];
+  assign candidate_parity = candidate[REQ_CONTEXT_LSB];
+
+  for (genvar b = 0; b < 2; b++) begin : g_out_info
+    always_ff @(posedge clk) begin
+      if (candidate_valid && candidate_last && candidate_parity == 1'(b)) begin
+        out_meta_q[b] <= info_head[META_BITS-1:0];
+        out_mask_q[b] <= info_head[INFO_BITS-1:META_BITS];
+      end
     end
   end
 
@@ -333,7 +345,7 @@ module kgu_format
   for (genvar s = 0; s < SLOTS; s++) begin : g_time
     logic waiting;
 
-    assign waiting           = req_valid_q && (req_slot == SLOT_BITS'(s));
+    assign waiting           = req_held_q && (req_slot == SLOT_BITS'(s));
     assign issue_time_now[s] = waiting ? cycle_next : issue_time_q[s];
 
     always_ff @(posedge clk) begin
@@ -374,11 +386,11 @@ module kgu_format
   end
 
   always_ff @(posedge clk) begin
-    if (req_valid_q) begin
+    if (req_held_q) begin
       done_context    <= req_context;
       done_generation <= req_generation;
-      done_meta       <= out_meta_q;
-      done_issue_word <= {out_mask_q, issue_time_now};
+      done_meta       <= out_meta_q[req_context[0]];
+      done_issue_word <= {out_mask_q[req_context[0]], issue_time_now};
     end else begin
       done_context    <= candidate[REQ_CONTEXT_LSB +: CONTEXT_BITS];
       done_generation <= candidate[REQ_GEN_LSB +: GEN_BITS];

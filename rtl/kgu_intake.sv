@@ -205,19 +205,30 @@ module kgu_intake
   // Packet capture and buffer state
   // --------------------------------------------------------------------------
 
-  // The lookup mask of a header is read from the table in the cycle after its
-  // first beat, which keeps the profile input off the table multiplexer.
+  // Profile and metadata are registered on every edge and copied into the
+  // fill buffer's fields one edge after its first beat, with the mask read
+  // from the table. This keeps the late header handshake off the wide
+  // enables and the profile input off the table multiplexer.
+  logic [PROFILE_BITS-1:0] profile_in_q;
+  logic [META_BITS-1:0]    meta_in_q;
+  logic [PROFILE_BITS-1:0] start_profile;
+
+  always_ff @(posedge clk) begin
+    profile_in_q <= hdr_profile;
+    meta_in_q    <= hdr_meta;
+  end
+
   for (genvar b = 0; b < 2; b++) begin : g_info
     always_ff @(posedge clk) begin
-      if (first_accept && fill_pointer == 1'(b)) begin
-        info_profile[b] <= hdr_profile;
-        info_meta[b]    <= hdr_meta;
-      end
       if (mask_load && mask_buffer == 1'(b)) begin
-        info_mask[b] <= lookup_enable[SLOTS*info_profile[b] +: SLOTS];
+        info_profile[b] <= profile_in_q;
+        info_meta[b]    <= meta_in_q;
+        info_mask[b]    <= lookup_enable[SLOTS*profile_in_q +: SLOTS];
       end
     end
   end
+
+  assign start_profile = (mask_load && mask_buffer == start_pointer) ? profile_in_q : info_profile[start_pointer];
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -345,13 +356,24 @@ module kgu_intake
       tok_first <= packet_start;
     end
     if (packet_start) begin
-      tok_profile  <= use_inputs ? hdr_profile : info_profile[start_pointer];
-      tok_meta     <= use_inputs ? hdr_meta : info_meta[start_pointer];
+      tok_profile  <= use_inputs ? hdr_profile : start_profile;
       token_mask   <= stored_mask;
     end else if (table_pending) begin
       token_mask <= table_mask;
     end
   end
+
+  // Metadata is needed only in the cycle of the first token, when the fields
+  // of its buffer or the input register hold it
+  logic meta_from_input;
+
+  always_ff @(posedge clk) begin
+    if (packet_start) begin
+      meta_from_input <= use_inputs;
+    end
+  end
+
+  assign tok_meta = meta_from_input ? meta_in_q : info_meta[token_buffer];
 
   function automatic logic [SLOT_BITS-1:0] lowest_slot(input logic [SLOTS-1:0] mask);
     logic [SLOT_BITS-1:0] slot;

@@ -103,31 +103,36 @@ module kgu_join
   // Head packet
   // --------------------------------------------------------------------------
 
-  logic [PKT_BITS-1:0] head_q;
-  logic [PKT_BITS-1:0] head_next_q;
-  logic [PKT_BITS-1:0] head_after_q;
-  logic                moving;
-  logic                moved_q;
+  // The head number is kept three times: for the tag compares, as the bank
+  // read address, and one-hot for the slot state, so that no copy drives a
+  // wide decoder.
+  logic [PKT_BITS-1:0]     head_q;
+  logic [PKT_BITS-1:0]     head_next_q;
+  logic [PKT_BITS-1:0]     head_after_q;
+  logic [CONTEXT_BITS-1:0] head_context_q;
+  logic [CONTEXTS-1:0]     head_select_q;
+  logic                    moving;
+  logic                    moved_q;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      head_q       <= PKT_BITS'(0);
-      head_next_q  <= PKT_BITS'(1);
-      head_after_q <= PKT_BITS'(2);
-      moved_q      <= 1'b0;
+      head_q         <= PKT_BITS'(0);
+      head_next_q    <= PKT_BITS'(1);
+      head_after_q   <= PKT_BITS'(2);
+      head_context_q <= '0;
+      head_select_q  <= CONTEXTS'(1);
+      moved_q        <= 1'b0;
     end else begin
       if (moving) begin
-        head_q       <= head_next_q;
-        head_next_q  <= head_after_q;
-        head_after_q <= head_after_q + 1'b1;
+        head_q         <= head_next_q;
+        head_next_q    <= head_after_q;
+        head_after_q   <= head_after_q + 1'b1;
+        head_context_q <= head_next_q[CONTEXT_BITS-1:0];
+        head_select_q  <= {head_select_q[CONTEXTS-2:0], head_select_q[CONTEXTS-1]};
       end
       moved_q <= moving;
     end
   end
-
-  logic [CONTEXT_BITS-1:0] head_context;
-
-  assign head_context = head_q[CONTEXT_BITS-1:0];
 
   // --------------------------------------------------------------------------
   // Response input register
@@ -191,7 +196,7 @@ module kgu_join
     .answer_context       (check_context_q),
     .answer_slot          (check_slot_q),
     .answer_outcome       (answer_outcome),
-    .head_context         (head_context),
+    .head_select          (head_select_q),
     .head_free            (head_free),
     .tag_context          (rsp_context),
     .tag_slot             (rsp_slot),
@@ -303,6 +308,7 @@ module kgu_join
   logic [RESULT_BITS-1:0]                 bank_write_data_q;
   logic [SLOTS-1:0][1:0]                  bank_read_q;
   logic [SLOTS-1:0]                       bank_data_valid_q;
+  logic [SLOTS-1:0]                       bank_data_half_q;
   logic [SLOTS-1:0][1:0][RESULT_BITS-1:0] bank_read_data;
 
   always_ff @(posedge clk) begin
@@ -326,7 +332,7 @@ module kgu_join
       sram_1r1w_128x64 u_bank (
         .clk           (clk),
         .read_enable   (bank_read_q[s][m]),
-        .read_address  (head_context[6:0]),
+        .read_address  (head_context_q[6:0]),
         .read_data     (bank_read_data[s][m]),
         .write_enable  (bank_write_q[s][m]),
         .write_address (bank_write_address_q),
@@ -353,8 +359,8 @@ module kgu_join
     end else begin
       fresh_q <= moving;
       for (int s = 0; s < SLOTS; s++) begin
-        bank_read_q[s][0] <= fresh_q & head_answered[s] & ~head_context[7];
-        bank_read_q[s][1] <= fresh_q & head_answered[s] &  head_context[7];
+        bank_read_q[s][0] <= fresh_q & head_answered[s] & ~head_context_q[7];
+        bank_read_q[s][1] <= fresh_q & head_answered[s] &  head_context_q[7];
       end
       for (int s = 0; s < SLOTS; s++) begin
         bank_data_valid_q[s] <= bank_read_q[s][0] | bank_read_q[s][1];
@@ -364,6 +370,9 @@ module kgu_join
 
   always_ff @(posedge clk) begin
     answered_outcome_q <= head_outcome;
+    for (int s = 0; s < SLOTS; s++) begin
+      bank_data_half_q[s] <= bank_read_q[s][1];
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -534,7 +543,7 @@ module kgu_join
         result_q  <= check_result_q;
         outcome_q <= check_outcome_q;
       end else if (bank_data_valid_q[s]) begin
-        result_q  <= head_context[7] ? bank_read_data[s][1] : bank_read_data[s][0];
+        result_q  <= bank_data_half_q[s] ? bank_read_data[s][1] : bank_read_data[s][0];
         outcome_q <= answered_outcome_q[s];
       end else if (timeout_fire[s]) begin
         result_q  <= '0;

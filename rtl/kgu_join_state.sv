@@ -20,7 +20,7 @@ module kgu_join_state
   input  logic [SLOT_BITS-1:0]          answer_slot,
   input  logic [1:0]                    answer_outcome,
 
-  input  logic [CONTEXT_BITS-1:0]       head_context,
+  input  logic [CONTEXTS-1:0]           head_select,
   input  logic [SLOTS-1:0]              head_free,
 
   input  logic [CONTEXT_BITS-1:0]       tag_context,
@@ -63,10 +63,6 @@ module kgu_join_state
   logic [2:0] state [ENTRIES];
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
-    logic head_hit;
-
-    assign head_hit = (head_context == CONTEXT_BITS'(c));
-
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
       localparam int INDEX = c * SLOTS + s;
 
@@ -78,7 +74,7 @@ module kgu_join_state
 
       assign issue_hit  = issue_valid & (issue_index == INDEX_BITS'(INDEX));
       assign answer_hit = answer_valid & (answer_index == INDEX_BITS'(INDEX));
-      assign free_hit   = head_hit & head_free[s];
+      assign free_hit   = head_select[c] & head_free[s];
 
       clock_gate u_entry_gate (
         .clk         (clk),
@@ -110,12 +106,22 @@ module kgu_join_state
   // Head read
   // --------------------------------------------------------------------------
 
-  for (genvar s = 0; s < SLOTS; s++) begin : g_head
-    logic [2:0] head_entry;
+  // The head context is one-hot, so the read is an AND-OR tree without a
+  // decoder in front of it
+  logic [SLOTS-1:0][2:0] head_entry;
 
-    assign head_entry       = state[{head_context, SLOT_BITS'(s)}];
-    assign head_answered[s] = ~head_entry[2] & (head_entry[1] | head_entry[0]);
-    assign head_outcome[s]  = head_entry[1:0];
+  always_comb begin
+    head_entry = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        head_entry[s] = head_entry[s] | ({3{head_select[c]}} & state[c * SLOTS + s]);
+      end
+    end
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_head
+    assign head_answered[s] = ~head_entry[s][2] & (head_entry[s][1] | head_entry[s][0]);
+    assign head_outcome[s]  = head_entry[s][1:0];
   end
 
 endmodule
