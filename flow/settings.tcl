@@ -1,0 +1,123 @@
+# ============================================================================
+# settings.tcl
+# Layout settings of Galliwasp-KGU, by stage
+# ============================================================================
+
+set top_module     galliwasp_kgu
+set layout_dir     [expr {[info exists ::env(LAYOUT_DIR)]    ? $::env(LAYOUT_DIR)    : "build/layout"}]
+set synth_netlist  [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "build/synth/galliwasp_kgu.v"}]
+set sdc_file       [expr {[info exists ::env(SDC_FILE)]      ? $::env(SDC_FILE)      : "constraints/func.sdc"}]
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+
+set platform_dir   $::env(FLOW_HOME)/platforms/asap7
+set lib_dir        $platform_dir/lib/NLDM
+set tech_lef       $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs      [list \
+                     $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                     $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                     $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs     [list \
+                     $platform_dir/lef/fakeram_256x128.lef \
+                     $platform_dir/lef/fakeregfile_128x64.lef]
+
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  lappend slow_libs \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend slow_libs $lib_dir/fakeram_256x128.lib $lib_dir/fakeregfile_128x64.lib
+
+set site_name      asap7sc7p5t
+set tracks_file    $platform_dir/openRoad/make_tracks.tcl
+set rc_file        $platform_dir/setRC.tcl
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICGx*DC*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Utilization counts standard cells, with every flip-flop as its scan twin,
+# plus macros, over the core area
+set target_utilization  0.48
+set aspect_ratio        2.0
+set core_margin         2.16
+set macro_x_step        0.432
+
+# Macro groups by master and instance name
+set template_master     fakeram_256x128
+set regfile_master      fakeregfile_128x64
+set context_pattern     {*context*}
+set template_count      5
+set regfile_count       12
+
+# Horizontal layout of the south edge, in microns.  Row pieces under 14 um
+# beside a macro get no taps but their end caps.
+set edge_band           14.04
+set pin_channel         15.12
+set group_gap           1.728
+set macro_halo          1.08
+set ring_gap            19.44
+set tapped_row_min      14.0
+
+# Taps within 30 um of every cell along the row
+set tap_master          TAPCELL_ASAP7_75t_R
+set tap_distance        25
+
+# Pins by edge, as shares of the edge's length
+set pin_hor_layer       M4
+set pin_ver_layer       M5
+set clock_pin_layer     M6
+set request_span        {0.06 0.58}
+set response_span       {0.62 0.94}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width          0.018
+set m5_strap            {width 0.12   spacing 0.072 pitch 5.4  offset 2.7}
+set m6_strap            {width 0.16   spacing 0.096 pitch 5.4  offset 2.7}
+set m7_strap            {width 0.544  spacing 0.48  pitch 10.8 offset 5.4}
+set m8_strap            {width 1.6    spacing 1.6   pitch 21.6 offset 5.4}
+set m9_strap            {width 1.6    spacing 1.6   pitch 21.6 offset 10.8}
+set macro_m5_strap      {width 0.312  spacing 0.12  pitch 2.16 offset 0.54}
+set cut_pitch_m6_m7     {0.34 0.08}
+set cut_pitch_m8_m9     0.114
+set m8_resistance       8.4e-3
+set m9_resistance       8.9e-3
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Synchronizer flops keep their RTL names: first_stage, then q
+set scan_chain_count      8
+set synchronizer_pattern  {*first_stage*}
+set lockup_cell           DLLx1_ASAP7_75t_R
+set scan_buffer           BUFx4f_ASAP7_75t_R
+set scan_leaf_fanout      32
+set scan_tile_um          27.0
+
+# ----------------------------------------------------------------------------
+# Clock trunk
+# ----------------------------------------------------------------------------
+
+set trunk_buffer        BUFx12f_ASAP7_75t_L
+set tap_columns         4
+set tap_rows            2
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set signal_layers       M2-M7
+set clock_layers        M4-M7
+set place_density       0.60
+set setup_margin        0.0
