@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] gates.tcl]
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -198,6 +199,8 @@ tapcell \
   -endcap_master   $tap_master \
   -halo_width_x    $macro_halo \
   -halo_width_y    $macro_halo
+
+check_macros
 
 # ----------------------------------------------------------------------------
 # Pins

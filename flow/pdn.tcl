@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] gates.tcl]
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -21,10 +22,11 @@ proc strap {grid layer values} {
 # Supply nets
 # ----------------------------------------------------------------------------
 
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net $power_net -pin_pattern {^VDD$} -power
+add_global_connection -net $ground_net -pin_pattern {^VSS$} -ground
 global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
+check_supply_pins
+set_voltage_domain -name CORE -power $power_net -ground $ground_net
 
 # ----------------------------------------------------------------------------
 # Core grid
@@ -65,7 +67,7 @@ pdngen
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 
-check_power_grid -net VDD -floorplanning
-check_power_grid -net VSS -floorplanning
+check_supply_grid $power_net -floorplanning
+check_supply_grid $ground_net -floorplanning
 
 write_db $layout_dir/pdn.odb

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] gates.tcl]
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -13,7 +14,8 @@ foreach lib $slow_libs {
   read_liberty $lib
 }
 read_db $layout_dir/pdn.odb
-read_sdc $sdc_file
+read_sdc_strict $sdc_file
+check_constraint_gaps [file tail $sdc_file]
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -38,8 +40,8 @@ global_placement -timing_driven -routability_driven -density $place_density
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] clock_trunk.tcl]
 
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net $power_net -pin_pattern {^VDD$} -power
+add_global_connection -net $ground_net -pin_pattern {^VSS$} -ground
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -61,7 +63,8 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 global_connect
-check_placement -verbose
+check_cell_placement
+check_supply_pins
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -72,13 +75,24 @@ report_design_area
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
-check_power_grid -net VDD
-check_power_grid -net VSS
+check_supply_grid $power_net
+check_supply_grid $ground_net
 
 # Drop before the clock tree, fed over the M9 straps; each tap buffer still
 # drives its whole region, so the drop beside it reads high
-analyze_power_grid -net VDD -source_type STRAPS
-analyze_power_grid -net VSS -source_type STRAPS
+analyze_power_grid -net $power_net -source_type STRAPS
+analyze_power_grid -net $ground_net -source_type STRAPS
+
+# ----------------------------------------------------------------------------
+# Constraint checks on the placed netlist
+# ----------------------------------------------------------------------------
+
+# Scan stitching and repair change the netlist, so both modes are checked
+# here. Reading shift mode drops the functional constraints of the session.
+check_constraint_gaps [file tail $sdc_file]
+read_sdc_strict $shift_sdc -mode shift
+set_mode shift
+check_constraint_gaps [file tail $shift_sdc]
 
 write_db      $layout_dir/placed.odb
 write_def     $layout_dir/placed.def

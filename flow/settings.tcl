@@ -4,9 +4,10 @@
 # ============================================================================
 
 set top_module     galliwasp_kgu
-set layout_dir     [expr {[info exists ::env(LAYOUT_DIR)]    ? $::env(LAYOUT_DIR)    : "build/layout"}]
-set synth_netlist  [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "build/synth/galliwasp_kgu.v"}]
-set sdc_file       [expr {[info exists ::env(SDC_FILE)]      ? $::env(SDC_FILE)      : "constraints/func.sdc"}]
+set layout_dir     [expr {[info exists ::env(LAYOUT_DIR)]     ? $::env(LAYOUT_DIR)     : "build/layout"}]
+set synth_netlist  [expr {[info exists ::env(SYNTH_NETLIST)]  ? $::env(SYNTH_NETLIST)  : "build/synth/galliwasp_kgu.v"}]
+set sdc_file       [expr {[info exists ::env(SDC_FILE)]       ? $::env(SDC_FILE)       : "constraints/func.sdc"}]
+set shift_sdc      [expr {[info exists ::env(SHIFT_SDC_FILE)] ? $::env(SHIFT_SDC_FILE) : "constraints/shift.sdc"}]
 
 # ----------------------------------------------------------------------------
 # Kit views
@@ -49,6 +50,7 @@ set target_utilization  0.48
 set aspect_ratio        2.0
 set core_margin         2.16
 set macro_x_step        0.432
+set macro_orientations  {R0 MY}
 
 # Macro groups by master and instance name
 set template_master     fakeram_256x128
@@ -80,6 +82,9 @@ set response_span       {0.62 0.94}
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
+
+set power_net           VDD
+set ground_net          VSS
 
 set rail_width          0.018
 set m5_strap            {width 0.12   spacing 0.072 pitch 5.4  offset 2.7}
@@ -121,3 +126,71 @@ set signal_layers       M2-M7
 set clock_layers        M4-M7
 set place_density       0.60
 set setup_margin        0.0
+
+# The reset pins reach the first stages of their synchronizers under
+# set_max_delay alone, which check_setup lists as unconstrained
+set max_delay_only_inputs    {rst_n ring_rst_n}
+set max_delay_only_endpoints {
+  u_core_reset_sync.first_stage*/D
+  u_ring.u_cfg_reset_sync.first_stage*/D
+  u_ring.u_ring_reset_sync.first_stage*/D
+}
+
+# ============================================================================
+# Clock tree, routing and finishing
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Fast corner views
+# ----------------------------------------------------------------------------
+
+set fast_libs {}
+foreach vt {RVT LVT SLVT} {
+  lappend fast_libs \
+    $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+lappend fast_libs $lib_dir/fakeram_256x128.lib $lib_dir/fakeregfile_128x64.lib
+set shift_sdc_file      constraints/shift.sdc
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock_buffers       {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_root_buffer   BUFx12f_ASAP7_75t_L
+set clock_wire_layer    M5
+set clock_max_skew      50
+set tap_net_pattern     clk_tap_*
+set macro_clock_pins    {clk wclk rclk}
+
+# Registers behind one clock gate before the gate is copied
+set clock_gate_fanout   16
+
+# Macro clock pins lead the mean flip-flop arrival by this window (ps)
+set macro_lead_min      20
+set macro_lead_max      30
+set macro_delay_cell    BUFx2_ASAP7_75t_L
+
+set hold_margin         5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Global routing capacity held back for the detailed router, by layer
+set route_adjustments   {M2-M7 0.25}
+
+# ----------------------------------------------------------------------------
+# Fill and stream-out
+# ----------------------------------------------------------------------------
+
+set filler_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set gds_layer_map       $platform_dir/KLayout/asap7.lyt
+set cell_gds            [list \
+                          $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+                          $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+                          $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
