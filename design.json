@@ -52,7 +52,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=streams",
+      "+test=backpressure",
+      "+test=timeouts",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=edges",
+      "+test=reuse",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
