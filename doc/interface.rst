@@ -111,7 +111,9 @@ must not depend on it beyond the throughput of section 5.
 - The core is draining after a core reset.
 - Both window buffers are in use, so ``hdr_ready`` is low for every beat, the first included.
 - The request FIFO has no room for the packet's lookups.
-- Fewer than four cycles would lie between the accepted first beats of two headers.
+- The beat offered is a last beat, and fewer than four cycles would lie between it and the
+  accepted last beat of the header before. This is the one case in which ``hdr_ready``
+  follows ``hdr_last`` in the same cycle.
 
 A beat without ``hdr_first`` while no header is open is accepted and discarded. A beat with
 ``hdr_first`` while a header is open abandons the open header, which makes no packet, and
@@ -362,9 +364,12 @@ that read.
 ==========
 
 Both reset pins are asynchronous and active low. Each passes a two-flop synchronizer in the
-domain that it resets and acts synchronously. A reset acts at the third rising edge of its
-clock after the pin falls and ends at the third edge after the pin rises, which is the first
-edge at which the logic runs again. Each pin must stay low for at least four cycles of its
+domain that it resets and acts synchronously. Inside the core, where a register after the
+synchronizer drives the reset net, a reset acts at the fourth rising ``clk`` edge after the pin
+falls and ends at the fourth edge after the pin rises, which is the first edge at which the
+logic runs again. This holds for the core reset and for the ring reset's synchronizer on
+``clk``. In the ring domain the ring reset acts at the third ``ring_clk`` edge after the pin
+falls and ends at the third edge after it rises. Each pin must stay low for at least four cycles of its
 clock, with the clock running. The ring reset also passes a second synchronizer on ``clk``,
 through which it acts inside the core. Both resets must be applied at power-up.
 
@@ -384,8 +389,10 @@ Handover in progress                           Completed         Lost
 Template memory contents                       Kept              Kept
 =============================================  ================  ================
 
-During a core reset, ``hdr_ready`` is low from the edge at which the reset acts, and a transfer
-on ``req_`` or ``res_`` can complete at that edge but at no later one. Packets that have not
+During a core reset, ``hdr_ready``, ``req_valid`` and ``res_valid`` are low from the edge
+before the one at which the reset acts, so no transfer completes at that edge or later. A beat,
+request or result that transfers at the edge before is lost with the rest of the core's
+packets. Packets that have not
 transferred their result are lost. Responses that arrive while the core is in reset are dropped
 and not counted.
 
@@ -397,7 +404,7 @@ next beat with ``hdr_first``, since the parser may be in the middle of a header.
 
 The handover handshake belongs to the ring reset. Its core side, the acknowledge and a line
 waiting to be written, is reset only by the ring reset through its synchronizer on ``clk``,
-which acts within three ``clk`` cycles of the pin. The ring side clears its request at the third
+which acts at the fourth ``clk`` edge after the pin falls. The ring side clears its request at the third
 ``ring_clk`` edge after the pin falls, while the pin is still low and the core side still held,
 so the core never takes the cleared request as a new line. Both sides leave the reset at 0. A core reset leaves
 the handshake alone, and a line that waits for its template slot is written after the reset.

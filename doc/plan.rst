@@ -84,8 +84,12 @@ Edge      Action
 7         First request transfers with ``req_ready`` high
 ========  ======================================================================
 
-Intake keeps at least four cycles between the first beats of two headers, and a packet's
-lookups leave at one per cycle. The
+Intake keeps at least four cycles between the last beats of two headers, so a packet's four
+lookups have left before the next packet's first lookup is due, and the latency is the same at
+full rate for any mix of header lengths. ``hdr_ready`` drops in the same cycle for a last beat
+that comes too early, which is a single gate from ``hdr_last`` to ``hdr_ready`` inside the
+header budgets (833 - 330 - 330 - 25 ps leaves 148 ps for the input buffer, the gate and the
+output buffer). The
 template and crossbar pipeline never stalls, so no enable fans out across its registers.
 Back-pressure on ``req_ready`` stops issue through credits, one per request FIFO entry. Two edges
 after launching a lookup, intake copies its window into the crossbar's input register, and a

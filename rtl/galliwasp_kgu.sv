@@ -6,7 +6,7 @@
 module galliwasp_kgu
   import kgu_pkg::*;
 #(
-  parameter int WINDOW_BYTES = 48
+  parameter int WINDOW_BYTES = kgu_pkg::WINDOW_BYTES_DEFAULT
 ) (
   // Core clock and reset
   input  logic                    clk,
@@ -269,6 +269,19 @@ module galliwasp_kgu
   );
 
   // --------------------------------------------------------------------------
+  // Output valids in reset
+  // --------------------------------------------------------------------------
+
+  // The units clear their valid registers at the edge at which core_rst acts.
+  // The valids are masked one cycle earlier, so that no request or result
+  // transfers at that edge.
+  logic format_req_valid;
+  logic join_res_valid;
+
+  assign req_valid = format_req_valid & ~core_rst;
+  assign res_valid = join_res_valid & ~core_rst;
+
+  // --------------------------------------------------------------------------
   // Request formatter
   // --------------------------------------------------------------------------
 
@@ -288,7 +301,7 @@ module galliwasp_kgu
     .key_type         (key_type),
     .key_target       (key_target),
     .token_credit     (token_credit),
-    .req_valid        (req_valid),
+    .req_valid        (format_req_valid),
     .req_ready        (req_ready),
     .req_data         (req_data),
     .issue_valid      (issue_valid),
@@ -315,7 +328,7 @@ module galliwasp_kgu
     .scan_en            (scan_en),
     .rsp_valid          (rsp_valid),
     .rsp_data           (rsp_data),
-    .res_valid          (res_valid),
+    .res_valid          (join_res_valid),
     .res_ready          (res_ready),
     .res_data           (res_data),
     .res_status         (res_status),

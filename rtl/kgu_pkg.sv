@@ -5,6 +5,9 @@
 
 package kgu_pkg;
 
+  // Header window depth, set after the first synthesis (48 to 96)
+  localparam int WINDOW_BYTES_DEFAULT = 48;
+
   // Packet and context sizes
   localparam int CONTEXTS       = 256;
   localparam int CONTEXT_BITS   = 8;

@@ -99,3 +99,12 @@ name      = "scan_*"
 modes     = ["func"]
 input_ns  = [0.0, 0.330]
 output_ns = [0.0, 0.330]
+
+# ----------------------------------------------------------------------------
+# Power, from the sustained workload
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
