@@ -55,7 +55,7 @@ module galliwasp_kgu
   // --------------------------------------------------------------------------
 
   // The synchronizer output runs one edge ahead of core_rst, so that
-  // hdr_ready can be a plain register that is low in every reset cycle.
+  // intake's ready register is low in every reset cycle.
   logic core_rst_sync_n;
   logic core_rst_early;
   logic core_rst;

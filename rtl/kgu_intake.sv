@@ -56,6 +56,8 @@ module kgu_intake
   logic [1:0]                buffer_full;
   logic [1:0]                queued;
   logic                      ready_state;
+  logic [1:0]                last_count;
+  logic                      last_spacing_ok;
   logic [1:0]                pace_count;
   logic [CREDIT_BITS-1:0]    credit_count;
   logic [SLOTS-1:0]          remaining;
@@ -73,6 +75,7 @@ module kgu_intake
   logic [SLOTS-1:0]          info_mask    [2];
   logic [8*WINDOW_BYTES-1:0] buffer_data  [2];
 
+  logic                      last_ready;
   logic                      beat_accept;
   logic                      first_accept;
   logic                      next_accept;
@@ -112,11 +115,18 @@ module kgu_intake
   // Beat handshake
   // --------------------------------------------------------------------------
 
-  assign hdr_ready    = ready_state;
-  assign beat_accept  = hdr_valid & hdr_ready;
+  // A last beat is held off until four cycles after the previous accepted
+  // last beat, so every packet can start on the edge of its last beat. Both
+  // terms are registers, leaving one gate from hdr_last to hdr_ready.
+  assign hdr_ready = ready_state & (~hdr_last | last_spacing_ok);
+
+  // The accepts repeat that gate with hdr_last folded in, so the port's gate
+  // drives the port alone and header_done skips it.
+  assign last_ready   = ready_state & last_spacing_ok;
+  assign beat_accept  = hdr_valid & (hdr_last ? last_ready : ready_state);
   assign first_accept = beat_accept & hdr_first;
   assign next_accept  = beat_accept & ~hdr_first & header_open;
-  assign header_done  = (first_accept | next_accept) & hdr_last;
+  assign header_done  = hdr_valid & hdr_last & last_ready & (hdr_first | header_open);
 
   // A buffer takes beats again from the edge at which its last token's window
   // is copied into the read register, so ready looks one edge ahead. The next
@@ -137,6 +147,21 @@ module kgu_intake
       ready_state <= 1'b0;
     end else begin
       ready_state <= ~draining & (header_done ? ready_move : ready_stay);
+    end
+  end
+
+  // Last beat spacing
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      last_count      <= '0;
+      last_spacing_ok <= 1'b1;
+    end else begin
+      if (header_done) begin
+        last_count <= 2'd3;
+      end else if (last_count != '0) begin
+        last_count <= last_count - 1'b1;
+      end
+      last_spacing_ok <= ~header_done & (last_count <= 2'd1);
     end
   end
 
