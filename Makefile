@@ -104,3 +104,29 @@ include model/murphi/murphi.mk
 .PHONY: test-model
 test-model:
 	$(PYTHON) -m pytest -q model/
+
+# ----------------------------------------------------------------------------
+# Sign-off runs
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_JOBS   ?= 8
+PLACED_DEF     := build/layout/placed.def
+
+.PHONY: signoff-function signoff-early ci
+
+# Lock, design description and testbench: the RTL alone
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench \
+	    --out build/signoff/function -j $(SIGNOFF_JOBS)
+
+# Constraints and taps on the placed layout, in every mode and corner
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) \
+	    --out build/signoff/early -j $(SIGNOFF_JOBS)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: test-model signoff-function layout check-flow-faults equiv-placed signoff-early
