@@ -45,7 +45,12 @@ PNR = laypnr -threads $(PNR_THREADS) -no_splash -exit
 # Simulation
 # ----------------------------------------------------------------------------
 
-SIM = poppy sim
+SIM         = poppy sim
+SIM_THREADS ?= 4
+
+# $(call sim_check,TOP): a four-state run of one testbench top, with the
+# kit's cell models as zero-delay logic; the file list follows as -f FILE
+sim_check = $(SIM) -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) --top $1
 
 # ----------------------------------------------------------------------------
 # Equivalence with the RTL
