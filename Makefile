@@ -94,6 +94,7 @@ $(EQUIV_DIR)/placed/pass: $(EQUIV_DIR)/placed.sha
 # ----------------------------------------------------------------------------
 
 -include flow/flow.mk
+include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Protocol models and the reference model

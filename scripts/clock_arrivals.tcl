@@ -1,0 +1,140 @@
+# ============================================================================
+# clock_arrivals.tcl
+# Clock arrival at every register and macro clock pin
+# ============================================================================
+
+# One session per corner, so that each pin property holds that corner's
+# times. Environment: CLOCK_DB (.odb or .def), CLOCK_CORNER (ss or ff),
+# CLOCK_ARRIVALS (the table written), CLOCK_PARASITICS (placement or
+# global_routing).
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+set corner     $::env(CLOCK_CORNER)
+set database   $::env(CLOCK_DB)
+set table_path $::env(CLOCK_ARRIVALS)
+set parasitics [expr {[info exists ::env(CLOCK_PARASITICS)] ? $::env(CLOCK_PARASITICS) : "placement"}]
+
+switch -- $corner {
+  ss      { set corner_libs $slow_libs }
+  ff      { set corner_libs $fast_libs }
+  default { error "unknown corner $corner" }
+}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $corner_libs {
+  read_liberty $lib
+}
+if {[file extension $database] eq ".odb"} {
+  read_db $database
+} else {
+  read_def $database
+}
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+source $rc_file
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+if {[info exists clock_wire_layer]} {
+  set_wire_rc -clock -layer $clock_wire_layer
+}
+estimate_parasitics -$parasitics
+
+# ----------------------------------------------------------------------------
+# Sinks
+# ----------------------------------------------------------------------------
+
+set macro_pins {}
+set macro_names {}
+foreach master [list $template_master $regfile_master] {
+  foreach cell [get_cells -filter "ref_name == $master" *] {
+    lappend macro_names [get_full_name $cell]
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] in $macro_clock_pins} {
+        lappend macro_pins $pin
+      }
+    }
+  }
+}
+
+set register_pins {}
+set clock_pin_of [dict create]
+foreach pin [get_pins -filter "is_register_clock == 1" */*] {
+  set instance [get_full_name [get_property $pin instance]]
+  if {$instance ni $macro_names} {
+    lappend register_pins $pin
+    dict set clock_pin_of $instance $pin
+  }
+}
+
+# Port registers: D from an input port, or Q to an output port, through
+# logic only. Clocks and the scan ports are left out, since scan_in reaches
+# only SI pins and scan_en is held by case analysis.
+set data_inputs {}
+foreach port [all_inputs] {
+  set name [get_name $port]
+  if {$name ni {clk ring_clk scan_en} && ![string match scan_in* $name]} {
+    lappend data_inputs $port
+  }
+}
+set port_registers [dict create]
+foreach pin [get_fanout -from $data_inputs -endpoints_only] {
+  set instance [get_property $pin instance]
+  if {$instance eq "" || [get_property $pin lib_pin_name] in {SI SE}} {
+    continue
+  }
+  set name [get_full_name $instance]
+  if {[dict exists $clock_pin_of $name]} {
+    dict set port_registers $name input
+  }
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+  if {[get_property $pin is_register_clock]} {
+    set name [get_full_name [get_property $pin instance]]
+    if {[dict exists $port_registers $name]} {
+      dict set port_registers $name both
+    } else {
+      dict set port_registers $name output
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Table
+# ----------------------------------------------------------------------------
+
+proc arrival {pin property} {
+  set value [get_property $pin $property]
+  if {[string is double -strict $value] && abs($value) < 1e9} {
+    return [format %.2f $value]
+  }
+  return none
+}
+
+set table [open $table_path w]
+puts $table "# corner $corner, database $database, parasitics $parasitics, times in ps"
+puts $table "corner\tkind\tport\tclock\tpin\tearly\tlate"
+set counts [dict create register 0 macro 0]
+foreach {kind pins} [list register $register_pins macro $macro_pins] {
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    set instance [get_full_name [get_property $pin instance]]
+    set port [expr {[dict exists $port_registers $instance] ? [dict get $port_registers $instance] : "-"}]
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    puts $table [join [list $corner $kind $port [join $clocks ,] $name \
+      [arrival $pin arrival_min_rise] [arrival $pin arrival_max_rise]] "\t"]
+    dict incr counts $kind
+  }
+}
+close $table
+puts "Clock arrivals at $corner: [dict get $counts register] register and [dict get $counts macro] macro\
+      clock pins, [dict size $port_registers] port registers, in $table_path"
