@@ -130,4 +130,5 @@ signoff-early: place
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: test-model signoff-function layout check-flow-faults equiv-placed signoff-early
+ci: test-model signoff-function layout check-flow-faults equiv-placed signoff-early \
+    check-scan-shift check-reset-x check-faults-own
