@@ -94,6 +94,7 @@ $(EQUIV_DIR)/placed/pass: $(EQUIV_DIR)/placed.sha
 # ----------------------------------------------------------------------------
 
 -include flow/flow.mk
+-include flow/backend.mk
 include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
@@ -116,9 +117,9 @@ PLACED_DEF     := build/layout/placed.def
 
 .PHONY: signoff-function signoff-early ci
 
-# Lock, design description and testbench: the RTL alone
+# Lock, design description, testbench and mutants: the RTL alone
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants \
 	    --out build/signoff/function -j $(SIGNOFF_JOBS)
 
 # Constraints and taps on the placed layout, in every mode and corner
@@ -132,3 +133,17 @@ signoff-early: place
 
 ci: test-model signoff-function layout check-flow-faults equiv-placed signoff-early \
     check-scan-shift check-reset-x check-faults-own
+
+# ----------------------------------------------------------------------------
+# Whole sign-off: every stage to GDS, the sign-off command and the own checks
+# ----------------------------------------------------------------------------
+
+SIGNOFF_OUT := build/signoff/$(TOP)
+
+.PHONY: signoff
+signoff: backend
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k checks-own SCAN_NETLIST=build/layout/final.v CLOCK_DB=build/layout/routed.odb \
+	    CLOCK_WIRES=global_routing || status=1; \
+	exit $$status

@@ -389,9 +389,10 @@ Handover in progress                           Completed         Lost
 Template memory contents                       Kept              Kept
 =============================================  ================  ================
 
-During a core reset, ``hdr_ready``, ``req_valid`` and ``res_valid`` are low from the edge
-before the one at which the reset acts, so no transfer completes at that edge or later. A beat,
-request or result that transfers at the edge before is lost with the rest of the core's
+During a core reset, ``hdr_ready``, ``req_valid`` and ``res_valid`` fall just after the edge
+before the one at which the reset acts, so they are low at the edge at which it acts (the fourth
+edge after the pin falls) and no transfer completes at that edge or later. A beat, request or
+result that transfers at the edge before (the third) is lost with the rest of the core's
 packets. Packets that have not
 transferred their result are lost. Responses that arrive while the core is in reset are dropped
 and not counted.

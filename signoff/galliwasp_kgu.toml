@@ -108,3 +108,50 @@ output_ns = [0.0, 0.330]
 workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings between clk and ring_clk
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.first_stage"]
+modes  = ["func"]
+reason = "the core reset pin is asynchronous and enters its two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring.u_ring_reset_sync.first_stage", "u_ring.u_cfg_reset_sync.first_stage"]
+modes  = ["func"]
+reason = "the ring reset pin is asynchronous and enters one synchronizer on ring_clk and one on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.u_node.req_toggle", "u_ring.u_core.ack_toggle"]
+reason = "two-phase handshake of the ring handover; each toggle changes once per line"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_join.drop_count_gray", "u_join.timeout_count_gray"]
+reason = "the counts step by at most one per clk cycle in Gray code, so one bit changes at a time"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.u_node.hold_data", "u_ring.u_node.hold_address", "u_ring.u_node.hold_kind"]
+reason = "the hold line is stable from the request toggle until the acknowledge returns, and the core loads it only after the synchronized toggle has changed"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup"]
+reason = "lockup latch between the clk flops and the ring_clk tail of a scan chain"
+
+[[allow]]
+what   = "constant_output"
+names  = ["req_data[380]", "req_data[381]", "req_data[382]", "req_data[383]"]
+reason = "the request's top four bits are reserved and sent as zero, as the interface specification states"

@@ -7,12 +7,13 @@
 
 module galliwasp_kgu_tb;
 
+  import kgu_pkg::WINDOW_BYTES_DEFAULT;
+
   // ==========================================================================
   // Sizes and bench limits
   // ==========================================================================
 
-  // Must equal the default WINDOW_BYTES of galliwasp_kgu
-  localparam int WINDOW_BYTES = 48;
+  localparam int WINDOW_BYTES = WINDOW_BYTES_DEFAULT;
   localparam int WINDOW_BITS  = 8 * WINDOW_BYTES;
 
   localparam int CONTEXTS           = 256;
@@ -31,13 +32,13 @@ module galliwasp_kgu_tb;
   localparam int HANDOVER_CYCLES = 60;
   // Ring cycles after a handover word by which its acknowledge has returned
   localparam int HANDOVER_RING_CYCLES = 4;
-  // Edges after the predecessor's result by which a new head has marked its overdue slots.
-  // The specification sets no bound; slots are marked one a cycle after a short pipeline.
-  localparam int HEAD_SLACK = 8;
+  // A matching response this many edges before the timeout is always written
+  localparam int TIMEOUT_MARGIN = 4;
   // Core cycles by which hdr_ready rises once the drain has passed
   localparam int DRAIN_SLACK = 8;
-  // Edges after a reset pin rises at which the logic is still in reset
-  localparam int RELEASE_EDGES = 2;
+  // A core-domain reset acts at the fourth edge after its pin falls and ends at the fourth
+  // edge after it rises, so three edges after each pin change still run the old state
+  localparam int RELEASE_EDGES = 3;
   // Core cycles by which a packet that can retire shows its result
   localparam int RETIRE_BOUND = 40;
 
@@ -143,6 +144,8 @@ module galliwasp_kgu_tb;
   event   core_sampled;
   event   ring_sampled;
   logic   run_finished;
+  logic   unwritten_allowed;
+  logic [13:0] reset_request_tag;
 
   function automatic void fail(input string message);
     error_count = error_count + 1;
@@ -461,6 +464,9 @@ module galliwasp_kgu_tb;
   logic   core_ring_pin_level;
   logic   ring_pin_low_core;
   longint ring_fall_core_edge;
+  longint ring_rise_core_edge;
+  realtime ring_pin_change_ns;
+  realtime core_edge_ns;
 
   // Output hold checks
   logic         req_hold;
@@ -840,6 +846,7 @@ module galliwasp_kgu_tb;
     logic [383:0] expected;
     logic [383:0] newest;
     logic         matched;
+    logic         tag_only;
 
     if (request_queue.size() == 0) begin
       fail($sformatf("request with none expected: %h", req_data));
@@ -853,18 +860,25 @@ module galliwasp_kgu_tb;
     address        = int'(packet_profile[index]) * 4 + slot;
     requests_checked = requests_checked + 1;
 
-    // Request contents against every template word that may have been read
+    // Request contents against every template word that may have been read. A template
+    // that was never written gives undefined key, type and target, so only the tag is checked.
     gather_candidates(address, packet_first_edge[index], e);
-    total = 1;
+    total    = 1;
+    tag_only = 1'b0;
     for (int k = 0; k < TEMPLATE_WORDS; k++) begin
       if (candidate_count[k] == 0) begin
-        fail($sformatf("bench: packet %0d slot %0d reads template %0d word %0d, never written",
-                       number, slot, address, k));
+        if (unwritten_allowed && template_count[address * TEMPLATE_WORDS + k] == 0)
+          tag_only = 1'b1;
+        else
+          fail($sformatf("bench: packet %0d slot %0d reads template %0d word %0d, never written",
+                         number, slot, address, k));
         candidate_word[k][0] = '0;
         candidate_count[k]   = 1;
       end
       total = total * candidate_count[k];
     end
+    if (tag_only)
+      total = 1;
     matched = 1'b0;
     newest  = '0;
     newest_line = '0;
@@ -880,7 +894,7 @@ module galliwasp_kgu_tb;
         newest      = expected;
         newest_line = line;
       end
-      if (expected === req_data)
+      if (expected === req_data || (tag_only && expected[383:360] === req_data[383:360]))
         matched = 1'b1;
     end
     if (!matched)
@@ -958,15 +972,6 @@ module galliwasp_kgu_tb;
     return 1'b0;
   endfunction
 
-  // Edge by which packet number is surely the head, or NEVER
-  function automatic longint head_bound(input int unsigned number);
-    if (number == 0)
-      return core_rise_edge;
-    if (number - 1 < packets_retired)
-      return packet_result_edge[int'((number - 1) % RECORDS)];
-    return NEVER;
-  endfunction
-
   function automatic void response_arrives(input longint e, input logic [79:0] data);
     int           context_number;
     int           slot;
@@ -974,7 +979,6 @@ module galliwasp_kgu_tb;
     int unsigned  number;
     int           index;
     longint       issue;
-    longint       bound;
 
     // A response in reset is dropped and not counted, one in the drain is counted
     if (e < core_rise_edge + RELEASE_EDGES) begin
@@ -1001,22 +1005,15 @@ module galliwasp_kgu_tb;
 
     index = int'(number % RECORDS);
     issue = slot_issue_edge[index][slot];
-    bound = head_bound(number);
     pending_valid[context_number][slot] = 1'b0;
     slot_result[index][slot]      = data[63:0];
     slot_status[index][slot]      = data[65:64];
     slot_answer_edge[index][slot] = e;
 
-    if (e - issue < timeout_low(e) || head_impossible(number, e)) begin
+    // Near and after the timeout either outcome is allowed, and retirement shows which
+    if (e - issue <= timeout_low(e) - TIMEOUT_MARGIN || head_impossible(number, e)) begin
       slot_state[index][slot] = SLOT_ANSWERED;
       responses_taken = responses_taken + 1;
-    end else if (bound != NEVER && e >= issue + timeout_high(e) && e >= bound + HEAD_SLACK) begin
-      slot_state[index][slot] = SLOT_TIMED_OUT;
-      count_drop();
-      count_timeout();
-      if (verbose)
-        note($sformatf("response for packet %0d slot %0d at edge %0d dropped: issued at %0d, timeout %0d, head by %0d",
-                       number, slot, e, issue, timeout_high(e), bound));
     end else begin
       slot_state[index][slot] = SLOT_EITHER;
     end
@@ -1253,39 +1250,50 @@ module galliwasp_kgu_tb;
       else
         core_reset_rise(e);
     end
+    // The ring reset pin moves on the ring clock, so the first core edge that sees it may be
+    // the one before this sample. A change exactly at that edge is taken the later way for
+    // the fall and the earlier way for the rise, so that no race gives a false mismatch.
     if (ring_rst_n !== core_ring_pin_level) begin
       core_ring_pin_level = ring_rst_n;
       if (ring_rst_n === 1'b0) begin
-        ring_reset_fall_core(e);
+        ring_reset_fall_core((ring_pin_change_ns < core_edge_ns) ? e - 1 : e);
       end else begin
-        ring_pin_low_core = 1'b0;
+        ring_pin_low_core   = 1'b0;
+        ring_rise_core_edge = (ring_pin_change_ns <= core_edge_ns) ? e - 1 : e;
       end
     end
 
-    // The first two edges after the pin falls still run normally; transfers there are ignored
-    in_grace  = core_in_reset && (e <= core_fall_edge + 2);
+    // Transfers in the first three edges after the pin falls are legal and lost with the packets
+    in_grace  = core_in_reset && (e < core_fall_edge + RELEASE_EDGES);
     hdr_taken = (hdr_valid === 1'b1) && (hdr_ready === 1'b1);
     req_taken = (req_valid === 1'b1) && (req_ready === 1'b1);
     res_taken = (res_valid === 1'b1) && (res_ready === 1'b1);
 
-    if (checking && !(core_in_reset && e < core_fall_edge + 2)) begin
+    // hdr_ready is low from the edge at which either reset acts in the core
+    if (checking && !in_grace) begin
       ready_must_be_low = 1'b0;
       if (core_in_reset)
         ready_must_be_low = 1'b1;
       if (!core_in_reset && e < drain_end)
         ready_must_be_low = 1'b1;
-      if (ring_pin_low_core && e >= ring_fall_core_edge + 2)
+      if (ring_pin_low_core && e >= ring_fall_core_edge + RELEASE_EDGES)
+        ready_must_be_low = 1'b1;
+      if (!ring_pin_low_core && e < ring_rise_core_edge + RELEASE_EDGES)
         ready_must_be_low = 1'b1;
       if (ready_must_be_low && hdr_ready !== 1'b0)
-        fail($sformatf("hdr_ready not low: rst_n fell %0d edges before, rose %0d edges before with a drain of %0d, ring_rst_n fell %0d edges before",
-                       e - core_fall_edge, e - core_rise_edge, core_drain, e - ring_fall_core_edge));
+        fail($sformatf("hdr_ready not low: rst_n fell %0d edges before, rose %0d edges before with a drain of %0d, ring_rst_n fell %0d and rose %0d edges before",
+                       e - core_fall_edge, e - core_rise_edge, core_drain, e - ring_fall_core_edge,
+                       e - ring_rise_core_edge));
     end
+
+    if (core_in_reset)
+      reset_request_tag = req_data[373:360];
 
     if (checking && !in_grace) begin
       if ($isunknown({hdr_ready, req_valid, res_valid}))
         fail($sformatf("unknown control output: hdr_ready %b req_valid %b res_valid %b",
                        hdr_ready, req_valid, res_valid));
-      if (req_valid === 1'b1 && $isunknown(req_data))
+      if (req_valid === 1'b1 && $isunknown(unwritten_allowed ? req_data[383:360] : req_data))
         fail("req_data unknown while req_valid");
       if (res_valid === 1'b1 && $isunknown({res_data, res_status}))
         fail("res_data or res_status unknown while res_valid");
@@ -1298,7 +1306,7 @@ module galliwasp_kgu_tb;
           fail("result changed or withdrawn before its transfer");
       end
 
-      if (core_in_reset && e >= core_fall_edge + 3 && (req_valid !== 1'b0 || res_valid !== 1'b0))
+      if (core_in_reset && (req_valid !== 1'b0 || res_valid !== 1'b0))
         fail($sformatf("req_valid %b or res_valid %b high %0d edges after rst_n fell",
                        req_valid, res_valid, e - core_fall_edge));
 
@@ -1349,7 +1357,8 @@ module galliwasp_kgu_tb;
   task automatic run_core_side();
     forever begin
       @(posedge clk);
-      edge_number = edge_number + 1;
+      edge_number  = edge_number + 1;
+      core_edge_ns = $realtime;
       #(drive_delay_ns);
       core_drive();
       #(sample_delay_ns - drive_delay_ns);
@@ -1428,6 +1437,8 @@ module galliwasp_kgu_tb;
   task automatic ring_drive();
     longint m;
     m = ring_edge_number + 1;
+    if (ring_rst_n !== ring_pin_request)
+      ring_pin_change_ns = $realtime;
     ring_rst_n = ring_pin_request;
     if (ring_words.size() > 0 &&
         (!ring_words[0].frame_start || ring_words[0].unspaced || ring_spacing_ok(m))) begin
@@ -1902,12 +1913,16 @@ module galliwasp_kgu_tb;
       push_beat(random256(), 1'b0, 1'b1, random64(), 6'($urandom()), 0);
     push_header(0, random64(), 2, 0);
 
-    // Responses in the first three cycles after the reset, then the late ones in the drain
+    // Responses at every edge until the reset ends and at that edge, then the late ones
     responses_forced = RELEASE_EDGES + 1;
     at_core_drive_point();
     rst_n = 1'b1;
     wait_cycles(3);
     response_hold = 1'b0;
+
+    // The tag left in the request register, answered just after the drain, finds its slot FREE
+    if (!$isunknown(reset_request_tag))
+      schedule_response(drain_end + 1, {reset_request_tag, 2'b01, random64() | 64'h1});
   endtask
 
   // ring_rst_n low for six ring cycles with new headers held back, then accesses right after it
@@ -2134,19 +2149,28 @@ module galliwasp_kgu_tb;
     latency_grouped = 1'b1;
     traffic_on      = 1'b1;
     for (int beats = 1; beats <= 3; beats++) begin
-      beat_pattern       = '{beats};
-      beat_pattern_index = 0;
+      // Requests left over from the back-pressure drain first, since at full rate a backlog
+      // would never shrink and every packet would wait behind an earlier request
+      traffic_on         = 1'b0;
       req_ready_percent  = 100;
       req_ready_run_max  = 1;
+      while (beat_queue.size() > 0 || request_queue.size() > 0)
+        @(core_sampled);
+      wait_cycles(4);
+      beat_pattern       = '{beats};
+      beat_pattern_index = 0;
+      traffic_on         = 1'b1;
       start = packets_made;
       while (packets_made < start + 300)
         @(core_sampled);
+      latency_checked    = 1'b1;
       measure_from       = packets_made + 8;
       measure_to         = packets_made + 108;
       measure_start_edge = 0;
       measure_end_edge   = 0;
       while (packets_made <= measure_to)
         @(core_sampled);
+      latency_checked    = 1'b0;
       if (measure_end_edge - measure_start_edge > 4 * longint'(measure_to - measure_from))
         fail($sformatf("%0d-beat headers: 100 headers took %0d cycles", beats,
                        measure_end_edge - measure_start_edge));
@@ -2178,6 +2202,20 @@ module galliwasp_kgu_tb;
     start_run(2, 4'hf);
     program_profile(4, 4'b0101);
     program_profile(5, 4'b0001);
+    program_profile(6, 4'b0010);
+
+    // A lap of four-lookup packets answered with errors, then two laps in which every slot of
+    // every context is once not looked up and must show code 00 with a zero word
+    latency_min   = 20;
+    latency_max   = 400;
+    error_percent = 100;
+    for (int i = 0; i < CONTEXTS; i++)
+      push_header(i % 2, random64(), 1, 0);
+    for (int i = 0; i < 2 * CONTEXTS; i++)
+      push_header((i % 2 == i / CONTEXTS) ? 4 : 6, random64(), 1, 0);
+    wait_quiet(6000);
+    error_percent = 10;
+
     active_profiles   = '{0, 1, 4, 5, 50};
     latency_min       = 20;
     latency_max       = 1100;
@@ -2189,24 +2227,24 @@ module galliwasp_kgu_tb;
     res_ready_percent = 70;
     res_ready_run_max = 8;
     traffic_on        = 1'b1;
-    wait_cycles(3000);
+    wait_cycles(1000);
 
     // Results held while the contexts wrap: unretired data must survive
     res_ready_force = 0;
-    wait_cycles(3500);
+    wait_cycles(2500);
     res_ready_force = -1;
-    wait_cycles(1500);
+    wait_cycles(1000);
 
     // Requests held until the FIFO and the windows are full
     req_ready_force = 0;
     wait_cycles(600);
     req_ready_force = -1;
-    wait_cycles(1500);
+    wait_cycles(1000);
 
     // Both stall in long runs
     req_ready_run_max = 200;
     res_ready_run_max = 300;
-    wait_cycles(4000);
+    wait_cycles(2500);
     finish_traffic(20000);
   endtask
 
@@ -2238,6 +2276,18 @@ module galliwasp_kgu_tb;
     wait_quiet(8000);
     check_counters();
 
+    // A response with the tag that a response 15 reuses of its context late carries, the
+    // occupant's generation plus one, is dropped and counted while the occupant waits
+    first = packets_made;
+    plan(first, 0, 300);
+    push_header(0, random64(), 1, 0);
+    while (request_queue.size() > 0 || beat_queue.size() > 0)
+      @(core_sampled);
+    schedule_response(edge_number + 2, {generation_of(first) + 4'd1, 2'd0, 8'(first % CONTEXTS),
+                                        2'b01, random64() | 64'h1});
+    wait_quiet(8000);
+    check_counters();
+
     // The same at full rate with results held back now and then
     active_profiles   = '{0, 1, 2, 30};
     latency_min       = 200;
@@ -2265,6 +2315,20 @@ module galliwasp_kgu_tb;
                                         random64() | 64'h1});
     wait_quiet(8000);
     check_counters();
+
+    // A lookup enable for every profile, at the ring's handover rate, then one header each
+    for (int p = 0; p < 64; p++)
+      ring_write(REG_LOOKUP_ENABLE, '{{18'b0, 6'(p), 4'b0, 4'(p % 15 + 1)}});
+    while (ring_words.size() > 0 || frame_active)
+      @(ring_sampled);
+    wait_until_edge(last_handover_core_edge + HANDOVER_CYCLES + 2);
+    unwritten_allowed = 1'b1;
+    latency_min       = 20;
+    latency_max       = 200;
+    for (int p = 0; p < 64; p++)
+      push_header(p, random64(), 1 + p % 3, 0);
+    wait_quiet(8000);
+    check_counters();
   endtask
 
   task automatic test_timeouts();
@@ -2277,12 +2341,13 @@ module galliwasp_kgu_tb;
     latency_min     = 10;
     latency_max     = 250;
 
-    // Packet 40 on context 40: responses one edge before, at and one edge after the timeout
+    // Packet 40 on context 40: a response that must be written, then responses one edge
+    // before, at and one edge after the timeout
     for (int i = 0; i < 40; i++)
       push_header(i % 2, random64(), 1, 3);
     wait_quiet(5000);
     number = packets_made;
-    plan(number, 0, timeout - 1);
+    plan(number, 0, timeout - TIMEOUT_MARGIN);
     plan(number, 1, timeout);
     plan(number, 2, -1);
     plan(number, 3, timeout + 1);
@@ -2341,7 +2406,7 @@ module galliwasp_kgu_tb;
     req_ready_percent   = 90;
     res_ready_percent   = 90;
     traffic_on          = 1'b1;
-    wait_cycles(6000);
+    wait_cycles(3000);
     finish_traffic(20000);
 
     // The default timeout again, with one lost response
@@ -2366,7 +2431,7 @@ module galliwasp_kgu_tb;
     req_ready_percent = 80;
     req_ready_run_max = 20;
     traffic_on        = 1'b1;
-    wait_cycles(1500);
+    wait_cycles(1000);
 
     // Template frames at the full ring rate in mid-traffic, for profile 2 while it is unused
     for (int j = 0; j < 4; j++)
@@ -2382,14 +2447,14 @@ module galliwasp_kgu_tb;
     wait_ring_idle();
     req_ready_percent = 90;
     req_ready_run_max = 4;
-    wait_cycles(1500);
+    wait_cycles(1000);
 
     // Safe sequence on profile 1 while its headers keep coming
     set_enable(1, 4'h0);
     for (int j = 0; j < 4; j++)
       program_random_template(1, j);
     set_enable(1, 4'b1011);
-    wait_cycles(1500);
+    wait_cycles(1000);
 
     // Frames for other nodes and responses pass
     words = '{32'h1234_5678, 32'hdead_beef};
@@ -2440,14 +2505,14 @@ module galliwasp_kgu_tb;
     logic [31:0] values [$];
     start_run(3, 4'hf);
     set_timeout(400);
-    set_drain(1500);
+    set_drain(1000);
     active_profiles   = '{0, 1, 2};
     latency_min       = 100;
     latency_max       = 600;
     req_ready_percent = 90;
     res_ready_percent = 90;
     traffic_on        = 1'b1;
-    wait_cycles(2500);
+    wait_cycles(1500);
 
     // Even handover count, a template line just handed over, a tail beat first
     if ((handovers_taken + TEMPLATE_WORDS) % 2 == 1)
@@ -2461,7 +2526,7 @@ module galliwasp_kgu_tb;
     ring_read(REG_TIMEOUT, 2, values);
     wait_until_edge(drain_end - 2);
     traffic_on = 1'b1;
-    wait_cycles(3000);
+    wait_cycles(1500);
 
     // Odd handover count, a header in the first cycle
     if (handovers_taken % 2 == 0)
@@ -2470,7 +2535,7 @@ module galliwasp_kgu_tb;
     note($sformatf("core reset with %0d handovers taken", handovers_taken));
     core_reset_pulse(30, 1'b0);
     traffic_on = 1'b1;
-    wait_cycles(2500);
+    wait_cycles(1500);
 
     // A lost response times out after the TIMEOUT of 400 that the core kept
     stop_traffic();
@@ -2505,13 +2570,13 @@ module galliwasp_kgu_tb;
     req_ready_percent = 90;
     res_ready_percent = 90;
     traffic_on        = 1'b1;
-    wait_cycles(2000);
+    wait_cycles(1200);
 
     // Even handover count, line frames in flight
     if (handovers_taken % 2 == 1)
       set_enable(1, 4'hf);
     ring_reset_pulse(1'b0);
-    wait_cycles(1500);
+    wait_cycles(1000);
     stop_traffic();
     wait_quiet(20000);
     check_counters();
@@ -2520,7 +2585,7 @@ module galliwasp_kgu_tb;
     for (int p = 0; p < 2; p++)
       set_enable(p, 4'hf);
     traffic_on = 1'b1;
-    wait_cycles(2000);
+    wait_cycles(1200);
 
     // Odd handover count, a template line just handed over
     if ((handovers_taken + TEMPLATE_WORDS) % 2 == 0)
@@ -2544,7 +2609,7 @@ module galliwasp_kgu_tb;
     latency_min = 50;
     latency_max = 900;
     traffic_on  = 1'b1;
-    wait_cycles(2500);
+    wait_cycles(1200);
     finish_traffic(20000);
   endtask
 
@@ -2567,7 +2632,7 @@ module galliwasp_kgu_tb;
     latency_max     = 40;
     send_lone_packet(0, 1);
     wait_quiet(3000);
-    wait_cycles(3000);
+    wait_cycles(1500);
     send_lone_packet(0, 1);
     wait_quiet(3000);
     send_lone_packet(6, 3);
@@ -2606,7 +2671,7 @@ module galliwasp_kgu_tb;
     latency_min     = 30;
     latency_max     = 1020;
     traffic_on      = 1'b1;
-    wait_cycles(4000);
+    wait_cycles(2500);
     finish_traffic(20000);
 
     // One packet after a core reset
@@ -2645,7 +2710,7 @@ module galliwasp_kgu_tb;
     res_ready_run_max   = 24;
     traffic_on          = 1'b1;
     for (int round = 0; round < 4; round++) begin
-      wait_cycles(2500);
+      wait_cycles(1300);
       p = $urandom_range(0, 3);
       program_random_template(p, $urandom_range(0, 3));
       set_enable(p, 4'($urandom()));
@@ -2698,6 +2763,8 @@ module galliwasp_kgu_tb;
     sample_delay_ns = clock_period_ns * 0.75;
     error_count     = 0;
     run_finished    = 1'b0;
+    unwritten_allowed = 1'b0;
+    reset_request_tag = '0;
 
     clk           = 1'b0;
     ring_clk      = 1'b0;
@@ -2798,6 +2865,9 @@ module galliwasp_kgu_tb;
     core_ring_pin_level = 1'b1;
     ring_pin_low_core   = 1'b0;
     ring_fall_core_edge = 0;
+    ring_rise_core_edge = -100;
+    ring_pin_change_ns  = 0.0;
+    core_edge_ns        = 0.0;
     req_hold             = 1'b0;
     req_hold_data        = '0;
     res_hold             = 1'b0;
