@@ -117,9 +117,9 @@ PLACED_DEF     := build/layout/placed.def
 
 .PHONY: signoff-function signoff-early ci
 
-# Lock, design description, testbench and mutants: the RTL alone
+# Lock, design description, testbench, mutants and coverage: the RTL alone
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage \
 	    --out build/signoff/function -j $(SIGNOFF_JOBS)
 
 # Constraints and taps on the placed layout, in every mode and corner

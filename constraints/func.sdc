@@ -81,8 +81,8 @@ set_input_delay  {*}$core_clock -min 0   [get_ports res_ready]
 # that the chain ends stay timed in this mode.
 set_input_delay  {*}$core_clock -max 330 [get_ports {scan_in[*]}]
 set_input_delay  {*}$core_clock -min 0   [get_ports {scan_in[*]}]
-set_output_delay {*}$core_clock -max 330 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0   [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -max 330 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core_clock -min 0   [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 # ----------------------------------------------------------------------------
 # Register ring on ring_clk
@@ -94,6 +94,11 @@ set_input_delay  {*}$ring_clock -max 4500 [get_ports {ring_in_valid ring_in_data
 set_input_delay  {*}$ring_clock -min 0    [get_ports {ring_in_valid ring_in_data[*]}]
 set_output_delay {*}$ring_clock -max 4500 [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring_clock -min 0    [get_ports {ring_out_valid ring_out_data[*]}]
+
+# The last scan chain ends on the ring_clk flip-flops, behind its lockup
+# latch, so its output takes the scan budget on ring_clk
+set_output_delay {*}$ring_clock -max 330  [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_clock -min 0    [get_ports {scan_out[7]}]
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and ring_clk

@@ -426,27 +426,35 @@ Pins on the west and east edges use M4, and those on the north and south edges u
 to M7, and M8 and M9 carry only power.
 
 
-11. Figures from the first synthesis
-====================================
+11. Figures at RTL freeze
+========================
 
-The figures below are set from the first synthesis and layout of the full design.
+The window depth was set at the first synthesis (run r01), where 48 bytes gave 48,706 cells,
+64 bytes 55,503 and 96 bytes 61,790. No depth reaches 48,000, and 48 bytes comes nearest. The
+RTL was then frozen at commit 52c7eea, and the figures below come from its synthesis and from
+the floorplan drawn from that netlist. ``kgu_context`` is counted inside ``kgu_join``, which
+instantiates it.
 
 ========================================  ==============================
 Figure                                    Value
 ========================================  ==============================
-``WINDOW_BYTES`` chosen                   set at first synthesis
-Cells, ``kgu_intake``                     set at first synthesis
-Cells, ``kgu_template``                   set at first synthesis
-Cells, ``kgu_xbar``                       set at first synthesis
-Cells, ``kgu_format``                     set at first synthesis
-Cells, ``kgu_join``                       set at first synthesis
-Cells, ``kgu_context``                    set at first synthesis
-Cells, ``kgu_ring``                       set at first synthesis
-Cells, total                              set at first synthesis
-Die size                                  set at first synthesis
-Core size                                 set at first synthesis
-Utilization                               set at first synthesis
+``WINDOW_BYTES``                          48
+Cells, ``kgu_intake``                     3,552
+Cells, ``kgu_template``                   1,633
+Cells, ``kgu_xbar``                       13,151
+Cells, ``kgu_format``                     8,615
+Cells, ``kgu_join`` with ``kgu_context``  20,059
+Cells, ``kgu_ring``                       2,667
+Cells, top and reset synchronizer         202
+Cells, total                              49,879
+Standard-cell area                        8,273 um2
+Die                                       293.76 x 146.88 um (43,147 um2)
+Core                                      289.44 x 142.56 um (41,263 um2)
+Utilization, as defined in section 10     47.9%
 ========================================  ==============================
+
+After the freeze, an RTL change needs a reason from a report, a review or a failing test,
+written in its commit.
 
 
 12. Verification

@@ -154,7 +154,7 @@ foreach vt {RVT LVT SLVT} {
     $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
 }
 lappend fast_libs $lib_dir/fakeram_256x128.lib $lib_dir/fakeregfile_128x64.lib
-set shift_sdc_file      constraints/shift.sdc
+set shift_sdc_file [expr {[info exists ::env(SHIFT_SDC_FILE)] ? $::env(SHIFT_SDC_FILE) : "constraints/shift.sdc"}]
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -168,29 +168,45 @@ set tap_net_pattern     clk_tap_*
 set macro_clock_pins    {clk wclk rclk}
 
 # Registers behind one clock gate before the gate is copied
-set clock_gate_fanout   16
+set clock_gate_fanout   8
 
 # Macro clock pins lead the mean flip-flop arrival by this window (ps)
 set macro_lead_min      20
 set macro_lead_max      30
-set macro_delay_cell    BUFx2_ASAP7_75t_L
+set macro_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set macro_clock_buffer  BUFx4f_ASAP7_75t_L
+set macro_buffer_delay  55
+set macro_candidates    6
+set macro_rounds        3
+set macro_size_step     10
 
-set hold_margin         5
+# Hold slack kept in hand at placement and global route (ps); extraction
+# took up to 12 ps of it
+set hold_margin         10
+
+# ring_clk root delay, to within this gap of the clk mean (ps)
+set ring_delay_cell     BUFx2_ASAP7_75t_R
+set ring_clock_gap      15
+set ring_delay_limit    30
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-# Global routing capacity held back for the detailed router, by layer
-set route_adjustments   {M2-M7 0.25}
+# Global routing capacity held back for the detailed router, by layer. M6
+# keeps less back because its crossings over the result banks, between the
+# power straps, are the only edges that overflowed at 0.25 and 0.15.
+set route_adjustments   {M2-M7 0.25 M6 0.10}
+
+# Offset of the register file pins from the M5 tracks, in microns, that of
+# the mirrored macros
+set regfile_track_offset 0.032
+set regfile_probe_pin    {rdata_out[0]}
 
 # ----------------------------------------------------------------------------
-# Fill and stream-out
+# Fill
 # ----------------------------------------------------------------------------
 
-set filler_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-set gds_layer_map       $platform_dir/KLayout/asap7.lyt
-set cell_gds            [list \
-                          $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
-                          $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
-                          $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+# Each threshold flavour has its own implant, so gaps take fillers of all three
+set filler_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                         FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

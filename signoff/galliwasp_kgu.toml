@@ -139,7 +139,7 @@ reason = "the counts step by at most one per clk cycle in Gray code, so one bit 
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring.u_node.hold_data", "u_ring.u_node.hold_address", "u_ring.u_node.hold_kind"]
+from   = ["u_ring.u_node.hold_data", "u_ring.u_node.hold_address", "u_ring.u_node.hold_word", "u_ring.u_node.hold_kind"]
 reason = "the hold line is stable from the request toggle until the acknowledge returns, and the core loads it only after the synchronized toggle has changed"
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,90 @@
+# ============================================================================
+# backend.mk
+# Layout stages from the clock tree to the GDS
+# ============================================================================
+
+# Included after flow/flow.mk, whose LAYOUT_DIR, LAYOUT_SDC, LAYOUT_ENV,
+# KIT_VIEWS and layout_stage it uses.
+
+SHIFT_SDC     := constraints/shift.sdc
+KIT_DIR       := $(FLOW_HOME)/platforms/asap7
+KIT_GDS       := $(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+                 $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                 $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+KIT_LEFS      := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                 $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                 $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                 $(KIT_DIR)/lef/fakeram_256x128.lef \
+                 $(KIT_DIR)/lef/fakeregfile_128x64.lef
+KIT_LAYER_MAP := $(KIT_DIR)/KLayout/asap7.lyt
+KLAYOUT_PY    ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
+LAYOUT_PICTURE := doc/layout.png
+
+# The macros are the kit's fake memories, which have no layout
+GDS_ALLOW_EMPTY := fakeram_* fakeregfile_*
+
+.PHONY: cts route finish gds layout-picture backend
+
+cts:            $(LAYOUT_DIR)/cts.odb
+route:          $(LAYOUT_DIR)/routed.odb
+finish:         $(LAYOUT_DIR)/final.def
+gds:            $(LAYOUT_DIR)/final.gds
+layout-picture: $(LAYOUT_PICTURE)
+backend:        gds layout-picture
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+$(LAYOUT_DIR)/cts.sha: $(LAYOUT_DIR)/placed.odb FORCE
+	@$(STAMP) $@ flow/cts.tcl flow/settings.tcl $(LAYOUT_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl $< \
+	    --text "$(TOOL_VERSIONS)"
+
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/cts.sha
+	$(call layout_stage,cts)
+	@grep -h "^Clock:\|macro lead min\|mean flip-flop\|^Scene\|^worst slack\|^tns\|^Design area" $(LAYOUT_DIR)/cts.log
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+$(LAYOUT_DIR)/routed.sha: $(LAYOUT_DIR)/cts.odb FORCE
+	@$(STAMP) $@ flow/route.tcl flow/settings.tcl $(LAYOUT_SDC) /opt/signoff/sdc.tcl $< \
+	    --text "$(TOOL_VERSIONS)"
+
+$(LAYOUT_DIR)/routed.odb: $(LAYOUT_DIR)/routed.sha
+	$(call layout_stage,route)
+	@grep -h "GRT-9038\|GRT-0018\|Total number of violations\|^Scene\|^worst slack\|^tns\|^Design area" \
+	    $(LAYOUT_DIR)/route.log | tail -n 20
+
+$(LAYOUT_DIR)/routed.def: $(LAYOUT_DIR)/routed.odb ;
+
+# ----------------------------------------------------------------------------
+# Fill and final views
+# ----------------------------------------------------------------------------
+
+$(LAYOUT_DIR)/final.sha: $(LAYOUT_DIR)/routed.odb FORCE
+	@$(STAMP) $@ flow/finish.tcl flow/settings.tcl $< --text "$(TOOL_VERSIONS)"
+
+$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/final.sha
+	$(call layout_stage,finish)
+	@grep -h "^Fill:\|^Design area" $(LAYOUT_DIR)/finish.log
+
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.def ;
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/stream_gds.py $(KIT_GDS) $(KIT_LEFS) $(KIT_LAYER_MAP)
+	@$(KLAYOUT_PY) flow/stream_gds.py --def $< --tech $(KIT_LAYER_MAP) --out $@ \
+	    $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) \
+	    $(addprefix --allow-empty ,$(GDS_ALLOW_EMPTY))
+
+# ----------------------------------------------------------------------------
+# Picture of the routed layout
+# ----------------------------------------------------------------------------
+
+$(LAYOUT_PICTURE): $(LAYOUT_DIR)/final.def flow/layout_picture.tcl
+	@QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$< PICTURE_IMAGE=$@ \
+	    timeout 600 openroad -no_splash -gui flow/layout_picture.tcl > $(LAYOUT_DIR)/layout_picture.log 2>&1 \
+	    || { tail -n 20 $(LAYOUT_DIR)/layout_picture.log; exit 1; }
+	@test -f $@ && test $$(stat -c %s $@) -lt $(PICTURE_MAX) \
+	    || { echo "$@ missing or over $(PICTURE_MAX) bytes"; exit 1; }
