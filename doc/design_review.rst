@@ -28,16 +28,16 @@ R1   Full rate, four lookups, every      high      Context taken at the packet's
      taken at intake is free again                 after its last response is registered,    4.00)
      after 1,034 cycles, so the block              and slots are reused one by one, with
      runs at 4.04 cycles per packet                the generation in the pending state
-R2   Saturated two-beat headers. The     high      A buffer is released only after crossbar  ``test=saturate``,
+R2   Saturated two-beat headers. The     high      A buffer is released only after crossbar  ``test=streams``,
      first beat of packet N+2 lands in             stage 1 has read it for the last lookup,  ``test=backpressure``
      N's buffer before N's fourth                  and ``hdr_ready`` is low on every beat
      lookup is read                                while no buffer is free
-R3   Core reset alone with about 1,000   high      Drain of ``DRAIN`` cycles after the       ``test=reset_core``
+R3   Core reset alone with about 1,000   high      Drain of ``DRAIN`` cycles after the       ``test=core_reset``
      requests outstanding. A pre-reset             reset, in which every response is
      response matches a new packet's               dropped and ``hdr_ready`` is low, then
      context, and the parser still                 resynchronization to ``hdr_first``. The
      holds a header's tail                         configuration survives a core reset (S3)
-R4   Timeout of 1,000 cycles. A          medium    A timed-out slot is marked not pending    ``test=late``
+R4   Timeout of 1,000 cycles. A          medium    A timed-out slot is marked not pending    ``test=timeouts``
      response is written to the bank               one cycle before the retirement read,
      word that the timeout read takes              and later responses are dropped. The
      in the same cycle. A 1-bit                    generation is 4 bits, so aliasing needs
@@ -51,11 +51,11 @@ R5   Template lines at the ring's full   medium    Separate staging and hold reg
 R6   The kit's 256x128 SRAM model ORs    medium    The project's own overwriting models of   ``test=ring``
      new data into the word, so a                  both macros
      rewrite never clears a bit
-R7   Registers behind a closed clock     medium    The synchronized reset is ORed into       ``test=reset_core``,
+R7   Registers behind a closed clock     medium    The synchronized reset is ORed into       ``test=core_reset``,
      gate miss the synchronous reset,              every clock gate's enable                 four-state reset
      and ``res_valid`` is unknown                                                            simulation
 R8   One header after idle. The join     medium    Issue times and lookup mask pass from     ``test=edges``,
-     reads the head's issue time before            the formatter to the join in registers    ``test=reset_core``
+     reads the head's issue time before            the formatter to the join in registers    ``test=core_reset``
      it is written, and the packet                 with the first request
      times out at once
 R9   IR drop judged at the typical       medium    The power corner is SS in the             sign-off ir check
@@ -84,7 +84,7 @@ Fix column.
 No.  Failing case                        Severity  Fix                                       Covered by
 ===  ==================================  ========  ========================================  ======================
 S1   ``res_ready`` low with the result   high      Slot s of a context is free again only    ``test=backpressure``,
-     FIFO full. Packet n has all four              when retirement has captured the old      ``test=late``
+     FIFO full. Packet n has all four              when retirement has captured the old      ``test=timeouts``
      responses but cannot retire.                  occupant's slot s, or when that occupant
      Packet n+256 takes its context                retires. The new packet writes the
      because no slot is pending, its               context words only after retirement has
@@ -94,8 +94,8 @@ S1   ``res_ready`` low with the result   high      Slot s of a context is free a
      lost at the head does the same to             crossbar
      the answered packet behind it
      without back-pressure
-S2   Ring handshake against one reset    high      The core side of the handshake belongs    ``test=reset_ring``,
-     alone. With both toggles at 1, a              to the ring reset, which reaches it       ``test=reset_core``,
+S2   Ring handshake against one reset    high      The core side of the handshake belongs    ``test=ring_reset``,
+     alone. With both toggles at 1, a              to the ring reset, which reaches it       ``test=core_reset``,
      ring reset clears the request                 through a synchronizer on ``clk`` within  both toggle parities
      toggle, and the core takes the                3 cycles of the pin. The ring side
      change as a new line and writes               clears the request only after 2
@@ -105,7 +105,7 @@ S2   Ring handshake against one reset    high      The core side of the handshak
      clears the acknowledge, and the               alone, so a waiting line is written
      ring node takes a line as written             after it
      that never was
-S3   Core reset alone in traffic. The    medium    The lookup enables, ``TIMEOUT`` and       ``test=reset_core``
+S3   Core reset alone in traffic. The    medium    The lookup enables, ``TIMEOUT`` and       ``test=core_reset``
      lookup enables in the core return             ``DRAIN`` in the core belong to the ring
      to 0 and only ``TIMEOUT`` and                 reset. A core reset keeps them, so
      ``DRAIN`` are fetched again, so               nothing is fetched again
@@ -113,7 +113,7 @@ S3   Core reset alone in traffic. The    medium    The lookup enables, ``TIMEOUT
      retires with no lookups, although
      templates and ring registers are
      intact
-S4   ``TIMEOUT`` of 1,500 cycles and a   medium    Each slot has its own issue time, taken   ``test=late``,
+S4   ``TIMEOUT`` of 1,500 cycles and a   medium    Each slot has its own issue time, taken   ``test=timeouts``,
      600-cycle stall of ``req_ready``              when its own request transfers, and its   ``test=backpressure``
      after slot 0. The head's timer                own timeout. The context word holds the
      runs from slot 0, so slots 1 to 3             four 15-bit issue times beside the mask.

@@ -427,7 +427,7 @@ to M7, and M8 and M9 carry only power.
 
 
 11. Figures at RTL freeze
-========================
+=========================
 
 The window depth was set at the first synthesis (run r01), where 48 bytes gave 48,706 cells,
 64 bytes 55,503 and 96 bytes 61,790. No depth reaches 48,000, and 48 bytes comes nearest. The
@@ -470,22 +470,26 @@ Run                     Covers
 ``test=workload``       Full rate with four lookups and every response 1,020 cycles late. Prints
                         ``FIGURE cycles_per_packet`` and ``FIGURE latency_cycles``, and gives the
                         activity for power
-``test=saturate``       Saturated one-, two- and three-beat headers with four lookups
+``test=streams``        Saturated one-, two- and three-beat headers with four lookups, with and
+                        without request back-pressure, round trips of 1,018 to 1,023 cycles
 ``test=backpressure``   Back-pressure on requests and results, contexts wrapping while
-                        ``res_ready`` is low
-``test=late``           Responses late, at the timeout edge, after timeout, retirement and reuse,
-                        timeouts under request back-pressure, and a response lost at the head
-                        while its context is reused
+                        ``res_ready`` is low, every slot of every context freed after errors
+``test=timeouts``       Responses late, at the timeout window's edge, after timeout, retirement and
+                        reuse, timeouts under request back-pressure
 ``test=ring``           Ring writes at the ring's full rate in traffic, rewrites that clear bits,
                         unprogrammed profiles, a profile rewritten with packets in flight
-``test=reset_core``     Core reset alone in traffic with late responses, lookups after the drain,
+``test=core_reset``     Core reset alone in traffic with late responses, lookups after the drain,
                         a handover at either toggle parity, and an access in the first cycle
                         after it
-``test=reset_ring``     Ring reset alone in traffic, a handover at either toggle parity, and an
+``test=ring_reset``     Ring reset alone in traffic, a handover at either toggle parity, and an
                         access in the first cycle after it
 ``test=edges``          One packet after idle and after reset, zero to four lookups, window edges,
                         short and abandoned headers, a short header in a buffer that held a long
                         one, beats without ``hdr_first``
+``test=reuse``          The protocol models' counterexamples: a slot answered but not yet captured
+                        is not reused, a tag from before a core reset after the drain, a tag of the
+                        next generation, lookup enables of all 64 profiles
+``test=random``         Two seeds of mixed traffic with ring writes
 ======================  ==========================================================================
 
 The project's own scripts add a scan shift simulation through every chain, a four-state reset

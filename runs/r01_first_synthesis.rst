@@ -1,6 +1,6 @@
-=======================================
+========================================
 Run r01: first synthesis and window size
-=======================================
+========================================
 
 1. Result
 =========

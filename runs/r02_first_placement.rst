@@ -1,6 +1,6 @@
-==================================
+======================================
 Run r02: first floorplan and placement
-==================================
+======================================
 
 1. Floorplan
 ============
