@@ -128,7 +128,30 @@ proc split_clusters {iterms size} {
   return $result
 }
 
+# Taps by location
+set tap_points {}
+foreach net [$block getNets] {
+  if {[string match $tap_net_pattern [$net getName]]} {
+    set box [[[$net getFirstOutput] getInst] getBBox]
+    lappend tap_points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $net]
+  }
+}
+
+proc nearest_tap {x y} {
+  global tap_points
+  set best ""
+  foreach point $tap_points {
+    lassign $point tap_x tap_y net
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  return [lindex $best 1]
+}
+
 set gate_copies 0
+set gate_moves 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -141,6 +164,7 @@ foreach inst [$block getInsts] {
     }
   }
   if {[llength $loads] <= $clock_gate_fanout} {
+    $inst swapMaster [$db findMaster $clock_gate_cell]
     continue
   }
   set index 0
@@ -153,11 +177,26 @@ foreach inst [$block getInsts] {
     }
     set x [expr {$sum_x / [llength $cluster]}]
     set y [expr {$sum_y / [llength $cluster]}]
+
+    # A copy takes its clock from the tap nearest its cluster. On the tap of
+    # the first gate, the copies of one wide gate would load a single tap
+    # with registers from half the core.
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {[string match $tap_net_pattern [$clock_net getName]]} {
+      set clock_net [nearest_tap $x $y]
+    }
     if {$index == 0} {
       set gate $inst
+      $gate swapMaster [$db findMaster $clock_gate_cell]
+      if {$clock_net ne [[$gate findITerm CLK] getNet]} {
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $clock_net
+        incr gate_moves
+      }
     } else {
-      set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$index"]
-      foreach pin {CLK ENA SE} {
+      set gate [odb::dbInst_create $block [$db findMaster $clock_gate_cell] "[$inst getName]_copy$index"]
+      [$gate findITerm CLK] connect $clock_net
+      foreach pin {ENA SE} {
         [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
       }
       set net [odb::dbNet_create $block "[$gated getName]_copy$index"]
@@ -176,7 +215,8 @@ foreach inst [$block getInsts] {
 }
 global_connect
 detailed_placement
-puts "Clock: $gate_copies clock gate copies, at most $clock_gate_fanout registers a gate"
+puts "Clock: $gate_copies clock gate copies, at most $clock_gate_fanout registers a gate,\
+  $gate_moves first gates moved to another tap"
 
 # ----------------------------------------------------------------------------
 # Tree below the taps, the clock gates and ring_clk
@@ -189,20 +229,33 @@ foreach net [$block getNets] {
   }
 }
 set tap_count [llength $tree_nets]
+
+# A gate with no more registers than a copy drives them itself. A tree
+# below it would add one buffer level to every gated register.
+set direct_gates 0
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {[llength [$gated getITerms]] - 1 > $clock_gate_fanout} {
+    lappend tree_nets [$gated getName]
+  } else {
+    incr direct_gates
   }
 }
 lappend tree_nets [[[$block findBTerm ring_clk] getNet] getName]
-puts "Clock: trees on $tap_count tap nets, [expr {[llength $tree_nets] - $tap_count - 1}] gated nets and ring_clk"
+puts "Clock: trees on $tap_count tap nets, [expr {[llength $tree_nets] - $tap_count - 1}] gated nets and ring_clk,\
+  $direct_gates gates driving their registers directly"
 
 # The gated trees are built first, so that the trees below the taps are
 # balanced against the delay behind each gate
 set gated_nets [lrange $tree_nets $tap_count end-1]
 set root_nets  [concat [lrange $tree_nets 0 [expr {$tap_count - 1}]] [lindex $tree_nets end]]
-clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew
+if {[llength $gated_nets] > 0} {
+  clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew
+}
 clock_tree_synthesis -clk_nets $root_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew
 

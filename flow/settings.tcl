@@ -167,8 +167,10 @@ set clock_max_skew      50
 set tap_net_pattern     clk_tap_*
 set macro_clock_pins    {clk wclk rclk}
 
-# Registers behind one clock gate before the gate is copied
+# Registers behind one clock gate before the gate is copied, and the gate
+# that drives them without a tree
 set clock_gate_fanout   8
+set clock_gate_cell     ICGx3_ASAP7_75t_L
 
 # Macro clock pins lead the mean flip-flop arrival by this window (ps)
 set macro_lead_min      20
