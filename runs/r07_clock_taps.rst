@@ -1,0 +1,38 @@
+===============================================
+Run r07: clock gate copies on their nearest tap
+===============================================
+
+1. Change
+=========
+
+Commit b2e47b3 makes each copy of a clock gate take its clock from the tap nearest its
+registers, lets a gate of at most eight registers drive them with no tree below it, and uses
+ICGx3 in LVT for the gates. Trunk and placement are unchanged. The run started from the placed
+database of run r06 and went through the clock tree, routing and the GDS. A trial with SLVT
+tree buffers was worse (insertion 334.5 ps, skew 74.2 ps) and was dropped, and
+``repair_clock_tree`` after the tree changed nothing.
+
+2. Result
+=========
+
+The table below compares run r06 with r07, both measured by the project's clock report on the
+routed database with global-routing wires, and timing by the layout tool's own extraction.
+
+=================================  ===============  ===============
+Figure                             r06              r07
+=================================  ===============  ===============
+clk insertion, SS / FF             377.1 / 231.0    332.5 / 198.7
+clk skew, SS / FF                  92.8 / 61.3      55.6 / 43.7
+ring_clk insertion, SS / FF        371.8 / 199.1    337.2 / 178.3
+Setup WNS, func SS                 -15.2            +12.1
+Hold WNS, func FF                  +9.0             +7.7
+Hold buffers (share of cell area)  8,327 (6.07%)    3,526 (2.77%)
+Standard cells                     68,174           62,160
+SLVT share of cells                6.25%            3.66%
+Clock report                       FAIL             PASS
+=================================  ===============  ===============
+
+Routing ended with 0 overflow and 0 violations. The whole sign-off has not been run on r07;
+its slack, clocks and electrical checks are recorded in the run table when they have run. The
+macro clock pins lead the mean flip-flop arrival by 6.4 to 33.6 ps against the plan's 20 to
+30 ps, and ``ring_clk`` insertion is 12.8 ps under the cap. Both remain to be tightened.
