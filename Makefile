@@ -96,6 +96,7 @@ $(EQUIV_DIR)/placed/pass: $(EQUIV_DIR)/placed.sha
 -include flow/flow.mk
 -include flow/backend.mk
 include scripts/checks.mk
+-include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Protocol models and the reference model

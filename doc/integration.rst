@@ -167,6 +167,13 @@ Scan chains     ``scan_chains.txt``               Order of the eight chains, for
                                                   generation
 ==============  ================================  ==============================================
 
+Both Liberty views are written from the functional constraints without their input driving
+cell, so that no arc from the clock port includes that cell's delay. The kit's extraction rules hold one RC model, so the two SPEF files carry the same
+parasitics and the corners differ in their cell libraries only. The Liberty views leave out the
+path exceptions that end on the synchronizers' first stages. The reset pins ``rst_n`` and
+``ring_rst_n`` therefore carry an ordinary setup check there, and their bound of one ``clk``
+period must be taken from ``galliwasp_kgu_func.sdc``.
+
 The 17 memories are the kit's fake SRAMs, which have a LEF and a typical-only Liberty view and
 no layout. Every figure that rests on them is an estimate. This covers the Liberty timing of
 paths into and out of the SRAMs, the macros' share of power and IR drop, and the hold margins at

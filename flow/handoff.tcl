@@ -1,0 +1,68 @@
+# ============================================================================
+# handoff.tcl
+# Abstract, netlist and corner views of the final layout
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set step        $::env(HANDOFF_STEP)
+set handoff_dir $::env(HANDOFF_DIR)
+set database    [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "$layout_dir/final.odb"}]
+
+switch -- $step {
+  abstract { set step_libs {} }
+  ss       { set step_libs $slow_libs }
+  ff       { set step_libs $fast_libs }
+  default  { error "unknown hand-off step $step" }
+}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $step_libs {
+  read_liberty $lib
+}
+read_db $database
+
+# ----------------------------------------------------------------------------
+# Abstract and netlist
+# ----------------------------------------------------------------------------
+
+if {$step eq "abstract"} {
+  write_abstract_lef -bloat_occupied_layers $handoff_dir/$top_module.lef
+  write_verilog -remove_cells [concat $tap_master $filler_cells] $handoff_dir/$top_module.v
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# The kit's extraction rules hold one model, so both corners get the same
+# resistance and capacitance and differ only in their cell libraries
+set rules_file $platform_dir/rcx_patterns.rules
+set spef_file  $handoff_dir/${top_module}_$step.spef
+
+define_process_corner -ext_model_index 0 $rules_file
+extract_parasitics -ext_model_file $rules_file
+write_spef $spef_file
+
+# ----------------------------------------------------------------------------
+# Timing model
+# ----------------------------------------------------------------------------
+
+# The constraints come from a copy without set_driving_cell, to keep the
+# input driver's delay out of the arcs from the clock port
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC)
+read_spef $spef_file
+
+report_worst_slack -max
+report_worst_slack -min
+write_timing_model -library_name ${top_module}_$step -cell_name $top_module \
+  $handoff_dir/${top_module}_$step.lib
