@@ -82,6 +82,14 @@ report_tns -max -digits 1
 
 global_route -start_incremental
 repair_design
+
+# Functional mode holds scan_en by case analysis, which keeps the repair off
+# the scan enable tree. Its slew is repaired here with the case lifted, with a
+# margin for the detailed routes.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $shift_slew_margin
+set_case_analysis 0 [get_ports scan_en]
+
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -212,3 +212,6 @@ set regfile_probe_pin    {rdata_out[0]}
 # Each threshold flavour has its own implant, so gaps take fillers of all three
 set filler_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                          FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Slew margin of the scan enable tree's repair in shift mode (percent)
+set shift_slew_margin   15
