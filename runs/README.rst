@@ -19,15 +19,17 @@ r03    702f248   Placement (CI)       +47.5       0          n/a       n/a      
 r04    8ca59cc   Whole sign-off       n/a         n/a        -94.3     0         0      n/a
 r05    8ca59cc   Whole sign-off       +33.6       0          +8.6      0         0      11,302
 r06    8ca59cc   Whole sign-off       +29.8       0          +4.3      0         0      11,490
-r07    b2e47b3   Routed               +12.1       0          +7.7      0         0      n/a
+r07    b2e47b3   Timing checks        +31.0       0          +9.9      0         0      10,688
+r08    b07e1f8   Timing checks        see record  0          see       0         0      10,688
 =====  ========  ===================  ==========  =========  ========  ========  =====  ===========
 
 Runs r04 and r05 ran on a layout whose netlist predates the RTL freeze, with the flow of
 commit 8ca59cc (r04 with its first version); their RTL comparison fails for that reason, and
 r04's setup figures were not kept. Run r06 is the first whole run on the
 frozen RTL, built from a clean checkout. Its slacks and area are sign-off's, after its own
-extraction, and its figures stand in ``runs/signoff.csv``. Run r07's slacks are the layout
-tool's own extraction.
+extraction, and its figures stand in ``runs/signoff.csv``. Runs r07 and r08 ran sign-off's
+slack, clocks and electrical checks alone on routed layouts of later commits; their area is
+the layout tool's.
 
 Run r01 is the first synthesis at a 64-byte window, whose slack is the synthesis estimate with
 wires and buffering. Runs r02 and r03 use ideal clocks, before the clock tree. The placed
@@ -41,4 +43,5 @@ standard-cell area is the design area less the macros (20,441 and 20,462 um2 in 
 - ``r02_first_placement.rst``: outline, macro placement, grid and placed timing.
 - ``r04_first_signoff.rst``: the first two whole sign-off runs, their failures and fixes.
 - ``r06_release_build.rst``: the whole sign-off of a clean checkout of the frozen RTL.
-- ``r07_clock_taps.rst``: clock gate copies on their nearest tap, insertion and skew.
+- ``r07_clock_taps.rst``: clock gate copies on their nearest tap, insertion and skew, and the
+  scan enable tree's slew (run r08).

@@ -32,7 +32,23 @@ SLVT share of cells                6.25%            3.66%
 Clock report                       FAIL             PASS
 =================================  ===============  ===============
 
-Routing ended with 0 overflow and 0 violations. The whole sign-off has not been run on r07;
-its slack, clocks and electrical checks are recorded in the run table when they have run. The
-macro clock pins lead the mean flip-flop arrival by 6.4 to 33.6 ps against the plan's 20 to
-30 ps, and ``ring_clk`` insertion is 12.8 ps under the cap. Both remain to be tightened.
+Routing ended with 0 overflow and 0 violations. Sign-off's slack, clocks and electrical checks
+were then run alone on this layout. Slack (36 of 36 items, setup +31.0 ps, hold +9.9 ps) and
+clocks (16 of 16, so the port skew of run r06 is cleared) passed, and electrical failed::
+
+    fail slew/func/SS: 28 pins over; worst load_slew12993/A 0.3414 ns (at most 0.32),
+         u_intake.g_buffer[1].g_slice[0].u_gate.u_icg_copy20/SE 0.3413 ns (at most 0.32)
+
+3. Scan enable slew (run r08)
+=============================
+
+The failing pins are on the scan enable tree, which now reaches the gate copies at their own
+taps. Functional mode holds ``scan_en`` by case analysis, so the repair never worked on that
+tree, and a repair in shift mode at the clock-tree stage found nothing to mend on estimated
+wires. Commit b07e1f8 lifts the case for one repair on the global routes with a 15% slew
+margin, which mended 4 nets with 5 buffers and 4 resized cells. Run r08 (commit b07e1f8, from the clock tree of
+r07) passed slack (36 of 36) and electrical (13 of 13). The project's clock report on it
+read clk insertion 332.6 ps and skew 55.6 ps at SS, hold buffers 2.76% of cell area and SLVT
+3.54% of cells. The macro clock pins lead the mean flip-flop arrival by 6.4 to 33.6 ps against the plan's 20
+to 30 ps, and ``ring_clk`` insertion is 12.8 ps under the cap. Both remain to be tightened. A
+whole sign-off run on commit b07e1f8 has not been made.
