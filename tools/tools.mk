@@ -10,6 +10,7 @@ SYNTH_THREADS ?= 4
 PNR_THREADS   ?= 8
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S  ?= 3600
+EQUIV_JOB     = tools/eqcheck.yaml
 
 # ----------------------------------------------------------------------------
 # Versions, which count as inputs of every stage
@@ -77,7 +78,7 @@ define prove_equal
 @cp -r $3 $1/in/stages
 @sed -e "s|@TOP@|$(TOP)|" -e "s|@LIBS@|$(EQUIV_LIB_LIST)|" \
     -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL_S@|$(EQUIV_WALL_S)|" \
-    tools/eqcheck.yaml > $1/job.yaml
+    $(EQUIV_JOB) > $1/job.yaml
 @status=0; cd $$(realpath $1) && { eqcheck --config job.yaml > run.log 2>&1 || status=$$?; }; \
     grep -h "Verdict" run.log || tail -n 20 run.log; \
     echo "equivalence exit status $$status"; test $$status -eq 0
