@@ -67,8 +67,8 @@ $(SYNTH_DIR)/cell_counts.txt: $(SYNTH_NETLIST) scripts/cell_counts.py
 # Equivalence of the synthesized and the placed netlist with the RTL
 # ----------------------------------------------------------------------------
 
-EQUIV_DIR    := build/eqcheck
-EQUIV_INPUTS  = $(RTL_FILES) $(SYNTH_DIR)/stages tools/eqcheck.yaml tools/tools.mk \
+EQUIV_DIR    := build/equiv
+EQUIV_INPUTS  = $(RTL_FILES) $(SYNTH_DIR)/stages $(EQUIV_JOB) tools/tools.mk \
                 scripts/drop_ports.py $(CELL_LIBS) $(MACRO_LIBS)
 
 equiv-synth: $(EQUIV_DIR)/synth/pass
