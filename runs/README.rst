@@ -20,7 +20,7 @@ r04    8ca59cc   Whole sign-off       n/a         n/a        -94.3     0        
 r05    8ca59cc   Whole sign-off       +33.6       0          +8.6      0         0      11,302
 r06    8ca59cc   Whole sign-off       +29.8       0          +4.3      0         0      11,490
 r07    b2e47b3   Timing checks        +31.0       0          +9.9      0         0      10,688
-r08    b07e1f8   Timing checks        see record  0          see       0         0      10,688
+r08    b07e1f8   Timing checks        +21.1       0          +9.8      0         0      10,688
 =====  ========  ===================  ==========  =========  ========  ========  =====  ===========
 
 Runs r04 and r05 ran on a layout whose netlist predates the RTL freeze, with the flow of

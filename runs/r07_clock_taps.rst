@@ -47,7 +47,8 @@ taps. Functional mode holds ``scan_en`` by case analysis, so the repair never wo
 tree, and a repair in shift mode at the clock-tree stage found nothing to mend on estimated
 wires. Commit b07e1f8 lifts the case for one repair on the global routes with a 15% slew
 margin, which mended 4 nets with 5 buffers and 4 resized cells. Run r08 (commit b07e1f8, from the clock tree of
-r07) passed slack (36 of 36) and electrical (13 of 13). The project's clock report on it
+r07) passed slack (36 of 36, setup +21.1 ps and hold +9.8 ps), clocks (16 of 16) and
+electrical (13 of 13). The project's clock report on it
 read clk insertion 332.6 ps and skew 55.6 ps at SS, hold buffers 2.76% of cell area and SLVT
 3.54% of cells. The macro clock pins lead the mean flip-flop arrival by 6.4 to 33.6 ps against the plan's 20
 to 30 ps, and ``ring_clk`` insertion is 12.8 ps under the cap. Both remain to be tightened. A

@@ -11,7 +11,7 @@ trip. The block is one flat ASAP7 layout of about 50,000 cells and 17 SRAM macro
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed block (M6 and M7 wiring, macros hatched): the five template SRAMs
+The picture shows the routed block of run r08 (M6 and M7 wiring, macros hatched): the five template SRAMs
 on the south edge west of centre, the context store in the middle and the result banks in the
 east half. `doc/placed.png` shows the placed cell density.
 
@@ -21,8 +21,8 @@ The block is **not signed off**. The RTL is frozen at commit 52c7eea. The last w
 run (run r06, commit 8ca59cc, built from a clean checkout) ended SIGNOFF FAIL with 25 checks
 passed: static IR drop and port skew failed. Commit b2e47b3 then fixed the clock tree's tap
 loading, which cleared the port skew in sign-off's clocks check (run r07), and commit b07e1f8
-repaired the scan enable tree's slew, after which sign-off's slack and electrical checks pass
-(run r08). A whole sign-off run on commit b07e1f8 is the next work. Every open item stands in
+repaired the scan enable tree's slew, after which sign-off's slack, clocks and electrical
+checks all pass (run r08). A whole sign-off run on commit b07e1f8 is the next work. Every open item stands in
 `signoff/pending` with its figure.
 
 The table below gives each target of the specification against the measured result, with the
@@ -32,8 +32,8 @@ run and commit that made it. Runs are described in `runs/`.
 |---|---|---|---|
 | Throughput | 4.00 cycles per packet | 4.0000 | r06 bench `test=workload`, 8ca59cc |
 | Header-to-first-request latency | 8 cycles | 7 | r06 bench `test=workload`, 8ca59cc |
-| Setup at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty | >= 0 | +29.8 ps; +31.0 ps | r06, 8ca59cc; r07, b2e47b3 |
-| Hold at every corner, 8 ps uncertainty | >= 0 | +4.3 ps; +9.9 ps | r06, 8ca59cc; r07, b2e47b3 |
+| Setup at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty | >= 0 | +29.8 ps; +21.1 ps | r06, 8ca59cc; r08, b07e1f8 |
+| Hold at every corner, 8 ps uncertainty | >= 0 | +4.3 ps; +9.8 ps | r06, 8ca59cc; r08, b07e1f8 |
 | Port budgets, both modes | as specified | met (slack and sdc checks) | r06, 8ca59cc |
 | Insertion delay at every flop and macro clock pin, SS | 350 ps | 377.1 ps (miss); 332.6 ps | r06, 8ca59cc; r08, b07e1f8 |
 | Skew, SS | 80 ps | 92.8 ps (miss); 55.6 ps | r06, 8ca59cc; r08, b07e1f8 |
