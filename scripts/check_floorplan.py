@@ -90,6 +90,13 @@ def read_lef(path, masters):
                 name = None
 
 
+def read_lefs(paths):
+    masters = {}
+    for path in paths:
+        read_lef(path, masters)
+    return masters
+
+
 # ----------------------------------------------------------------------------
 # DEF
 # ----------------------------------------------------------------------------
@@ -255,6 +262,42 @@ def read_net(words, design):
 
 
 # ----------------------------------------------------------------------------
+# Standard cells
+# ----------------------------------------------------------------------------
+
+PHYSICAL_CLASSES = ("CORE WELLTAP", "CORE SPACER", "ENDCAP")
+
+# Input errors that fail a check as unreadable
+LAYOUT_ERRORS = (ParseError, OSError, KeyError, ValueError, IndexError, TypeError)
+
+
+def standard_cells(design, masters):
+    """Placed logic cells: no macros, taps, fill or decap."""
+    cells = {}
+    for name, component in design["components"].items():
+        master = masters.get(component["master"])
+        if master is None:
+            raise ParseError(f"no LEF for {component['master']} ({name})")
+        cell_class = master["class"] or ""
+        if cell_class.startswith("BLOCK") or cell_class.startswith(PHYSICAL_CLASSES):
+            continue
+        cells[name] = component["master"]
+    return cells
+
+
+def read_standard_cells(path, masters):
+    cells = standard_cells(read_def(path), masters)
+    if not cells:
+        raise ParseError(f"{path}: no standard cells")
+    return cells
+
+
+def area(masters, master):
+    width, height = masters[master]["size"]
+    return width * height
+
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -269,6 +312,15 @@ class Report:
             self.passed += 1
         else:
             self.failed += 1
+
+    def read_failure(self, error):
+        self.item("read", False, f"{type(error).__name__}: {error}")
+
+    def finish(self, name):
+        """Prints the counts and the verdict line, and returns the exit status."""
+        print(f"{self.passed} passed, {self.failed} failed")
+        print(name + " " + ("FAIL" if self.failed else "PASS"))
+        return 1 if self.failed else 0
 
 
 def component_box(component, masters, dbu):
@@ -586,9 +638,7 @@ def main():
             platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
             lefs = [os.path.join(platform, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
             lefs += [os.path.join(platform, f"{m}.lef") for m in (TEMPLATE_MASTER, REGFILE_MASTER)]
-        masters = {}
-        for lef in lefs:
-            read_lef(lef, masters)
+        masters = read_lefs(lefs)
         with open(args.settings) as handle:
             settings = handle.read()
         plan = read_def(args.floorplan_def)
@@ -601,7 +651,7 @@ def main():
         check_layers(report, placed, settings)
         check_chains(report, placed, masters, chains)
     except (ParseError, OSError, KeyError, ValueError, IndexError) as error:
-        report.item("read", False, f"{type(error).__name__}: {error}")
+        report.read_failure(error)
 
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0

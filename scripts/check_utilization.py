@@ -9,8 +9,8 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import ParseError, Report, check_outline, read_def, read_lef  # noqa: E402
-from hold_buffers import area, standard_cells  # noqa: E402
+from check_floorplan import (LAYOUT_ERRORS, ParseError, Report, area, check_outline, read_def,  # noqa: E402
+                             read_lefs, standard_cells)
 
 
 def core_box(design):
@@ -33,9 +33,7 @@ def main():
 
     report = Report()
     try:
-        masters = {}
-        for lef in args.lef:
-            read_lef(lef, masters)
+        masters = read_lefs(args.lef)
         plan = read_def(args.floorplan_def)
         final = read_def(args.layout)
 
@@ -56,12 +54,10 @@ def main():
         utilization = 100.0 * (final_cells + macro_area) / core_area
         print(f"INFO final utilization: {utilization:.2f} % (cells {final_cells:.0f} um2, macros {macro_area:.0f} um2,"
               f" core {core_area:.0f} um2); cell area {100.0 * (final_cells / plan_cells - 1):+.1f} % from the floorplan")
-    except (ParseError, OSError, KeyError, ValueError, IndexError, TypeError) as error:
-        report.item("read", False, f"{type(error).__name__}: {error}")
+    except LAYOUT_ERRORS as error:
+        report.read_failure(error)
 
-    print(f"{report.passed} passed, {report.failed} failed")
-    print("check_utilization " + ("FAIL" if report.failed else "PASS"))
-    return 1 if report.failed else 0
+    return report.finish("check_utilization")
 
 
 if __name__ == "__main__":

@@ -112,7 +112,7 @@ def main():
             lines.append(summary_format.format(corner, clock, sinks, listed, f"{mean:.1f}", f"{insertion:.1f}",
                                                f"{skew:.1f}", f"{listed_skew:.1f}"))
     except (ParseError, OSError, ValueError) as error:
-        report.item("read", False, f"{type(error).__name__}: {error}")
+        report.read_failure(error)
 
     verdict = "clock_report " + ("FAIL" if report.failed else "PASS")
     lines.append("")

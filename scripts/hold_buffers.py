@@ -12,34 +12,13 @@ import sys
 from collections import Counter
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import ParseError, Report, read_def, read_lef  # noqa: E402
+from check_floorplan import LAYOUT_ERRORS, Report, area, read_lefs, read_standard_cells  # noqa: E402
 
 MAX_SHARE_PCT = 10.0
 
 # Hold repair names each buffer it inserts from the base name "hold" and a
 # number (repair_timing -hold)
 HOLD_PATTERNS = ["hold*"]
-
-PHYSICAL_CLASSES = ("CORE WELLTAP", "CORE SPACER", "ENDCAP")
-
-
-def standard_cells(design, masters):
-    """Placed logic cells: no macros, taps, fill or decap."""
-    cells = {}
-    for name, component in design["components"].items():
-        master = masters.get(component["master"])
-        if master is None:
-            raise ParseError(f"no LEF for {component['master']} ({name})")
-        cell_class = master["class"] or ""
-        if cell_class.startswith("BLOCK") or cell_class.startswith(PHYSICAL_CLASSES):
-            continue
-        cells[name] = component["master"]
-    return cells
-
-
-def area(masters, master):
-    width, height = masters[master]["size"]
-    return width * height
 
 
 def main():
@@ -53,13 +32,8 @@ def main():
 
     report = Report()
     try:
-        masters = {}
-        for lef in args.lef:
-            read_lef(lef, masters)
-        design = read_def(args.layout)
-        cells = standard_cells(design, masters)
-        if not cells:
-            raise ParseError(f"{args.layout}: no standard cells")
+        masters = read_lefs(args.lef)
+        cells = read_standard_cells(args.layout, masters)
 
         total_area = sum(area(masters, master) for master in cells.values())
         hold = {name: master for name, master in cells.items()
@@ -79,12 +53,10 @@ def main():
         report.item("hold buffer area", share <= args.max_share_pct,
                     f"{share:.2f} % ({len(hold)} cells named {' '.join(patterns)}, {hold_area:.1f} um2 of "
                     f"{total_area:.1f} um2; limit {args.max_share_pct:g} %)")
-    except (ParseError, OSError, KeyError, ValueError, IndexError, TypeError) as error:
-        report.item("read", False, f"{type(error).__name__}: {error}")
+    except LAYOUT_ERRORS as error:
+        report.read_failure(error)
 
-    print(f"{report.passed} passed, {report.failed} failed")
-    print("hold_buffers " + ("FAIL" if report.failed else "PASS"))
-    return 1 if report.failed else 0
+    return report.finish("hold_buffers")
 
 
 if __name__ == "__main__":

@@ -7,13 +7,11 @@
 import argparse
 import os
 import re
-import shlex
-import subprocess
 import sys
-import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import ParseError, Report, read_chains  # noqa: E402
+from simulation import add_arguments, check_verdict, simulate  # noqa: E402
 
 CHAIN_COUNT = 8
 EXTRA_CYCLES = 48
@@ -82,18 +80,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True)
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--simulate", required=True, help="simulator command, run with -f FILES")
-    parser.add_argument("--testbench", default="tests/scan/scan_shift_tb.sv")
-    parser.add_argument("--macro-model", action="append", default=[])
-    parser.add_argument("--kit-models", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
-                                                            "platforms", "asap7", "verilog", "stdcell"))
-    parser.add_argument("--timeout", type=int, default=1800)
+    add_arguments(parser, testbench="tests/scan/scan_shift_tb.sv", timeout=1800)
     args = parser.parse_args()
 
     report = Report()
     os.makedirs(args.out, exist_ok=True)
-    log_path = os.path.join(args.out, "sim.log")
     try:
         for path in [args.netlist, args.testbench] + args.macro_model:
             if not os.path.isfile(path):
@@ -104,28 +95,9 @@ def main():
         lengths = write_chain_order(chains, os.path.join(args.out, "scan_chain_order.svh"))
         kit_models, vt_copies = write_vt_copies(args.kit_models, args.out)
 
-        file_list = os.path.join(args.out, "files.f")
-        with open(file_list, "w") as handle:
-            handle.write(f"+incdir+{args.out}\n")
-            for path in kit_models + vt_copies + args.macro_model + [args.netlist, args.testbench]:
-                handle.write(path + "\n")
+        files = kit_models + vt_copies + args.macro_model + [args.netlist, args.testbench]
+        log_lines = simulate(report, args.simulate, files, args.out, args.timeout, include_dirs=[args.out])
 
-        command = shlex.split(args.simulate) + ["-f", file_list]
-        print("INFO command: " + " ".join(command))
-        start = time.time()
-        with open(log_path, "w") as log:
-            try:
-                status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT,
-                                        timeout=args.timeout).returncode
-            except subprocess.TimeoutExpired:
-                status = None
-        elapsed = time.time() - start
-        report.item("simulation", status == 0,
-                    f"exit status {status if status is not None else 'none, timed out'} after {elapsed:.0f} s,"
-                    f" log {log_path}")
-
-        with open(log_path, errors="replace") as handle:
-            log_lines = [line.rstrip("\n") for line in handle]
         found = {}
         for line in log_lines:
             match = CHAIN_LINE.match(line.strip())
@@ -144,15 +116,11 @@ def main():
             report.item(f"chain {index}", ok,
                         f"length {length}, scan_out {out_checks - out_errors} of {out_checks} cycles right,"
                         f" flops in list order {flop_checks - flop_errors} of {flop_checks} right")
-        verdicts = [line for line in log_lines if line.startswith("SCAN SHIFT ")]
-        report.item("testbench verdict", verdicts == ["SCAN SHIFT PASS"],
-                    verdicts[-1] if verdicts else "no verdict line in the log")
+        check_verdict(report, log_lines, "SCAN SHIFT")
     except (ParseError, OSError, ValueError, IndexError) as error:
-        report.item("read", False, f"{type(error).__name__}: {error}")
+        report.read_failure(error)
 
-    print(f"{report.passed} passed, {report.failed} failed")
-    print("scan_shift_sim " + ("FAIL" if report.failed else "PASS"))
-    return 1 if report.failed else 0
+    return report.finish("scan_shift_sim")
 
 
 if __name__ == "__main__":

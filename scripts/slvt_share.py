@@ -10,8 +10,7 @@ import sys
 from collections import Counter
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import ParseError, Report, read_def, read_lef  # noqa: E402
-from hold_buffers import standard_cells  # noqa: E402
+from check_floorplan import LAYOUT_ERRORS, Report, read_lefs, read_standard_cells  # noqa: E402
 
 MAX_SLVT_PCT = 35.0
 VT_SUFFIXES = [("_SL", "SLVT"), ("_L", "LVT"), ("_R", "RVT")]
@@ -33,13 +32,8 @@ def main():
 
     report = Report()
     try:
-        masters = {}
-        for lef in args.lef:
-            read_lef(lef, masters)
-        design = read_def(args.layout)
-        cells = standard_cells(design, masters)
-        if not cells:
-            raise ParseError(f"{args.layout}: no standard cells")
+        masters = read_lefs(args.lef)
+        cells = read_standard_cells(args.layout, masters)
 
         classes = Counter(vt_class(master) for master in cells.values())
         print("INFO threshold classes: " + ", ".join(f"{name} {count}" for name, count in sorted(classes.items())))
@@ -47,12 +41,10 @@ def main():
         report.item("SLVT share", share <= args.max_slvt_pct,
                     f"{share:.2f} % of {len(cells)} cells without taps, fill and decap"
                     f" (limit {args.max_slvt_pct:g} %)")
-    except (ParseError, OSError, KeyError, ValueError, IndexError, TypeError) as error:
-        report.item("read", False, f"{type(error).__name__}: {error}")
+    except LAYOUT_ERRORS as error:
+        report.read_failure(error)
 
-    print(f"{report.passed} passed, {report.failed} failed")
-    print("slvt_share " + ("FAIL" if report.failed else "PASS"))
-    return 1 if report.failed else 0
+    return report.finish("slvt_share")
 
 
 if __name__ == "__main__":

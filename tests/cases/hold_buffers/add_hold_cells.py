@@ -10,8 +10,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "scripts"))
-from check_floorplan import read_def, read_lef  # noqa: E402
-from hold_buffers import area, standard_cells  # noqa: E402
+from check_floorplan import area, read_def, read_lefs, standard_cells  # noqa: E402
 
 BUFFER = "BUFx2_ASAP7_75t_R"
 
@@ -24,9 +23,7 @@ def main():
     parser.add_argument("--share-pct", type=float, default=12.0)
     args = parser.parse_args()
 
-    masters = {}
-    for lef in args.lef:
-        read_lef(lef, masters)
+    masters = read_lefs(args.lef)
     design = read_def(args.source)
     cells = standard_cells(design, masters)
     cell_area = sum(area(masters, master) for master in cells.values())
