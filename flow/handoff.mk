@@ -69,17 +69,21 @@ $(HANDOFF_DIR)/$(TOP)_ff.lib $(HANDOFF_DIR)/$(TOP)_ff.spef &: $(CORNER_INPUTS) \
 # Constraints, scan chains and clock report
 # ----------------------------------------------------------------------------
 
-$(HANDOFF_DIR)/$(TOP)_func.sdc: $(LAYOUT_SDC) | $(HANDOFF_DIR)
-	cp $< $@
+# Written by the layout tool from each mode's constraints on the built tree,
+# with the port budgets' clock arrivals as figures
+$(HANDOFF_DIR)/$(TOP)_func.sdc: $(CORNER_INPUTS) $(LAYOUT_SDC) | $(HANDOFF_DIR)/$(TOP)_ff.lib
+	$(call handoff_session,func)
 
-$(HANDOFF_DIR)/$(TOP)_shift.sdc: $(SHIFT_SDC) | $(HANDOFF_DIR)
-	cp $< $@
+$(HANDOFF_DIR)/$(TOP)_shift.sdc: $(CORNER_INPUTS) $(SHIFT_SDC) | $(HANDOFF_DIR)/$(TOP)_func.sdc
+	$(call handoff_session,shift)
 
 $(HANDOFF_DIR)/scan_chains.txt: $(LAYOUT_DIR)/scan_chains.txt | $(HANDOFF_DIR)
 	cp $< $@
 
-# An existing report is taken as it is, and its verdict is shown
-$(HANDOFF_DIR)/clock_report.txt: | $(HANDOFF_DIR)
-	@test -f $(CHECKS_DIR)/clock_report.txt || $(CHECKS_MAKE) check-clock
+# The clock report of the final database with its extracted wires. A
+# failing report is written all the same, and its verdict is shown.
+$(HANDOFF_DIR)/clock_report.txt: $(HANDOFF_DB) $(HANDOFF_DIR)/$(TOP)_ss.spef
+	@rm -f $(CHECKS_DIR)/clock_report.txt
+	-@$(CHECKS_MAKE) check-clock CLOCK_DB=$(HANDOFF_DB) CLOCK_WIRES=$(HANDOFF_DIR)/$(TOP)_ss.spef
 	cp $(CHECKS_DIR)/clock_report.txt $@
 	@grep "^clock_report " $@

@@ -10,10 +10,12 @@ set handoff_dir $::env(HANDOFF_DIR)
 set database    [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "$layout_dir/final.odb"}]
 
 switch -- $step {
-  abstract { set step_libs {} }
-  ss       { set step_libs $slow_libs }
-  ff       { set step_libs $fast_libs }
-  default  { error "unknown hand-off step $step" }
+  abstract    { set step_libs {} }
+  ss          { set step_libs $slow_libs }
+  ff          { set step_libs $fast_libs }
+  func        { set step_libs $slow_libs }
+  shift       { set step_libs $slow_libs }
+  default     { error "unknown hand-off step $step" }
 }
 
 # ----------------------------------------------------------------------------
@@ -36,6 +38,22 @@ read_db $database
 if {$step eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $handoff_dir/$top_module.lef
   write_verilog -remove_cells [concat $tap_master $filler_cells] $handoff_dir/$top_module.v
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Constraints with the tree's arrivals in figures
+# ----------------------------------------------------------------------------
+
+# The port budgets of each mode count from the clock's mean arrival at the
+# port registers. The views take them as plain figures from the built tree
+# and the slow corner's parasitics, so the chip reads them without the
+# budget helper. One session serves each mode.
+if {$step in {func shift}} {
+  read_spef $handoff_dir/${top_module}_ss.spef
+  set ::clock_tree_built 1
+  read_sdc [dict get [list func $sdc_file shift $shift_sdc] $step]
+  write_sdc -no_timestamp $handoff_dir/${top_module}_$step.sdc
   exit
 }
 

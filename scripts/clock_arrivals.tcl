@@ -5,8 +5,8 @@
 
 # One session per corner, so that each pin property holds that corner's
 # times. Environment: CLOCK_DB (.odb or .def), CLOCK_CORNER (ss or ff),
-# CLOCK_ARRIVALS (the table written), CLOCK_PARASITICS (placement or
-# global_routing).
+# CLOCK_ARRIVALS (the table written), CLOCK_PARASITICS (placement,
+# global_routing, or the path of an extracted .spef file).
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
@@ -47,7 +47,11 @@ set_layer_rc -layer M9 -resistance $m9_resistance
 if {[info exists clock_wire_layer]} {
   set_wire_rc -clock -layer $clock_wire_layer
 }
-estimate_parasitics -$parasitics
+if {[file extension $parasitics] eq ".spef"} {
+  read_spef $parasitics
+} else {
+  estimate_parasitics -$parasitics
+}
 
 # ----------------------------------------------------------------------------
 # Sinks
