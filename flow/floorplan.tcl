@@ -159,6 +159,34 @@ foreach {first second third fourth} $banks {
   set x [next_x [expr {[put_macro $third $x $core_lly R0] + $group_gap}]]
 }
 
+# The register file's signal pins on M4 stand 24 nm from its supply stripes
+# at the same height. Where a pin lies on an M5 track, the router drops a
+# via on it whose M4 enclosure breaks the spacing to the stripe, some 700
+# markers a macro. Each such macro moves right until its pins lie between
+# the tracks, where the mirrored macros already have them.
+set m5_grid   [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_origin [lindex [$m5_grid getGridX] 0]
+set m5_pitch  [expr {[lindex [$m5_grid getGridX] 1] - $m5_origin}]
+set wanted    [expr {round($regfile_track_offset * $dbu)}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $regfile_master} {
+    continue
+  }
+  set pin [[$inst findITerm $regfile_probe_pin] getBBox]
+  set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set offset [expr {($centre - $m5_origin) % $m5_pitch}]
+  if {$offset != $wanted} {
+    set shift [expr {($wanted - $offset + $m5_pitch) % $m5_pitch}]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + $shift}] $y
+    $inst setPlacementStatus FIRM
+    incr moved
+  }
+}
+puts "Floorplan: $moved register file macros moved off the M5 tracks"
+
 foreach entry $placed_macros {
   lassign $entry inst x y orient
   puts [format "Macro %-40s %-20s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orient]

@@ -27,42 +27,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
 # ----------------------------------------------------------------------------
-# Pin access of the register files
-# ----------------------------------------------------------------------------
-
-# The register file's signal pins on M4 stand 24 nm from its supply stripes
-# at the same height. Where a pin lies on an M5 track, the router drops a
-# via on it whose M4 enclosure breaks the spacing to the stripe, some 700
-# markers a macro. Each such macro moves right until its pins lie between
-# the tracks, where the mirrored macros already have them.
-set block     [ord::get_db_block]
-set dbu       [$block getDbUnitsPerMicron]
-set m5_grid   [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
-set m5_origin [lindex [$m5_grid getGridX] 0]
-set m5_pitch  [expr {[lindex [$m5_grid getGridX] 1] - $m5_origin}]
-set wanted    [expr {round($regfile_track_offset * $dbu)}]
-set moved 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $regfile_master} {
-    continue
-  }
-  set pin [[$inst findITerm [lindex $regfile_probe_pin 0]] getBBox]
-  set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set offset [expr {($centre - $m5_origin) % $m5_pitch}]
-  if {$offset != $wanted} {
-    set shift [expr {($wanted - $offset + $m5_pitch) % $m5_pitch}]
-    lassign [$inst getLocation] x y
-    set status [$inst getPlacementStatus]
-    $inst setPlacementStatus PLACED
-    $inst setLocation [expr {$x + $shift}] $y
-    $inst setPlacementStatus $status
-    incr moved
-  }
-}
-puts "Route: $moved register file macros moved off the M5 tracks"
-detailed_placement
-
-# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 

@@ -59,6 +59,11 @@ set context_pattern     {*context*}
 set template_count      5
 set regfile_count       12
 
+# Offset of the register file pins from the M5 tracks, in microns, that of
+# the mirrored macros
+set regfile_track_offset 0.032
+set regfile_probe_pin    {rdata_out[0]}
+
 # Horizontal layout of the south edge, in microns.  Row pieces under 14 um
 # beside a macro get no taps but their end caps.
 set edge_band           14.04
@@ -199,11 +204,6 @@ set ring_delay_limit    30
 # keeps less back because its crossings over the result banks, between the
 # power straps, are the only edges that overflowed at 0.25 and 0.15.
 set route_adjustments   {M2-M7 0.25 M6 0.10}
-
-# Offset of the register file pins from the M5 tracks, in microns, that of
-# the mirrored macros
-set regfile_track_offset 0.032
-set regfile_probe_pin    {rdata_out[0]}
 
 # ----------------------------------------------------------------------------
 # Fill
