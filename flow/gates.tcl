@@ -112,9 +112,12 @@ proc check_constraint_gaps {label} {
 
 # Every macro inside the core, on the manufacturing grid and the macro
 # column grid, with its pins on M4 tracks, in an allowed orientation, and
-# clear of the other macros and of every placement blockage
+# clear of the other macros and of every placement blockage. A register
+# file may stand off the column grid where that puts its pins at their
+# offset from the M5 tracks.
 proc check_macros {} {
   global macro_x_step macro_orientations pin_hor_layer
+  global regfile_master regfile_probe_pin regfile_track_offset
   set block  [ord::get_db_block]
   set tech   [[ord::get_db] getTech]
   set dbu    [$block getDbUnitsPerMicron]
@@ -125,6 +128,10 @@ proc check_macros {} {
   foreach y [[$block findTrackGrid [$tech findLayer $pin_hor_layer]] getGridY] {
     dict set tracks $y 1
   }
+  set m5_x      [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+  set m5_origin [lindex $m5_x 0]
+  set m5_pitch  [expr {[lindex $m5_x 1] - $m5_origin}]
+  set wanted    [expr {round($regfile_track_offset * $dbu)}]
 
   set macros {}
   foreach inst [$block getInsts] {
@@ -152,7 +159,14 @@ proc check_macros {} {
     if {$x % $grid || $y % $grid} {
       lappend faults "$name origin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] is off the manufacturing grid"
     }
-    if {$x % $column} {
+    if {[[$inst getMaster] getName] eq $regfile_master} {
+      set pin_box [[$inst findITerm $regfile_probe_pin] getBBox]
+      set offset  [expr {(([$pin_box xMin] + [$pin_box xMax]) / 2 - $m5_origin) % $m5_pitch}]
+      if {$offset != $wanted} {
+        lappend faults "$name pin $regfile_probe_pin stands [expr {double($offset) / $dbu}] um from the\
+          M5 tracks, wanted $regfile_track_offset um"
+      }
+    } elseif {$x % $column} {
       lappend faults "$name x [expr {double($x) / $dbu}] is off the $macro_x_step um macro grid"
     }
     if {[$inst getOrient] ni $macro_orientations} {
