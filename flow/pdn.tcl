@@ -32,8 +32,11 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 # Core grid
 # ----------------------------------------------------------------------------
 
-# M7 carries only short straps that join M6 to the M8 mesh, since M6 and M8
-# run the same way
+# M7 straps join M6 to the M8 mesh, since M6 and M8 run the same way. Their
+# 5.4 um pitch, and the M8 and M9 pitch of 10.8 um, keep the drop from the
+# result banks to the supply pins short: at twice those pitches the thin M6,
+# M7 and M8 runs between the banks and the nearest M9 strap took 3.4% on VDD
+# and 4.0% on VSS.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins

@@ -94,9 +94,9 @@ set ground_net          VSS
 set rail_width          0.018
 set m5_strap            {width 0.12   spacing 0.072 pitch 5.4  offset 2.7}
 set m6_strap            {width 0.16   spacing 0.096 pitch 5.4  offset 2.7}
-set m7_strap            {width 0.544  spacing 0.48  pitch 10.8 offset 5.4}
-set m8_strap            {width 1.6    spacing 1.6   pitch 21.6 offset 5.4}
-set m9_strap            {width 1.6    spacing 1.6   pitch 21.6 offset 10.8}
+set m7_strap            {width 0.544  spacing 0.48  pitch 5.4  offset 2.7}
+set m8_strap            {width 1.8    spacing 3.6   pitch 10.8 offset 5.4}
+set m9_strap            {width 1.8    spacing 3.6   pitch 10.8 offset 5.4}
 set macro_m5_strap      {width 0.312  spacing 0.12  pitch 2.16 offset 0.54}
 set cut_pitch_m6_m7     {0.34 0.08}
 set cut_pitch_m8_m9     0.114
