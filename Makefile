@@ -141,12 +141,15 @@ ci: test-model signoff-function layout check-flow-faults equiv-placed signoff-ea
 
 SIGNOFF_OUT := build/signoff/$(TOP)
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 # The own checks read the final netlist and database, the clock report with
 # the extracted wires of the hand-off's slow corner
 signoff: backend $(HANDOFF_DIR)/$(TOP)_ss.spef
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks-own SCAN_NETLIST=build/layout/final.v CLOCK_DB=build/layout/final.odb \
 	    CLOCK_WIRES=$(HANDOFF_DIR)/$(TOP)_ss.spef || status=1; \
 	exit $$status
