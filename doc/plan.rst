@@ -484,7 +484,9 @@ written in its commit.
 
 The interface specification and a Python reference model come before the RTL. The top-level
 testbench is self-checking and written from the specification. Its runs are listed below, and
-take under 40 seconds together.
+take under 40 seconds together. The testbench drives inputs at the falling clock edge and samples
+outputs just before the rising one, in the clock's own time steps, because every time step
+evaluates the whole design and the join state's clock gates dominate the run time.
 
 ======================  ==========================================================================
 Run                     Covers
@@ -507,7 +509,8 @@ Run                     Covers
                         access in the first cycle after it
 ``test=edges``          One packet after idle and after reset, zero to four lookups, window edges,
                         short and abandoned headers, a short header in a buffer that held a long
-                        one, beats without ``hdr_first``
+                        one, beats without ``hdr_first``, every key byte taken from every window
+                        byte with a full mask
 ``test=reuse``          The protocol models' counterexamples: a slot answered but not yet captured
                         is not reused, a tag from before a core reset after the drain, a tag of the
                         next generation, lookup enables of all 64 profiles

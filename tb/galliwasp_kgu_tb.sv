@@ -131,8 +131,6 @@ module galliwasp_kgu_tb;
   string  test_name;
   int     seed;
   real    clock_period_ns;
-  real    drive_delay_ns;
-  real    sample_delay_ns;
   real    ring_period_ns;
   real    limit_us;
   int     error_count;
@@ -141,6 +139,7 @@ module galliwasp_kgu_tb;
   int     startup_drain;
   longint edge_number;
   longint ring_edge_number;
+  logic   core_pin_request;
   event   core_sampled;
   event   ring_sampled;
   logic   run_finished;
@@ -175,36 +174,6 @@ module galliwasp_kgu_tb;
   function automatic logic chance(input int percent);
     return $urandom_range(0, 99) < percent;
   endfunction
-
-  // ==========================================================================
-  // Clocks
-  // ==========================================================================
-
-  task automatic run_core_clock();
-    int  period_ps;
-    real high_ns;
-    real low_ns;
-    period_ps = int'(clock_period_ns * 1000.0);
-    high_ns   = real'(period_ps / 2) / 1000.0;
-    low_ns    = real'(period_ps - period_ps / 2) / 1000.0;
-    forever begin
-      #(low_ns);
-      clk = 1'b1;
-      #(high_ns);
-      clk = 1'b0;
-    end
-  endtask
-
-  // The ring clock starts out of phase with the core clock; the two are asynchronous
-  task automatic run_ring_clock();
-    #(3.31);
-    forever begin
-      #(ring_period_ns / 2.0);
-      ring_clk = 1'b1;
-      #(ring_period_ns / 2.0);
-      ring_clk = 1'b0;
-    end
-  endtask
 
   // ==========================================================================
   // Header source
@@ -1233,6 +1202,8 @@ module galliwasp_kgu_tb;
     end
     if (rsp_valid)
       responses_sent = responses_sent + 1;
+
+    rst_n = core_pin_request;
   endtask
 
   task automatic core_sample();
@@ -1250,8 +1221,8 @@ module galliwasp_kgu_tb;
       else
         core_reset_rise(e);
     end
-    // The ring reset pin moves on the ring clock, so the first core edge that sees it may be
-    // the one before this sample. A change exactly at that edge is taken the later way for
+    // The ring reset pin moves on the ring clock and is first seen at this edge, unless it
+    // moved in the time step of the edge before. Such a change is taken the later way for
     // the fall and the earlier way for the rise, so that no race gives a false mismatch.
     if (ring_rst_n !== core_ring_pin_level) begin
       core_ring_pin_level = ring_rst_n;
@@ -1354,16 +1325,28 @@ module galliwasp_kgu_tb;
       res_ready_high_since = e + 1;
   endtask
 
+  // Inputs change at the falling edge and are sampled just before the rising edge, in the
+  // clock's own time steps. Each time step evaluates the whole design, so none is added.
   task automatic run_core_side();
+    int  period_ps;
+    real high_ns;
+    real low_ns;
+    period_ps = int'(clock_period_ns * 1000.0);
+    high_ns   = real'(period_ps / 2) / 1000.0;
+    low_ns    = real'(period_ps - period_ps / 2) / 1000.0;
     forever begin
-      @(posedge clk);
+      #(low_ns);
+      if (edge_number > 0)
+        core_sample();
+      clk          = 1'b1;
       edge_number  = edge_number + 1;
       core_edge_ns = $realtime;
-      #(drive_delay_ns);
+      if (edge_number > 1)
+        -> core_sampled;
+
+      #(high_ns);
+      clk = 1'b0;
       core_drive();
-      #(sample_delay_ns - drive_delay_ns);
-      core_sample();
-      -> core_sampled;
     end
   endtask
 
@@ -1667,15 +1650,21 @@ module galliwasp_kgu_tb;
     ring_expect = x;
   endtask
 
+  // The ring clock starts out of phase with the core clock; the two are asynchronous
   task automatic run_ring_side();
+    #(3.31);
     forever begin
-      @(posedge ring_clk);
+      #(ring_period_ns / 2.0);
+      if (ring_edge_number > 0)
+        ring_sample();
+      ring_clk         = 1'b1;
       ring_edge_number = ring_edge_number + 1;
-      #(2.0);
+      if (ring_edge_number > 1)
+        -> ring_sampled;
+
+      #(ring_period_ns / 2.0);
+      ring_clk = 1'b0;
       ring_drive();
-      #(6.0);
-      ring_sample();
-      -> ring_sampled;
     end
   endtask
 
@@ -1691,8 +1680,8 @@ module galliwasp_kgu_tb;
     repeat (count) @(ring_sampled);
   endtask
 
-  task automatic wait_until_edge(input longint e);
-    while (edge_number < e)
+  task automatic wait_past_edge(input longint e);
+    while (edge_number <= e)
       @(core_sampled);
   endtask
 
@@ -1704,12 +1693,7 @@ module galliwasp_kgu_tb;
 
   task automatic wait_handover_settled();
     wait_ring_idle();
-    wait_until_edge(last_handover_core_edge + HANDOVER_CYCLES + 2);
-  endtask
-
-  task automatic at_core_drive_point();
-    @(posedge clk);
-    #(drive_delay_ns + 0.001);
+    wait_past_edge(last_handover_core_edge + HANDOVER_CYCLES + 2);
   endtask
 
   task automatic ring_write(input logic [15:0] address, input logic [31:0] values [$]);
@@ -1753,9 +1737,20 @@ module galliwasp_kgu_tb;
     return value;
   endfunction
 
+  // Full masks, key byte i from window byte (i + address) mod WINDOW_BYTES, so that
+  // WINDOW_BYTES lines at consecutive addresses take every key byte from every window byte
+  function automatic logic [639:0] sweep_template(input logic [639:0] line, input int address);
+    logic [639:0] value;
+    value = line;
+    for (int i = 0; i < 40; i++)
+      value[15*i +: 15] = {8'hff, 7'((i + address) % WINDOW_BYTES)};
+    return value;
+  endfunction
+
   localparam int TEMPLATE_RANDOM  = 0;
   localparam int TEMPLATE_CLEARED = 1;
   localparam int TEMPLATE_EDGES   = 2;
+  localparam int TEMPLATE_SWEEP   = 3;
 
   function automatic void push_template_frames(input int profile, input int lookup,
                                                input logic [639:0] value);
@@ -1821,6 +1816,7 @@ module galliwasp_kgu_tb;
     case (source)
       TEMPLATE_CLEARED: value = value & template_current[profile * 4 + lookup];
       TEMPLATE_EDGES:   value = edge_template(value, lookup);
+      TEMPLATE_SWEEP:   value = sweep_template(value, profile * 4 + lookup);
       default: ;
     endcase
     push_template_frames(profile, lookup, value);
@@ -1884,11 +1880,10 @@ module galliwasp_kgu_tb;
     wait_ring_cycles(3);
     if (startup_drain != DRAIN_DEFAULT)
       set_register_body(REG_DRAIN, startup_drain);
-    at_core_drive_point();
-    rst_n = 1'b1;
+    core_pin_request = 1'b1;
     for (int p = 0; p < profiles; p++)
       program_profile_body(p, mask);
-    wait_until_edge(drain_end + DRAIN_SLACK + 2);
+    wait_past_edge(drain_end + DRAIN_SLACK + 2);
   endtask
 
   task automatic send_packet_body(input int profile, input int beats);
@@ -1901,8 +1896,7 @@ module galliwasp_kgu_tb;
   task automatic core_reset_body(input int cycles, input logic tail_first);
     response_hold = 1'b1;
     wait_cycles(1);
-    at_core_drive_point();
-    rst_n = 1'b0;
+    core_pin_request = 1'b0;
     wait_cycles(cycles);
     traffic_on = 1'b0;
     beat_queue.delete();
@@ -1915,8 +1909,7 @@ module galliwasp_kgu_tb;
 
     // Responses at every edge until the reset ends and at that edge, then the late ones
     responses_forced = RELEASE_EDGES + 1;
-    at_core_drive_point();
-    rst_n = 1'b1;
+    core_pin_request = 1'b1;
     wait_cycles(3);
     response_hold = 1'b0;
 
@@ -2283,7 +2276,7 @@ module galliwasp_kgu_tb;
     push_header(0, random64(), 1, 0);
     while (request_queue.size() > 0 || beat_queue.size() > 0)
       @(core_sampled);
-    schedule_response(edge_number + 2, {generation_of(first) + 4'd1, 2'd0, 8'(first % CONTEXTS),
+    schedule_response(edge_number + 1, {generation_of(first) + 4'd1, 2'd0, 8'(first % CONTEXTS),
                                         2'b01, random64() | 64'h1});
     wait_quiet(8000);
     check_counters();
@@ -2311,7 +2304,7 @@ module galliwasp_kgu_tb;
     while (request_queue.size() > 0 || beat_queue.size() > 0)
       @(core_sampled);
     wait_cycles(50);
-    schedule_response(edge_number + 2, {generation_of(first), 2'd0, 8'(first % CONTEXTS), 2'b01,
+    schedule_response(edge_number + 1, {generation_of(first), 2'd0, 8'(first % CONTEXTS), 2'b01,
                                         random64() | 64'h1});
     wait_quiet(8000);
     check_counters();
@@ -2321,7 +2314,7 @@ module galliwasp_kgu_tb;
       ring_write(REG_LOOKUP_ENABLE, '{{18'b0, 6'(p), 4'b0, 4'(p % 15 + 1)}});
     while (ring_words.size() > 0 || frame_active)
       @(ring_sampled);
-    wait_until_edge(last_handover_core_edge + HANDOVER_CYCLES + 2);
+    wait_past_edge(last_handover_core_edge + HANDOVER_CYCLES + 2);
     unwritten_allowed = 1'b1;
     latency_min       = 20;
     latency_max       = 200;
@@ -2524,7 +2517,7 @@ module galliwasp_kgu_tb;
     note($sformatf("core reset with %0d handovers taken", handovers_taken));
     core_reset_pulse(12, 1'b1);
     ring_read(REG_TIMEOUT, 2, values);
-    wait_until_edge(drain_end - 2);
+    wait_past_edge(drain_end - 2);
     traffic_on = 1'b1;
     wait_cycles(1500);
 
@@ -2613,6 +2606,9 @@ module galliwasp_kgu_tb;
     finish_traffic(20000);
   endtask
 
+  // Profiles of the crossbar sweep, clear of the unprogrammed profiles in the mixed traffic
+  localparam int SWEEP_PROFILE = 34;
+
   task automatic test_edges();
     start_run(1, 4'hf);
 
@@ -2660,6 +2656,18 @@ module galliwasp_kgu_tb;
     push_beat(random256(), 1'b1, 1'b0, random64(), 6'd4, 0);
     push_header(4, random64(), 1, 0);
     push_header(5, random64(), 3, 1);
+    wait_quiet(5000);
+
+    // Every key byte from every window byte, one header for each profile of the sweep
+    for (int a = 4 * SWEEP_PROFILE; a < 4 * SWEEP_PROFILE + WINDOW_BYTES; a++)
+      queue_template(a / 4, a % 4, TEMPLATE_SWEEP);
+    for (int p = SWEEP_PROFILE; p < SWEEP_PROFILE + WINDOW_BYTES / 4; p++)
+      ring_write(REG_LOOKUP_ENABLE, '{{18'b0, 6'(p), 8'h0f}});
+    while (ring_words.size() > 0 || frame_active)
+      @(ring_sampled);
+    wait_past_edge(last_handover_core_edge + HANDOVER_CYCLES + 2);
+    for (int p = SWEEP_PROFILE; p < SWEEP_PROFILE + WINDOW_BYTES / 4; p++)
+      push_header(p, random64(), 3, 0);
     wait_quiet(5000);
 
     // Every mix at full rate, unprogrammed profiles among them
@@ -2759,12 +2767,13 @@ module galliwasp_kgu_tb;
     startup_drain   = (test_name == "edges") ? DRAIN_DEFAULT : 200;
     void'($urandom(seed));
     ring_period_ns  = 10.0;
-    drive_delay_ns  = clock_period_ns * 0.25;
-    sample_delay_ns = clock_period_ns * 0.75;
     error_count     = 0;
     run_finished    = 1'b0;
     unwritten_allowed = 1'b0;
     reset_request_tag = '0;
+
+    core_pin_request = 1'b0;
+    ring_pin_request = 1'b0;
 
     clk           = 1'b0;
     ring_clk      = 1'b0;
@@ -2787,6 +2796,7 @@ module galliwasp_kgu_tb;
 
     edge_number      = 0;
     ring_edge_number = 0;
+    core_pin_request = 1'b0;
     beat_queue.delete();
     beat_presented   = 1'b0;
     beat_gap_loaded  = 1'b0;
@@ -2932,8 +2942,6 @@ module galliwasp_kgu_tb;
   initial begin
     initialize();
     fork
-      run_core_clock();
-      run_ring_clock();
       run_core_side();
       run_ring_side();
       run_watchdog();
