@@ -127,8 +127,10 @@ report gives at both corners. Every input is assumed driven by ``BUFx4_ASAP7_75t
 output loaded with 10 fF. In shift mode the scan ports have 2 ns each way against the 100 MHz
 tester clock. The modes and the budgets of every port are derived in the plan, section 8.
 
-The block's static IR drop is held within 3% of each rail at the slow corner, fed at its M9
-supply pins. The drop of the chip's own grid up to those pins comes on top.
+The block's static IR drop is held within 3% of each rail at the slow corner, fed over the full
+length of its M9 supply straps, 26 for VDD and 27 for VSS at a 10.8 um pitch. Sign-off read
+1.41% on VDD and 1.29% on VSS. The drop of the chip's own grid up to those straps comes on top,
+so the chip should feed every strap along its length.
 
 
 5. Limits
@@ -159,17 +161,22 @@ Liberty         ``galliwasp_kgu_ss.lib``,         One corner a file. SRAM paths 
 Netlist         ``galliwasp_kgu.v``               Final netlist with scan chains stitched
 SPEF            ``galliwasp_kgu_ss.spef``,        Extracted from the final layout
                 ``galliwasp_kgu_ff.spef``
-SDC             ``galliwasp_kgu_func.sdc``,       The block's constraints by mode
-                ``galliwasp_kgu_shift.sdc``
+SDC             ``galliwasp_kgu_func.sdc``,       The block's constraints by mode, written on
+                ``galliwasp_kgu_shift.sdc``       the built tree, with the port budgets' clock
+                                                  arrivals as figures
 Clock report    ``clock_report.txt``              Insertion and skew at every port register and
-                                                  macro clock pin, at both corners
+                                                  macro clock pin, at both corners, with the
+                                                  extracted wires
 Scan chains     ``scan_chains.txt``               Order of the eight chains, for pattern
                                                   generation
 ==============  ================================  ==============================================
 
 Both Liberty views are written from the functional constraints without their input driving
-cell, so that no arc from the clock port includes that cell's delay. The kit's extraction rules hold one RC model, so the two SPEF files carry the same
-parasitics and the corners differ in their cell libraries only. The Liberty views leave out the
+cell, so that no arc from the clock port includes that cell's delay. The kit's extraction rules
+hold one RC model, so the two SPEF files carry the same parasitics and the corners differ in
+their cell libraries only. The SDC files stand alone: each port budget counts from a named port
+register's clock pin (``-reference_pin``), the register nearest the mean arrival, and the
+written files keep no comments, so the reasons for the exceptions stand in ``constraints/``. The Liberty views leave out the
 path exceptions that end on the synchronizers' first stages. The reset pins ``rst_n`` and
 ``ring_rst_n`` therefore carry an ordinary setup check there, and their bound of one ``clk``
 period must be taken from ``galliwasp_kgu_func.sdc``.

@@ -355,24 +355,25 @@ so it takes the whole 3% on each rail.
 The straps are listed below. Each pitch holds one VDD and one VSS strap. Signals route on M1 to
 M7, so the M7 straps take about a fifth of that layer's tracks, and M8 and M9 carry power alone.
 
-=====  ===========  ==========  =========  ================================================
-Layer  Direction    Width (um)  Pitch (um) Role
-=====  ===========  ==========  =========  ================================================
-M1     horizontal   0.018       0.54       Cell rails, one at each row edge
-M2     horizontal   0.018       0.54       Over the M1 rails
-M5     vertical     0.12        5.4        Rails to M6
-M5     vertical     0.312       2.16       Macro grid, over each macro's M4 supply bars
-M6     horizontal   0.16        5.4        Core straps
-M7     vertical     0.544       5.4        M6 to the M8 mesh
-M8     horizontal   1.8         10.8       Mesh
-M9     vertical     1.8         10.8       Mesh and supply pins
-=====  ===========  ==========  =========  ================================================
+=====  ===========  ==========  ==========  ================================================
+Layer  Direction    Width (um)  Pitch (um)  Role
+=====  ===========  ==========  ==========  ================================================
+M1     horizontal   0.018       0.54        Cell rails, one at each row edge
+M2     horizontal   0.018       0.54        Over the M1 rails
+M5     vertical     0.12        5.4         Rails to M6
+M5     vertical     0.312       2.16        Macro grid, over each macro's M4 supply bars
+M6     horizontal   0.16        5.4         Core straps
+M7     vertical     0.544       5.4         M6 to the M8 mesh
+M8     horizontal   1.8         10.8        Mesh
+M9     vertical     1.8         10.8        Mesh and supply pins
+=====  ===========  ==========  ==========  ================================================
 
 The first grid had M7 at a pitch of 10.8 um and M8 and M9 at 21.6 um, with 1.6 um straps. The
 drop then reached 3.38% on VDD and 3.97% on VSS at the result banks (run r06). Each bank draws
 about 12.7 mA at the drop check's macro power, and most of the drop lay in the thin M6, M7 and
 M8 runs between a bank and the nearest M9 strap, 4 to 10 mV in each. Halving those pitches and
-widening M8 and M9 halves each run.
+widening M8 and M9 halves each run, and the drop fell to 1.41% on VDD and 1.29% on VSS (runs r09
+and r10).
 
 ==================================================  ======================
 Item                                                Value

@@ -21,6 +21,9 @@ r05    8ca59cc   Whole sign-off       +33.6       0          +8.6      0        
 r06    8ca59cc   Whole sign-off       +29.8       0          +4.3      0         0      11,490
 r07    b2e47b3   Timing checks        +31.0       0          +9.9      0         0      10,688
 r08    b07e1f8   Timing checks        +21.1       0          +9.8      0         0      10,688
+r09    3cdc637   Power and IR drop    +3.2        0          +7.8      0         0      10,869
+r10    e174206   Whole sign-off       +61.4       0          +6.3      0         0      10,761
+r11    f5a6f12   Whole sign-off       +61.4       0          +6.3      0         0      10,761
 =====  ========  ===================  ==========  =========  ========  ========  =====  ===========
 
 Runs r04 and r05 ran on a layout whose netlist predates the RTL freeze, with the flow of
@@ -30,6 +33,11 @@ frozen RTL, built from a clean checkout. Its slacks and area are sign-off's, aft
 extraction, and its figures stand in ``runs/signoff.csv``. Runs r07 and r08 ran sign-off's
 slack, clocks and electrical checks alone on routed layouts of later commits; their area is
 the layout tool's.
+
+Run r09 ran sign-off's power and IR drop checks alone on a layout with the new power grid, and
+its slacks and area are the layout tool's. Runs r10 and r11 are whole runs of ``make signoff``,
+r10 on a clean clone with an empty build folder. Both ended SIGNOFF PASS, and r11's figures
+stand in ``runs/signoff.csv``.
 
 Run r01 is the first synthesis at a 64-byte window, whose slack is the synthesis estimate with
 wires and buffering. Runs r02 and r03 use ideal clocks, before the clock tree. The placed
@@ -45,3 +53,6 @@ standard-cell area is the design area less the macros (20,441 and 20,462 um2 in 
 - ``r06_release_build.rst``: the whole sign-off of a clean checkout of the frozen RTL.
 - ``r07_clock_taps.rst``: clock gate copies on their nearest tap, insertion and skew, and the
   scan enable tree's slew (run r08).
+- ``r09_power_grid.rst``: the IR drop at the result banks and the denser power grid.
+- ``r10_first_pass.rst``: the first whole sign-off that passed, and its repeat on the faster
+  testbench (run r11).

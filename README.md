@@ -11,55 +11,58 @@ trip. The block is one flat ASAP7 layout of about 50,000 cells and 17 SRAM macro
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed block of run r08 (M6 and M7 wiring, macros hatched): the five template SRAMs
-on the south edge west of centre, the context store in the middle and the result banks in the
-east half. `doc/placed.png` shows the placed cell density.
+The picture shows the routed block of run r11 (M6 and M7 wiring, macros hatched): the five
+template SRAMs on the south edge west of centre, the context store in the middle and the result
+banks in the east half. `doc/placed.png` shows the placed cell density.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit 52c7eea. The last whole sign-off
-run (run r06, commit 8ca59cc, built from a clean checkout) ended SIGNOFF FAIL with 25 checks
-passed: static IR drop and port skew failed. Commit b2e47b3 then fixed the clock tree's tap
-loading, which cleared the port skew in sign-off's clocks check (run r07), and commit b07e1f8
-repaired the scan enable tree's slew, after which sign-off's slack, clocks and electrical
-checks all pass (run r08). A whole sign-off run on commit b07e1f8 is the next work. Every open item stands in
-`signoff/pending` with its figure.
+The block is **signed off**. Run r11, `make signoff` on commit f5a6f12, ended in
+**SIGNOFF PASS** (28 checks passed, 6 not applicable), and the project's own checks
+all passed. Run r10, on a clean clone of commit e174206 with an empty build folder, was the
+first whole run to pass. The RTL is frozen at commit 52c7eea. `signoff/pending` is empty.
 
 The table below gives each target of the specification against the measured result, with the
-run and commit that made it. Runs are described in `runs/`.
+run and commit that made it. Runs are described in `runs/`, and `runs/signoff.csv` holds the
+figures that run r11 recorded.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 4.00 cycles per packet | 4.0000 | r06 bench `test=workload`, 8ca59cc |
-| Header-to-first-request latency | 8 cycles | 7 | r06 bench `test=workload`, 8ca59cc |
-| Setup at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty | >= 0 | +29.8 ps; +21.1 ps | r06, 8ca59cc; r08, b07e1f8 |
-| Hold at every corner, 8 ps uncertainty | >= 0 | +4.3 ps; +9.8 ps | r06, 8ca59cc; r08, b07e1f8 |
-| Port budgets, both modes | as specified | met (slack and sdc checks) | r06, 8ca59cc |
-| Insertion delay at every flop and macro clock pin, SS | 350 ps | 377.1 ps (miss); 332.6 ps | r06, 8ca59cc; r08, b07e1f8 |
-| Skew, SS | 80 ps | 92.8 ps (miss); 55.6 ps | r06, 8ca59cc; r08, b07e1f8 |
-| Hold buffers | 10% of cell area | 6.07%; 2.76% | r06, 8ca59cc; r08, b07e1f8 |
-| SLVT share | 35% of cells | 6.25%; 3.54% | r06, 8ca59cc; r08, b07e1f8 |
-| Static IR drop per rail, SS | 3% | VDD 3.38%, VSS 3.97% (miss, estimate) | r06, 8ca59cc |
-| DRC, LVS, routing | clean | 0 violations, pass, 0 router markers | r06, 8ca59cc |
-| Cells | about 48,000 | 49,879 synthesized at a 48-byte window | r06, 8ca59cc |
+| Throughput | 4.00 cycles per packet | 4.0000 | r11 bench `test=workload`, f5a6f12 |
+| Header-to-first-request latency | 8 cycles | 7 | r11 bench `test=workload`, f5a6f12 |
+| Setup at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty | >= 0 | +61.4 ps | r11, f5a6f12 |
+| Hold at every corner, 8 ps uncertainty | >= 0 | +6.3 ps (FF) | r11, f5a6f12 |
+| Port budgets, both modes | as specified | met (slack, sdc and clocks checks; port skew 23.1 ps) | r11, f5a6f12 |
+| Insertion delay at every flop and macro clock pin, SS | 350 ps | clk 334.1 ps, ring_clk 333.7 ps | r11, f5a6f12 |
+| Skew, SS | 80 ps | 54.0 ps | r11, f5a6f12 |
+| Hold buffers | 10% of cell area | 3.10% | r11, f5a6f12 |
+| SLVT share | 35% of cells | 6.46% | r11, f5a6f12 |
+| Static IR drop per rail, SS | 3% | VDD 1.41%, VSS 1.29% (estimate, high side) | r11, f5a6f12 |
+| DRC, LVS, routing | clean | 0 violations, pass, 0 router markers | r11, f5a6f12 |
+| Testbench runs together | under 40 s | 24.4 s | r11, f5a6f12 |
+| Cells | about 48,000 | 49,879 synthesized at a 48-byte window | r11, f5a6f12 |
+| Utilization | 48% | 47.91% | r11, f5a6f12 |
 
-Setup and hold are sign-off's, after its own extraction. Insertion, skew, hold-buffer and SLVT
-figures come from the project's own scripts. The IR drop is an estimate on the high side: the
-sign-off check adds the specification's macro power to each fake macro's own typical-only
-Liberty power, so the 17 macros draw 129 mW where the specification assumes 33 mW. Timing of
-paths through the SRAMs rests on their typical-only views and is an estimate as well.
+Setup, hold, IR drop, DRC and LVS are sign-off's, after its own extraction. Insertion, skew,
+hold-buffer and SLVT figures come from the project's own scripts, the clock report on the final
+database with extracted wires.
 
-Open items, each in `signoff/pending` or `runs/`:
-- Static IR drop at the south-east result banks (3.97% on VSS), and an own check at the
-  specification's macro power.
-- A whole sign-off run on commit b07e1f8.
-- Macro clock pins lead the mean flip-flop arrival by 6.4 to 33.6 ps, against the plan's 20
-  to 30 ps.
-- The floorplan places six register-file macros on a column grid whose pins fall off the M4
-  tracks; the routing stage shifts them by 32 nm, and the floorplan should place them there.
-- The request output registers have no early clock taps; the port budgets are met without
+What the figures rest on, and what was not judged:
+- The 17 memories are the kit's fake SRAMs, with typical-only Liberty views and no layout. Paths
+  through them, their power and the IR drop are estimates. The drop check adds the
+  specification's macro power to each macro's own Liberty power, so the macros draw 129 mW where
+  the specification assumes 33 mW, and the drop figure is on the high side.
+- ASAP7 has no LVS deck: sign-off traced the GDS's metal and vias to the cells' pins and
+  extracted no device. Its DRC deck ran on 90 of the die's 450 windows, and markers in the 14
+  rules that stock blocks also break are not judged. The kit has no antenna rules.
+
+Open items, none of them a target of the specification:
+- Macro clock pins lead the mean flip-flop arrival by 9.0 to 30.8 ps at SS, against the plan's
+  20 to 30 ps. Hold and setup at the macro pins pass at every corner.
+- The request output registers have no early clock taps. The port budgets are met without
   them, because they count from the mean clock arrival.
-- The hand-off constraints source the sign-off tool's helper, so they do not stand alone yet.
+- The testbench's `test=edges` run would reach its 40 us watchdog at a 96-byte window, because
+  its crossbar sweep grows with the window.
 
 ## Repository
 
@@ -94,7 +97,8 @@ It runs the reference model's tests; the sign-off lock, design, bench, mutant an
 checks; synthesis and the layout through placement with its floorplan check and flow faults;
 equivalence of the placed netlist with the RTL; the early sign-off run on the placed DEF; the
 scan shift and four-state reset simulations; and the faults of the project's own checks. It
-took 13 minutes on a clean clone.
+took 18 minutes (1,058 s) on a clean clone of commit fe544d0, with a whole sign-off run
+beside it on the same machine.
 
 `make signoff` builds every stage from synthesis to the GDS and the layout picture, runs the
 whole sign-off and the project's own checks. `make handoff` writes the hand-off views (GDS,
