@@ -124,15 +124,15 @@ S4   ``TIMEOUT`` of 1,500 cycles and a   medium    Each slot has its own issue t
      slots 1 to 3 are sent, and a lost
      response then leaves a pending
      slot that no timer clears
-S5   Request outputs against clock       low       Port budgets count from the mean clock    first synthesis,
-     insertion. Counted from the clock             arrival, as sign-off counts them, which   clock report
-     pin, 833 - 25 - 420 = 388 ps                  leaves 316 ps at an ordinary leaf. The
-     remain. A request register at 300             request output registers are clocked
-     ps of insertion, 315 ps with 5%               from early taps 25 ps before the mean,
-     OCV, leaves 73 ps for                         inside sign-off's 30 ps window, which
-     clock-to-output and route, and 20             leaves 384 ps. The paths into them are
-     ps at the 350 ps cap. The miss                timed for the earlier capture from the
-     would first show after the clock              first synthesis on
+S5   Request outputs against clock       low       Port budgets count from the mean clock    sign-off slack and
+     insertion. Counted from the clock             arrival, as sign-off counts them, which   clocks checks after
+     pin, 833 - 25 - 420 = 388 ps                  leaves 316 ps at an ordinary leaf, and    the tree (runs r10,
+     remain. A request register at 300             the request outputs meet it with the      r11), clock report
+     ps of insertion, 315 ps with 5%               built tree. Early taps 25 ps before the
+     OCV, leaves 73 ps for                         mean, which would leave 384 ps, are kept
+     clock-to-output and route, and 20             in reserve and not built
+     ps at the 350 ps cap. The miss
+     would first show after the clock
      tree is built
 S6   A one-beat header reuses the        medium    Window bytes that a header did not send   ``test=edges``
      window buffer of a three-beat                 read as zero. The first beat clears the

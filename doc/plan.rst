@@ -272,7 +272,8 @@ Macro clock pins                      20 to 30 ps early   Ahead of the mean flip
 Spread of all sinks                   80 ps               The specification's cap
 Port registers                        within 30 ps        Of the mean arrival, sign-off's window for the
                                                           kit
-Request output registers              20 to 30 ps early   Early taps of the trunk (section 7.2)
+Request output registers              Mean arrival        Ordinary leaves; early taps not needed
+                                                          (section 7.2)
 ====================================  ==================  ================================================
 
 The macro clock pins hang on the register tree. They are scheduled early, so that the 50 ps of
@@ -300,13 +301,12 @@ Left for clock-to-output and route        20.5            316             384
 
 Counted from the clock pin, the budget cannot be met, since an RVT flip-flop alone takes about
 80 ps from clock to output at SS. Sign-off counts port budgets from the mean clock arrival, and
-the controller meets the same insertion cap at its ports. The request output registers are
-clocked from early taps of the trunk, inside sign-off's 30 ps window around the mean, which
-leaves 384 ps for the clock-to-output, the port buffer and the route. From the first synthesis
-on, the constraints give the clock pins of these registers an ideal latency 25 ps below the
-others, so the paths into them are timed for the earlier capture before the tree is built. The early tap costs output
-hold at the fast corner by its own advance. The clock-to-output and the port buffer must cover
-that advance, 10% of the insertion and the 8 ps hold uncertainty.
+the controller meets the same insertion cap at its ports. Counted from the mean, an ordinary
+leaf leaves 316 ps for the clock-to-output, the port buffer and the route, which the request
+outputs meet with the built tree (runs r10 and r11, worst setup slack of the block +61.4 ps).
+Early taps of the trunk for the request output registers, 25 ps before the mean, would leave
+384 ps. They are kept in reserve and not built, because they would cost output hold at the fast
+corner by their own advance.
 
 
 8. Port budgets
