@@ -101,7 +101,9 @@ took 18 minutes (1,058 s) on a clean clone of commit fe544d0, with a whole sign-
 beside it on the same machine.
 
 `make signoff` builds every stage from synthesis to the GDS and the layout picture, runs the
-whole sign-off and the project's own checks. `make handoff` writes the hand-off views (GDS,
+whole sign-off and the project's own checks, and `make signoff SIGNOFF_FLAGS=--record` also
+writes the figures to `runs/signoff.csv`. It took 64 minutes from an empty build folder on 15
+cores (run r10). `make handoff` writes the hand-off views (GDS,
 LEF, Liberty, netlist, SPEF and SDC) into `build/handoff/`. `make model` runs the Murphi models (outside CI,
 with Debian's rumur). Single stages: `make synth`, `make layout`, `make cts`, `make route`,
 `make gds`.
