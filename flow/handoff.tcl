@@ -48,7 +48,7 @@ if {$step eq "abstract"} {
 # The port budgets of each mode count from the clock's mean arrival at the
 # port registers. The views take them as plain figures from the built tree
 # and the slow corner's parasitics, so the chip reads them without the
-# budget helper. One session serves each mode.
+# at_mean_arrival procedure. One session serves each mode.
 if {$step in {func shift}} {
   read_spef $handoff_dir/${top_module}_ss.spef
   set ::clock_tree_built 1
