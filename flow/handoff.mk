@@ -15,13 +15,15 @@ HANDOFF_ENV      = LAYOUT_DIR=$(LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_D
 HANDOFF_INPUTS  := $(HANDOFF_DB) flow/handoff.tcl flow/settings.tcl
 CORNER_INPUTS   := $(HANDOFF_INPUTS) $(HANDOFF_SDC) /opt/signoff/sdc.tcl
 
+MODE_CORNERS  := func_ss func_ff shift_ss shift_ff
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef \
-                   _func.sdc _shift.sdc) \
-                 $(addprefix $(HANDOFF_DIR)/,scan_chains.txt clock_report.txt clock_summary.txt port_timing.txt)
+                   $(addsuffix .sdc,$(addprefix _,$(MODE_CORNERS)))) \
+                 $(addprefix $(HANDOFF_DIR)/,scan_chains.txt clock_report.txt clock_summary.txt port_timing.txt \
+                   sdc_figures.txt)
 
-.PHONY: handoff check-abstract fault-abstract fault-port-timing
+.PHONY: handoff check-abstract fault-abstract fault-port-timing fault-sdc-figures
 
-handoff: $(HANDOFF_FILES) check-abstract fault-abstract fault-port-timing
+handoff: $(HANDOFF_FILES) check-abstract fault-abstract fault-port-timing fault-sdc-figures
 	@ls -l $(HANDOFF_FILES)
 
 $(HANDOFF_DIR):
@@ -69,14 +71,41 @@ $(HANDOFF_DIR)/$(TOP)_ff.lib $(HANDOFF_DIR)/$(TOP)_ff.spef &: $(CORNER_INPUTS) \
 # Constraints, scan chains and clock report
 # ----------------------------------------------------------------------------
 
-# Written by the layout tool from each mode's constraints on the built tree.
-# Each port budget counts from the clock pin of the register nearest the
-# mean arrival (-reference_pin), which holds at both corners.
-$(HANDOFF_DIR)/$(TOP)_func.sdc: $(CORNER_INPUTS) $(LAYOUT_SDC) | $(HANDOFF_DIR)/$(TOP)_ff.lib
-	$(call handoff_session,func)
+# Each mode's constraints at each corner, with the reference registers'
+# clock arrivals written as figures, then read back against the slack of
+# the constraints that they came from
+# $(call sdc_view,MODE,CORNER,SDC,AFTER)
+define sdc_view
+$(HANDOFF_DIR)/$(TOP)_$1_$2.sdc $(HANDOFF_DIR)/sdc_$1_$2_slack.txt &: $(CORNER_INPUTS) $3 \
+        $(HANDOFF_DIR)/$(TOP)_$2.spef | $4
+	$$(call handoff_session,$1_$2)
+endef
 
-$(HANDOFF_DIR)/$(TOP)_shift.sdc: $(CORNER_INPUTS) $(SHIFT_SDC) | $(HANDOFF_DIR)/$(TOP)_func.sdc
-	$(call handoff_session,shift)
+$(eval $(call sdc_view,func,ss,$(LAYOUT_SDC),$(HANDOFF_DIR)/$(TOP)_ff.lib))
+$(eval $(call sdc_view,func,ff,$(LAYOUT_SDC),$(HANDOFF_DIR)/$(TOP)_func_ss.sdc))
+$(eval $(call sdc_view,shift,ss,$(SHIFT_SDC),$(HANDOFF_DIR)/$(TOP)_func_ff.sdc))
+$(eval $(call sdc_view,shift,ff,$(SHIFT_SDC),$(HANDOFF_DIR)/$(TOP)_shift_ss.sdc))
+
+READ_SDC = $(HANDOFF_ENV) HANDOFF_STEP=$1_read $(PNR) flow/handoff.tcl
+
+$(HANDOFF_DIR)/sdc_figures.txt: $(addprefix $(HANDOFF_DIR)/$(TOP)_,$(addsuffix .sdc,$(MODE_CORNERS)))
+	@rm -f $@.part
+	@for step in $(MODE_CORNERS); do \
+	    $(call READ_SDC,$${step}) > $(HANDOFF_DIR)/$${step}_read.log 2>&1; status=$$?; \
+	    grep -h "sdc_figures" $(HANDOFF_DIR)/$${step}_read.log | tee -a $@.part; \
+	    if [ $$status -ne 0 ]; then tail -n 5 $(HANDOFF_DIR)/$${step}_read.log; exit 1; fi; \
+	done
+	@mv $@.part $@
+
+# Every input delay of one file read 10 ps late, as a misread arrival would be
+fault-sdc-figures: PNR_THREADS = $(HANDOFF_THREADS)
+fault-sdc-figures: $(HANDOFF_DIR)/sdc_figures.txt
+	@rm -rf $(FAULTS_DIR)/sdc-figures && mkdir -p $(FAULTS_DIR)/sdc-figures
+	@$(PYTHON) tests/cases/sdc_figures/shift_inputs.py $(HANDOFF_DIR)/$(TOP)_func_ss.sdc \
+	    $(FAULTS_DIR)/sdc-figures/fault.sdc --ps 10
+	$(call expect_fault,sdc-figures,\
+	    $(call READ_SDC,func_ss),\
+	    HANDOFF_CHECK_SDC=$(FAULTS_DIR)/sdc-figures/fault.sdc $(call READ_SDC,func_ss))
 
 $(HANDOFF_DIR)/scan_chains.txt: $(LAYOUT_DIR)/scan_chains.txt | $(HANDOFF_DIR)
 	cp $< $@

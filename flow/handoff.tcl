@@ -9,13 +9,18 @@ set step        $::env(HANDOFF_STEP)
 set handoff_dir $::env(HANDOFF_DIR)
 set database    [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "$layout_dir/final.odb"}]
 
-switch -- $step {
-  abstract    { set step_libs {} }
-  ss          { set step_libs $slow_libs }
-  ff          { set step_libs $fast_libs }
-  func        { set step_libs $slow_libs }
-  shift       { set step_libs $slow_libs }
-  default     { error "unknown hand-off step $step" }
+set mode    ""
+set reading ""
+if {[regexp {^(func|shift)_(ss|ff)(_read)?$} $step -> mode corner reading]} {
+  set step_libs [expr {$corner eq "ss" ? $slow_libs : $fast_libs}]
+} elseif {$step eq "abstract"} {
+  set step_libs {}
+} elseif {$step eq "ss"} {
+  set step_libs $slow_libs
+} elseif {$step eq "ff"} {
+  set step_libs $fast_libs
+} else {
+  error "unknown hand-off step $step"
 }
 
 # ----------------------------------------------------------------------------
@@ -42,20 +47,136 @@ if {$step eq "abstract"} {
 }
 
 # ----------------------------------------------------------------------------
-# Constraints with the tree's arrivals in figures
+# Constraints with the tree's arrivals as figures
 # ----------------------------------------------------------------------------
 
-# The port budgets of each mode count from the clock's mean arrival at the
-# registers. On the built tree at_mean_arrival names the register nearest
-# that mean, and write_sdc keeps it as -reference_pin, so the chip reads the
-# views without the procedure and the arrival follows each corner. One
-# session serves each mode.
-if {$step in {func shift}} {
-  read_spef $handoff_dir/${top_module}_ss.spef
+# Worst slack of each port class by capturing clock, setup and hold
+proc port_slacks {} {
+  set classes [list \
+    input   [list -from [all_inputs] -to [all_registers -data_pins]] \
+    output  [list -from [all_registers -clock_pins] -to [all_outputs]] \
+    through [list -from [all_inputs] -to [all_outputs]]]
+  set found {}
+  foreach {class ends} $classes {
+    foreach {check delay} {setup max hold min} {
+      foreach end [find_timing_paths {*}$ends -path_delay $delay -group_path_count 1] {
+        set clock [get_property $end endpoint_clock]
+        if {$clock eq ""} continue
+        set key   $class/$check/[get_full_name $clock]
+        set slack [get_property $end slack]
+        if {![dict exists $found $key] || $slack < [dict get $found $key]} {
+          dict set found $key $slack
+        }
+      }
+    }
+  }
+  return $found
+}
+
+if {$mode ne ""} {
+  set figures_sdc $handoff_dir/${top_module}_${mode}_$corner.sdc
+  set pins_sdc    $handoff_dir/sdc_${mode}_${corner}_pins.sdc
+  set slack_file  $handoff_dir/sdc_${mode}_${corner}_slack.txt
+  set clocks      {clk ring_clk}
+}
+
+# The port budgets count from the clock's arrival at the register nearest
+# the mean (-reference_pin), which differs between corners, so each mode
+# gets one file a corner. Each reference pin is replaced by that register's
+# arrival as a figure, late or early as the timer takes it with the
+# derates: launch at an input counts from the late arrival for setup and
+# the early one for hold, capture at an output the other way round.
+if {$mode ne "" && $reading eq ""} {
+  read_spef $handoff_dir/${top_module}_$corner.spef
   set ::clock_tree_built 1
-  read_sdc [dict get [list func $sdc_file shift $shift_sdc] $step]
-  write_sdc -no_timestamp $handoff_dir/${top_module}_$step.sdc
+  read_sdc [dict get [list func $sdc_file shift $shift_sdc] $mode]
+
+  set arrivals {}
+  foreach clock $clocks {
+    set reference [lindex [at_mean_arrival $clock] 3]
+    dict set arrivals $clock early [get_property $reference arrival_min_rise]
+    dict set arrivals $clock late  [get_property $reference arrival_max_rise]
+    dict set arrivals $clock mean  [mean_clock_arrival $clock]
+    dict set arrivals $clock pin   [get_full_name $reference]
+  }
+
+  set spreads [lmap clock $clocks { list $clock [expr {[dict get $arrivals $clock late] - [dict get $arrivals $clock early]}] }]
+  set slack_out [open $slack_file w]
+  puts $slack_out [list slacks [port_slacks] spreads [concat {*}$spreads]]
+  close $slack_out
+
+  write_sdc -no_timestamp $pins_sdc
+  set source [open $pins_sdc]
+  set target [open $figures_sdc w]
+  puts $target "# Port budgets of the $mode mode at the $corner corner, counted from the"
+  puts $target "# clock port's edge. Each includes the clock's arrival at the register"
+  puts $target "# nearest the mean arrival, late for input setup and output hold, early"
+  puts $target "# for input hold and output setup. Arrivals in ps, early late mean:"
+  foreach clock $clocks {
+    puts $target [format "# arrival %-8s %8.2f %8.2f %8.2f  %s" $clock \
+      {*}[lmap key {early late mean pin} { dict get $arrivals $clock $key }]]
+  }
+  set pattern {^(set_input_delay|set_output_delay) (\S+) -clock \[get_clocks \{(\S+)\}\] (.*)-reference_pin \[get_pins \{[^\}]+\}\] (.*)$}
+  set converted 0
+  foreach line [split [string trimright [read $source] \n] \n] {
+    if {[regexp $pattern $line -> command value clock middle rest]} {
+      if {[string match "* -max *" " $middle"]} {
+        set side max
+      } elseif {[string match "* -min *" " $middle"]} {
+        set side min
+      } else {
+        error "port delay without -max or -min: $line"
+      }
+      set late [expr {($command eq "set_input_delay") == ($side eq "max")}]
+      set arrival [dict get $arrivals $clock [expr {$late ? "late" : "early"}]]
+      set value [expr {$command eq "set_input_delay" ? $value + $arrival : $value - $arrival}]
+      set line  [format "%s %.4f -clock \[get_clocks {%s}\] %s%s" $command $value $clock $middle $rest]
+      incr converted
+    }
+    if {[string match *-reference_pin* $line]} {
+      error "reference pin left in: $line"
+    }
+    puts $target $line
+  }
+  close $source
+  close $target
+  puts "sdc_figures $mode $corner: $converted port delays"
   exit
+}
+
+# Read back, inputs and feed-throughs must keep the slack of the
+# constraints that the file was written from. Register to output paths
+# lose the reconvergence credit of the clock path that they share with the
+# reference register, at most its early to late spread, and must still
+# meet their budgets.
+if {$mode ne "" && $reading ne ""} {
+  set checked [expr {[info exists ::env(HANDOFF_CHECK_SDC)] ? $::env(HANDOFF_CHECK_SDC) : $figures_sdc}]
+  read_spef $handoff_dir/${top_module}_$corner.spef
+  read_sdc $checked
+
+  set reference [open $slack_file]
+  set written   [read $reference]
+  close $reference
+  set before [dict get $written slacks]
+  set after  [port_slacks]
+  set failed 0
+  foreach key [lsort [dict keys [dict merge $before $after]]] {
+    set was [expr {[dict exists $before $key] ? [dict get $before $key] : "none"}]
+    set is  [expr {[dict exists $after $key]  ? [dict get $after $key]  : "none"}]
+    lassign [split $key /] class check clock
+    set allowed [expr {$class eq "output" ? [dict get $written spreads $clock] : 0.0}]
+    set verdict FAIL
+    if {"none" ni [list $was $is] && $is >= 0.0 && $is <= $was + 0.05 && $is >= $was - $allowed - 0.05} {
+      set verdict PASS
+    }
+    if {$verdict eq "FAIL"} {
+      set failed 1
+    }
+    set shown [lmap value [list $was $is] { if {$value eq "none"} { set value } else { format %.2f $value } }]
+    puts [format "%s sdc_figures %-5s %s %-21s reference pin %8s  figures %8s  loss allowed %6.2f" \
+      $verdict $mode $corner $key {*}$shown $allowed]
+  }
+  exit $failed
 }
 
 # ----------------------------------------------------------------------------
