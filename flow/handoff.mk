@@ -42,10 +42,15 @@ $(HANDOFF_DIR)/%: PNR_THREADS = $(HANDOFF_THREADS)
 # Layout, abstract and netlist
 # ----------------------------------------------------------------------------
 
+# The netlist is the one that the fill stage wrote beside the DEF that
+# sign-off reads, and that the scan shift simulation ran on
 $(HANDOFF_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.gds | $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v &: $(HANDOFF_INPUTS) | $(HANDOFF_DIR)
+$(HANDOFF_DIR)/$(TOP).v: $(LAYOUT_DIR)/final.v | $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_INPUTS) | $(HANDOFF_DIR)
 	$(call handoff_session,abstract)
 
 # ----------------------------------------------------------------------------

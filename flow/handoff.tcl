@@ -1,6 +1,6 @@
 # ============================================================================
 # handoff.tcl
-# Abstract, netlist and corner views of the final layout
+# Abstract, constraints and corner views of the final layout
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -37,12 +37,11 @@ foreach lib $step_libs {
 read_db $database
 
 # ----------------------------------------------------------------------------
-# Abstract and netlist
+# Abstract
 # ----------------------------------------------------------------------------
 
 if {$step eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $handoff_dir/$top_module.lef
-  write_verilog -remove_cells [concat $tap_master $filler_cells] $handoff_dir/$top_module.v
   exit
 }
 
