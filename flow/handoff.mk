@@ -50,7 +50,7 @@ $(HANDOFF_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.gds | $(HANDOFF_DIR)
 $(HANDOFF_DIR)/$(TOP).v: $(LAYOUT_DIR)/final.v | $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_INPUTS) | $(HANDOFF_DIR)
+$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/abstract_whole.lef &: $(HANDOFF_INPUTS) | $(HANDOFF_DIR)
 	$(call handoff_session,abstract)
 
 # ----------------------------------------------------------------------------
@@ -154,8 +154,9 @@ CHECK_ABSTRACT = $(PYTHON) scripts/check_abstract.py --netlist $(HANDOFF_DIR)/$(
 check-abstract: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v
 	@$(CHECK_ABSTRACT) --lef $(HANDOFF_DIR)/$(TOP).lef | tee $(HANDOFF_DIR)/check_abstract.txt
 
-# A result pin moved to the north edge, and a header pin moved to M5
-fault-abstract: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v
+# A result pin moved to the north edge, a header pin moved to M5, and the
+# abstract as written before its M9 obstruction is dropped
+fault-abstract: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/abstract_whole.lef $(HANDOFF_DIR)/$(TOP).v
 	@rm -rf $(FAULTS_DIR)/abstract-edge $(FAULTS_DIR)/abstract-layer
 	@mkdir -p $(FAULTS_DIR)/abstract-edge $(FAULTS_DIR)/abstract-layer
 	@$(PYTHON) tests/cases/abstract/move_pin.py $< $(FAULTS_DIR)/abstract-edge/fault.lef --pin res_valid --edge north
@@ -166,3 +167,7 @@ fault-abstract: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v
 	$(call expect_fault,abstract-layer,\
 	    $(CHECK_ABSTRACT) --lef $<,\
 	    $(CHECK_ABSTRACT) --lef $(FAULTS_DIR)/abstract-layer/fault.lef)
+	@rm -rf $(FAULTS_DIR)/abstract-supply && mkdir -p $(FAULTS_DIR)/abstract-supply
+	$(call expect_fault,abstract-supply,\
+	    $(CHECK_ABSTRACT) --lef $<,\
+	    $(CHECK_ABSTRACT) --lef $(HANDOFF_DIR)/abstract_whole.lef)

@@ -40,8 +40,36 @@ read_db $database
 # Abstract
 # ----------------------------------------------------------------------------
 
+# The block's M9 metal is its supply pins alone, so the obstruction on M9
+# is dropped, and the chip's grid can reach the pins on their own layer
 if {$step eq "abstract"} {
-  write_abstract_lef -bloat_occupied_layers $handoff_dir/$top_module.lef
+  set supply_pin_layer M9
+  set whole_lef $handoff_dir/abstract_whole.lef
+  write_abstract_lef -bloat_occupied_layers $whole_lef
+
+  set source  [open $whole_lef]
+  set target  [open $handoff_dir/$top_module.lef w]
+  set section ""
+  set dropped 0
+  foreach line [split [string trimright [read $source] \n] \n] {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set section obs
+    } elseif {$section ne "" && [regexp {^\s*END\s*$} $line]} {
+      set section ""
+    } elseif {$section ne "" && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      set section [expr {$layer eq $supply_pin_layer ? "drop" : "obs"}]
+    }
+    if {$section eq "drop"} {
+      incr dropped
+      continue
+    }
+    puts $target $line
+  }
+  close $source
+  close $target
+  if {!$dropped} {
+    error "no $supply_pin_layer obstruction in the abstract"
+  }
   exit
 }
 

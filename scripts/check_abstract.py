@@ -301,8 +301,8 @@ def check(report, macro, ports):
                     f"USE {pin['use']}, {len(pin['shapes'])} shapes on {', '.join(layers) or 'no layer'}")
         covered = [box for _, box in pin["shapes"]
                    if any(overlaps(box, obstruction) for obstruction in macro["obstructions"].get(SUPPLY_LAYER, []))]
-        if covered:
-            print(f"INFO {len(covered)} of the {name} shapes lie under the {SUPPLY_LAYER} obstruction")
+        report.item(f"supply {name} open", bool(pin["shapes"]) and not covered,
+                    f"{len(covered)} of {len(pin['shapes'])} shapes under an obstruction on {SUPPLY_LAYER}")
 
 
 def main():
