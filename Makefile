@@ -176,7 +176,7 @@ SIGNOFF_OUT := build/signoff/$(TOP)
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
+.PHONY: signoff release
 # The own checks read the final netlist and database, the clock report with
 # the extracted wires of the hand-off's slow corner
 signoff: backend $(HANDOFF_DIR)/$(TOP)_ss.spef
@@ -185,3 +185,12 @@ signoff: backend $(HANDOFF_DIR)/$(TOP)_ss.spef
 	$(MAKE) -k checks-own SCAN_NETLIST=build/layout/final.v CLOCK_DB=build/layout/final.odb \
 	    CLOCK_WIRES=$(HANDOFF_DIR)/$(TOP)_ss.spef || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Release bars on the build of a whole sign-off
+# ----------------------------------------------------------------------------
+
+# Every check again, with nothing left open, on the layout that make signoff
+# built; make handoff writes the views from the same build
+release:
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/release -j $(SIGNOFF_JOBS) --release
