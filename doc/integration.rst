@@ -7,10 +7,54 @@ Galliwasp-KGU integration notes
 
 Galliwasp-KGU builds lookup keys from packet headers and joins the search results for one 200G
 packet pipe. Each pipe of the network processor has one instance, placed between the header
-parser and the look-aside controller. It is delivered as a hard block in ASAP7, with signal
-pins on M4 and M5, the clock pin on M6 and supply pins on M9. Its ports and registers are
-specified in the Galliwasp-KGU interface specification, and its floorplan and clocking in the
-Galliwasp-KGU plan.
+parser and the look-aside controller. It is delivered as a flat hard block in ASAP7 with 17
+SRAM macros. Its ports and registers are specified in the Galliwasp-KGU interface
+specification, and its floorplan and clocking in the Galliwasp-KGU plan.
+
+The figures in these notes come from release run r16, unless another run is named. Run r16
+built the block from an empty build folder, signed it off and wrote the hand-off views of
+section 8 from its final database.
+
+1.1 Outline
+-----------
+
+The outline is listed below.
+
+=================================  ==============================================================
+Item                               Value
+=================================  ==============================================================
+Die                                293.76 x 146.88 um (43,147.47 um2), origin at the lower left
+Core                               2.16 um inside the die on every side, 289.44 x 142.56 um
+Standard-cell rows                 ASAP7 7.5-track rows, 0.27 um high
+Macros                             5 ``fakeram_256x128`` and 12 ``fakeregfile_128x64``, inside
+                                   the core
+Utilization                        47.91% of the core, cells and macros
+Signal layers                      M1 to M7
+Supply layers                      M8 and M9, with the supply pins on M9
+=================================  ==============================================================
+
+1.2 Pins
+--------
+
+Pins are grouped by interface along the edges, as listed below. The abstract places each pin on
+its planned edge and layer, which ``make handoff`` checks.
+
+========  ======================================================================  ======  =====
+Edge      Ports                                                                   Pins    Layer
+========  ======================================================================  ======  =====
+West      ``hdr_*`` (data 256, meta 64, profile 6 and four controls), ``rst_n``   331     M4
+West      ``clk``, at the middle of the edge                                      1       M6
+North     ``req_*`` in the west part (data 384, valid, ready), ``rsp_*`` in the   467     M5
+          east part (data 80, valid)
+East      ``res_*`` (data 320, status 8, valid, ready)                            330     M4
+South     ``ring_*`` (two data buses of 32, two valids, clock, reset),            85      M5
+          ``scan_*`` (in 8, out 8, enable)
+Total                                                                             1,214
+========  ======================================================================  ======  =====
+
+The chip should reach the signal pins from their own edge. The abstract obstructs M1 to M8
+over the whole outline, because the block's routing and its M8 mesh fill them, so no chip wire
+can cross the block below M9. M9 holds only the supply pins and carries no obstruction.
 
 
 2. Clocks and resets
@@ -36,8 +80,12 @@ Pin               Supply                          Requirement
 ================  ==============================  ==================================================
 
 The block has no clock divider and forwards no clock. Every port on ``clk`` is timed against
-that clock at the block's pins, and the ring ports against ``ring_clk``. Both reset pins are
-synchronized inside the block, so they need no timing relation to either clock.
+that clock, and the ring ports against ``ring_clk``. Both reset pins are synchronized inside the
+block, so they need no timing relation to either clock. Each has a bound of one ``clk`` period
+to its synchronizer's first stage in the block's constraints.
+
+2.1 Reset sequence
+------------------
 
 At power-up both resets must be applied together, because the core's configuration registers
 belong to the ring reset and the packet state to the core reset. The order below is
@@ -50,10 +98,36 @@ recommended.
 4. Write the templates, then the lookup enables, ``TIMEOUT`` and ``DRAIN``.
 5. Start header traffic.
 
-Headers sent before step 4 is complete retire with no lookups. A core reset alone keeps the
-configuration and can be used to recover the packet path. It needs a ``DRAIN`` that covers the
-controller's longest response time. A ring reset alone clears every lookup enable and sets
-``TIMEOUT`` and ``DRAIN`` to their defaults, so the enables must be written again afterwards.
+Headers sent before step 4 is complete retire with no lookups.
+
+2.2 One reset alone
+-------------------
+
+Either reset can be applied alone in service. What each does at the ports is listed below, and
+the interface specification, section 11, gives the edges.
+
+======================  ==========================================  ==========================================
+Ports                   Core reset alone                            Ring reset alone
+======================  ==========================================  ==========================================
+``hdr_ready``           Low from the edge at which the reset acts,  Low while the reset acts inside the core
+                        then low for ``DRAIN`` cycles after it
+                        ends
+``req_valid``           Low from the edge at which the reset acts   Unchanged, requests go on
+                        until new packets produce requests
+``rsp_*``               Responses dropped during the reset and the  Taken as usual
+                        drain, counted during the drain
+``res_valid``           Low from the edge at which the reset acts   Unchanged, results go on
+                        until new packets retire
+``ring_out_*``          Unchanged, the ring node goes on            ``ring_out_valid`` low while the reset
+                                                                    acts, and arriving words dropped
+======================  ==========================================  ==========================================
+
+A core reset loses every packet that has not transferred its result and keeps the
+configuration, so it can be used to recover the packet path. Its ``DRAIN`` must cover the
+controller's longest response time. A ring reset loses the frame in flight and any handover not
+yet acknowledged, clears every lookup enable and sets ``TIMEOUT`` and ``DRAIN`` to their
+defaults, so the enables must be written again afterwards. Packets already accepted keep their
+lookups.
 
 
 3. Programming
@@ -104,40 +178,171 @@ Packets of the profile accepted between steps 1 and 5 retire with no lookups. Ea
 written costs the header path at most one packet slot of four cycles.
 
 
-4. Port timing
-==============
+4. Clocking
+===========
 
-Each interface's budget of the specification is the outside's share of the ``clk`` period,
-counted from the mean clock arrival at the registers. The block takes the rest, less the 25 ps
-setup uncertainty. The shares are listed below.
+4.1 Clock tree and insertion cap
+--------------------------------
 
-====================================  ==========  ==========  ==============
-Interface                             Outside     Inside      Clock
-====================================  ==========  ==========  ==============
-``hdr_*``, both directions            330 ps      478 ps      ``clk``
-``req_*``, both directions            420 ps      388 ps      ``clk``
-``rsp_*``                             420 ps      388 ps      ``clk``
-``res_*``, both directions            330 ps      478 ps      ``clk``
-``ring_in_*``, ``ring_out_*``         4.5 ns      5.475 ns    ``ring_clk``
-====================================  ==========  ==========  ==============
+``clk`` enters at the middle of the west edge and runs on a trunk of placed buffers along the
+core's centre line to eight taps, below which the leaves are built. ``ring_clk`` has a small
+tree of its own in the ring zone on the south edge. Every register and macro clock pin is
+reached within the specification's cap of 350 ps of insertion and 80 ps of skew at SS. The
+header parser and the look-aside controller must meet the same 350 ps cap at their port
+registers, so that the two sides of each interface are clocked near the same time.
 
-The parser and the controller must meet the same insertion cap of 350 ps at their ports, and
-their port registers must be clocked near the block's mean clock arrival, which the clock
-report gives at both corners. Every input is assumed driven by ``BUFx4_ASAP7_75t_R`` and every
-output loaded with 10 fF. In shift mode the scan ports have 2 ns each way against the 100 MHz
-tester clock. The modes and the budgets of every port are derived in the plan, section 8.
+The clock report of section 8 gives the insertion at every port register and macro clock pin at
+both corners. Its summary by interface and macro type is listed below, in ps from the clock pin,
+with extracted wires and 5% OCV. Min is the earliest early arrival and max the latest late
+arrival of the group, and skew is the spread of the nominal arrival within it.
 
-Hold at the fast corner is at least +15.7 ps at every endpoint of the block, in both modes
-(run r15). The chip's flat timing reads hold inside a block 4 to 6 ps worse than the block
-alone, which leaves about 10 ps of the block's hold margin for the chip.
+============================================  ============  ======  =======  =======  =======  =======  =======  =======
+Sinks                                         Clock         Pins    SS min   SS max   SS skew  FF min   FF max   FF skew
+============================================  ============  ======  =======  =======  =======  =======  =======  =======
+``hdr_*`` port registers                      ``clk``       880     249.9    327.8    34.1     154.2    198.9    19.6
+``req_*`` port registers                      ``clk``       404     246.5    326.1    36.4     153.0    197.5    19.8
+``rsp_*`` port registers                      ``clk``       81      248.7    331.4    38.3     153.0    201.6    23.4
+``res_*`` port registers                      ``clk``       331     252.2    330.3    33.2     154.8    199.7    19.9
+``ring_*`` port registers                     ``clk``       1       281.6    327.4    0.0      171.9    197.7    0.0
+``ring_*`` port registers                     ``ring_clk``  369     280.7    333.7    6.2      147.8    175.6    4.8
+``scan_*`` port registers                     ``clk``       7       253.9    326.0    28.8     157.4    196.2    14.0
+``scan_*`` port registers                     ``ring_clk``  1       281.4    328.1    0.0      149.1    172.2    0.0
+``rst_*`` port registers                      ``clk``       1       250.7    292.0    0.0      155.9    179.8    0.0
+Template SRAMs, ``fakeram_256x128``           ``clk``       5       240.2    285.3    10.0     144.1    173.8    9.2
+Context store, ``fakeregfile_128x64``         ``clk``       8       257.6    295.5    3.6      146.2    168.7    3.3
+Result banks, ``fakeregfile_128x64``          ``clk``       16      239.6    293.3    20.5     139.1    169.8    11.8
+Every register and macro pin                  ``clk``       14704   239.6    334.1    54.0     139.1    203.6    41.7
+Every register and macro pin                  ``ring_clk``  436     280.7    333.7    6.2      147.8    175.6    4.8
+============================================  ============  ======  =======  =======  =======  =======  =======  =======
 
-The block's static IR drop is held within 3% of each rail at the slow corner, fed over the full
-length of its M9 supply straps, 26 for VDD and 27 for VSS at a 10.8 um pitch. Sign-off read
-1.41% on VDD and 1.29% on VSS. The drop of the chip's own grid up to those straps comes on top,
-so the chip should feed every strap along its length.
+The macro clock pins hang on the register tree and are clocked 5 to 35 ps ahead of the mean
+register arrival, as the plan, section 7.1, derives.
+
+4.2 Port budgets
+----------------
+
+Each interface's budget of the specification is the outside's share of the clock period,
+counted from the mean clock arrival at the block's registers. The block takes the rest, less the
+25 ps setup uncertainty, and every budget has a minimum of 0. Every input is assumed driven by
+``BUFx4_ASAP7_75t_R`` and every output loaded with 10 fF. The budgets and the figures of the
+block's Liberty views at each interface are listed below, in ps from the clock pin, at 20 ps
+(SS) and 10 ps (FF) input transitions. Setup and hold are the largest constraint of the
+interface's inputs, and the output columns give the latest and the earliest clock-to-output.
+
+============  ============  =========  =======  =======  =======  =======  =======  =======  =======  =======
+Ports         Clock         Budget     Setup    Setup    Hold     Hold     Out max  Out max  Out min  Out min
+                            in/out     SS       FF       SS       FF       SS       FF       SS       FF
+============  ============  =========  =======  =======  =======  =======  =======  =======  =======  =======
+``hdr_*``     ``clk``       330/330    105      51       212      137      554      312      462      272
+``req_*``     ``clk``       420/420    1        -9       198      126      488      293      400      233
+``rsp_*``     ``clk``       420/-      -46      -61      189      128      -        -        -        -
+``res_*``     ``clk``       330/330    54       17       200      122      580      327      393      227
+``ring_*``    ``clk``       4500/4500  -226     -142     -        -        -        -        -        -
+``ring_*``    ``ring_clk``  4500/4500  589      272      237      123      495      249      436      225
+``scan_*``    ``clk``       330/330    -16      -54      187      131      568      312      405      241
+``scan_*``    ``ring_clk``  -/330      -        -        -        -        519      262      486      250
+``rst_*``     ``clk``       -/-        -26      -46      -        -        -        -        -        -
+============  ============  =========  =======  =======  =======  =======  =======  =======  =======  =======
+
+The Liberty figures include the block's own clock insertion, which the views carry on the clock
+pin: 249 to 313 ps for ``clk`` and 297 to 318 ps for ``ring_clk`` at SS, 144 to 191 ps and 156
+to 167 ps at FF. The one combinational arc, from ``hdr_last`` to ``hdr_ready``, takes 69 to 81
+ps at SS and 42 to 48 ps at FF. The ``ring_*`` input on ``clk`` is the ring reset's second
+synchronizer, and ``rst_*`` the core reset's, whose one-period bound stands in the SDC files
+and not in the views.
+
+In shift mode the scan ports have 2 ns each way against the 100 MHz tester clock, and the other
+ports keep their functional budgets. The modes and the budgets of every port are derived in the
+plan, section 8.
+
+4.3 Hold margin for the chip
+----------------------------
+
+Hold at the fast corner is at least +15.7 ps at every endpoint of the block, in both modes. The
+post-route repair stage holds every endpoint to a margin of 16 ps on its own extraction, which
+sign-off reads up to 0.3 ps lower. The chip's flat timing reads hold inside a block 4 to 6 ps
+worse than the block alone, which leaves about 10 ps of the block's margin for the chip's own
+clock and extraction differences.
 
 
-5. Limits
+5. Power
+========
+
+5.1 Grid and supply pins
+------------------------
+
+The grid uses M1 and M2 rails, M5 and M6 straps, M7 straps that join M6 to the mesh, and a mesh
+of 1.8 um straps at a 10.8 um pitch on M8 and M9. The supply pins are the M9 straps, which run
+north to south over the whole outline: 26 for VDD and 27 for VSS. The chip's grid must join
+every M9 strap along its length.
+
+5.2 IR drop
+-----------
+
+The specification allows a static drop of 3% of each rail at SS in all. The block's own drop,
+fed over the full length of every M9 strap, is listed below with the share left to the chip's
+grid up to the straps.
+
+======  ================  ================  ================
+Rail    Block (r16)       Limit             Left to the chip
+======  ================  ================  ================
+VDD     1.41%, 8.9 mV     3%, 18.9 mV       1.59%, 10.0 mV
+VSS     1.29%, 8.1 mV     3%, 18.9 mV       1.71%, 10.8 mV
+======  ================  ================  ================
+
+The worst drop lies at the result banks in the east half. The drop check adds the
+specification's macro power (3.0 mW for each ``fakeram_256x128`` and 1.5 mW for each
+``fakeregfile_128x64``) to each macro's own Liberty power, so the block's share is on the high
+side.
+
+5.3 Power at the sustained workload
+-----------------------------------
+
+Sign-off measured the power of the final netlist with its parasitics on the testbench's
+sustained workload, one packet every four cycles with four lookups each, in functional mode at
+SS and 1.2 GHz. The result is an estimate, because the macros' share rests on the fake SRAM
+views.
+
+===============================  ============
+Part                             Power (mW)
+===============================  ============
+Clock network                    11.8
+Registers                        12.5
+Combinational logic              8.3
+Macros, estimate                 129.4
+Total                            162.0
+Of the total, leakage            3.0
+===============================  ============
+
+The logic without the macros draws 32.6 mW. The activity comes from a simulation without cell
+delays, so glitch power is left out.
+
+
+6. Scan
+=======
+
+Full scan uses eight chains from ``scan_in[i]`` to ``scan_out[i]``, stitched by location after
+the first global placement. Every register of the block is on a chain. The chain lengths are
+listed below, and ``scan_chains.txt`` gives each chain's order.
+
+=====================  ============================  ============
+Chain                  Ends                          Flip-flops
+=====================  ============================  ============
+0 to 4, 6              ``clk`` flip-flops            1,889 each
+5                      ``clk`` flip-flops            1,888
+7                      ``ring_clk`` flip-flops       1,888
+=====================  ============================  ============
+
+Chain 7 ends on the ``ring_clk`` flip-flops behind a lockup latch. The kit's scan flip-flops
+have only an inverting output, so a bit that passes an odd number of flip-flops leaves
+inverted. In shift mode ``scan_en`` is 1, every clock gate is open and both clock pins take one
+100 MHz tester clock. The scan ports have 2 ns each way of the 10 ns cycle, and the block's
+shift paths meet setup with several nanoseconds to spare and hold with the margin of section
+4.3. A shift of 1,889 cycles takes 18.9 us. The project's scan shift simulation passed a
+pattern through every chain of the final netlist in run r16. No test patterns were generated.
+
+
+7. Limits
 =========
 
 The controller must return each request's context, slot and generation unchanged, at most one
@@ -149,51 +354,104 @@ response to a request sent before a core reset that arrives after the drain can 
 same way. The controller's longest response time must therefore stay below both.
 
 
-6. Hand-off
-===========
+8. Hand-off views
+=================
 
-``make handoff`` builds the views below from the repository and the installed tools.
+``make handoff`` builds the views below into ``build/handoff/`` from the final database, the
+post-route repair stage's output after fill, and the signed-off constraints. Each view is listed
+with the stage and files that it is made from.
 
-==============  ================================  ==============================================
-View            File under ``build/handoff/``     Note
-==============  ================================  ==============================================
-GDS             ``galliwasp_kgu.gds``             Holds no layout inside the 17 macros
-LEF             ``galliwasp_kgu.lef``             Abstract with pins, obstructions over the
-                                                  whole block on M1 to M9, and supply pins on M9
-Liberty         ``galliwasp_kgu_ss.lib``,         One corner a file. SRAM paths are estimates
-                ``galliwasp_kgu_ff.lib``
-Netlist         ``galliwasp_kgu.v``               Final netlist with scan chains stitched
-SPEF            ``galliwasp_kgu_ss.spef``,        Extracted from the final layout
-                ``galliwasp_kgu_ff.spef``
-SDC             ``galliwasp_kgu_func.sdc``,       The block's constraints by mode, written on
-                ``galliwasp_kgu_shift.sdc``       the built tree, each port budget counted from
-                                                  the register nearest the mean arrival
-Clock report    ``clock_report.txt``              Insertion and skew at every port register and
-                                                  macro clock pin, at both corners, with the
-                                                  extracted wires
-Clock summary   ``clock_summary.txt``             Insertion and skew of the report by interface
-                                                  and macro store
-Port figures    ``port_timing.txt``               Setup, hold and clock-to-output of the Liberty
-                                                  views by interface, at both corners
-Scan chains     ``scan_chains.txt``               Order of the eight chains, for pattern
-                                                  generation
-==============  ================================  ==============================================
+==============  ================================  ============================  ==================================
+View            File                              Made from                     Note
+==============  ================================  ============================  ==================================
+GDS             ``galliwasp_kgu.gds``             Fill stage, ``final.gds``     The GDS that sign-off judged. The
+                                                                                macros are black boxes
+LEF             ``galliwasp_kgu.lef``             ``final.odb``                 Pins, obstructions on M1 to M8
+                                                                                over the whole block, supply pins
+                                                                                on M9 without obstruction
+Netlist         ``galliwasp_kgu.v``               Fill stage, ``final.v``       Written with ``final.def``, which
+                                                                                sign-off read, and simulated by
+                                                                                the scan shift check. Scan
+                                                                                stitched, no tap or fill cells
+SPEF            ``galliwasp_kgu_ss.spef``,        ``final.odb``, the kit's      One RC model, so both files carry
+                ``galliwasp_kgu_ff.spef``         extraction rules              the same parasitics
+Liberty         ``galliwasp_kgu_ss.lib``,         ``final.odb``, the SPEF of    One session for each corner, from
+                ``galliwasp_kgu_ff.lib``          the corner, the functional    the constraints without their
+                                                  constraints                   input driving cell
+SDC             ``galliwasp_kgu_func_ss.sdc``,    ``final.odb``, the SPEF of    One file for each mode and
+                ``galliwasp_kgu_func_ff.sdc``,    the corner, the mode's        corner, with the clock arrivals
+                ``galliwasp_kgu_shift_ss.sdc``,   constraints                   as figures
+                ``galliwasp_kgu_shift_ff.sdc``
+Clock report    ``clock_report.txt``,             ``final.odb``, the SS SPEF    Section 4.1
+                ``clock_summary.txt``
+Port figures    ``port_timing.txt``               The two Liberty views         Section 4.2
+Scan chains     ``scan_chains.txt``               Scan stitching stage          Section 6
+==============  ================================  ============================  ==================================
 
-``make handoff`` also checks the abstract's pins, obstructions and supply pins against the
-Galliwasp-KGU plan, section 10.3, and fails when the FF view carries slow-corner delays.
+8.1 Constraints
+---------------
+
+The block's constraints count each port budget from the clock pin of the register nearest the
+mean clock arrival. Its arrival differs between corners, so the hand-off SDC has one file for
+each mode and corner, and each port delay holds that register's arrival as a figure, counted
+from the clock pin. An input takes the late arrival for setup and the early one for hold, an
+output the early arrival for setup and the late one for hold, as the timer takes them with the
+5% derates. The arrivals used stand in each file's first lines and are listed below, in ps,
+beside the mean arrival of every register of the clock. Both modes use the same figures.
+
+============  ======  ========  ========  ==============
+Clock         Corner  Early     Late      Mean, all
+============  ======  ========  ========  ==============
+``clk``       SS      262.90    307.30    285.10
+``ring_clk``  SS      283.35    330.06    306.70
+``clk``       FF      162.92    189.09    176.00
+``ring_clk``  FF      149.67    172.81    161.24
+============  ======  ========  ========  ==============
+
+``make handoff`` reads each file back at its corner and compares the worst port slacks with
+those of the constraints that it came from (``sdc_figures.txt``). Inputs and the feed-through
+keep their slack to 0.05 ps. Paths from a register to an output lose the reconvergence credit
+of the clock path that they share with the reference register, 6 to 33 ps in run r16, and
+still meet their budgets. The files keep no comments, so the reasons for the exceptions stand in
+``constraints/``.
+
+8.2 Timing views
+----------------
 
 Both Liberty views are written from the functional constraints without their input driving
-cell, so that no arc from the clock port includes that cell's delay. The kit's extraction rules
-hold one RC model, so the two SPEF files carry the same parasitics and the corners differ in
-their cell libraries only. The SDC files stand alone: each port budget counts from a named port
-register's clock pin (``-reference_pin``), the register nearest the mean arrival, and the
-written files keep no comments, so the reasons for the exceptions stand in ``constraints/``. The Liberty views leave out the
-path exceptions that end on the synchronizers' first stages. The reset pins ``rst_n`` and
-``ring_rst_n`` therefore carry an ordinary setup check there, and their bound of one ``clk``
-period must be taken from ``galliwasp_kgu_func.sdc``.
+cell, so that no arc from the clock pin includes that cell's delay. Each corner is written in a
+session of its own, so that the fast view holds fast delays, and ``make handoff`` fails when an
+FF arc is slower than 0.8 of its SS value. The views leave out the path exceptions that end on
+the synchronizers' first stages. The reset pins ``rst_n`` and ``ring_rst_n`` therefore carry an
+ordinary setup check there, and their bound of one ``clk`` period must be taken from the SDC
+files.
 
-The 17 memories are the kit's fake SRAMs, which have a LEF and a typical-only Liberty view and
-no layout. Every figure that rests on them is an estimate. This covers the Liberty timing of
-paths into and out of the SRAMs, the macros' share of power and IR drop, and the hold margins at
-their pins, which were timed with a 10% derate. The chip must place real memories of the same
-size and pins, and time the block again with their views.
+8.3 Checks of the views
+-----------------------
+
+``make handoff`` also checks the abstract's pin edges and layers, obstructions and supply pins
+against the Galliwasp-KGU plan, section 10.3, and the port figures of the two timing views. Each
+of these checks, and the read-back of the SDC files, fails on a damaged copy of its input, which
+``make handoff`` shows every time: a pin moved to the wrong edge, a pin moved to the wrong layer,
+supply pins under an M9 obstruction, the slow view labelled as the fast one, and every input
+delay moved by 10 ps.
+
+
+9. What was not judged
+======================
+
+The figures above stand on the inputs below, which were not judged, or only in part.
+
+- The 17 memories are the kit's fake SRAMs, which have a LEF and a typical-only Liberty view
+  and no layout. Every figure that rests on them is an estimate: the timing of paths into and
+  out of the SRAMs, which was derated by 10%, the hold margins at their pins, the macros' share
+  of power and the IR drop. The chip must place real memories of the same size and pins, and
+  time the block again with their views.
+- The DRC deck of the kit was run on a sample of the die's 450 windows in each sign-off run,
+  90 windows in run r16. Markers of the rules that stock blocks of the kit also break are not
+  judged.
+- The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and
+  extracted no device.
+- The kit has no antenna rules, so no antenna check was made.
+- The SPEF files come from the kit's one RC model. No corner of interconnect was judged.
+- No scan test patterns were generated, and no fault coverage is known.
