@@ -28,6 +28,7 @@ r12    f268152   Testbench, mutants   n/a         n/a        n/a       n/a      
 r13    5927dbe   Repair, timing       +61.1       0          +15.7     0         0      10,950
 r14    ad1bcfe   Whole sign-off       +61.1       0          +15.7     0         0      10,950
 r15    9b7bc59   Whole sign-off       +61.1       0          +15.7     0         0      10,950
+r16    9c45b15   Release              +61.1       0          +15.7     0         0      10,950
 =====  ========  ===================  ==========  =========  ========  ========  =====  ===========
 
 Runs r04 and r05 ran on a layout whose netlist predates the RTL freeze, with the flow of
@@ -58,7 +59,9 @@ placement, electrical, slack and routing checks on it alone. Runs r14 and r15 ar
 ``make signoff SIGNOFF_FLAGS=--record`` on clean clones with empty build folders. Both ended
 SIGNOFF PASS, and r14's own clock check failed on the wiring hook's path. Run r15's figures
 stand in ``runs/signoff.csv``. From run r13 on, the area is sign-off's cell area of the final
-layout.
+layout. Run r16 is the release: the same command, ``make handoff`` and ``make release`` on one
+clean clone of commit 9c45b15. Its figures, which equal run r15's, stand in
+``runs/signoff.csv`` now.
 
 2. Records
 ==========
@@ -78,3 +81,5 @@ layout.
   endpoints by class before and after.
 - ``r15_closing.rst``: the closing sign-off with the repair stage and the frozen outline, its
   worst paths, and run r14.
+- ``r16_release.rst``: release 1.0, the whole sign-off, the hand-off views and the release
+  bars on one clean checkout.

@@ -11,47 +11,53 @@ trip. The block is one flat ASAP7 layout of about 50,000 cells and 17 SRAM macro
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the floorplan of the routed block of run r15. The template SRAMs (T0 to T4) stand on the
-south edge west of centre, the context store (C0 to C3) in the middle and the result banks (R0
-to R7) in the east half, among the standard cells in dark red. The clock trunk runs in yellow
-from the `clk` pin at mid-west to its eight taps, and the white rulers give the span of each pin
-group along its edge in microns. `doc/placed.png` shows the placed cell density.
+The picture shows the floorplan of the routed block of release run r16. The template SRAMs (T0
+to T4) stand on the south edge west of centre, the context store (C0 to C3) in the middle and
+the result banks (R0 to R7) in the east half, among the standard cells in dark red. The clock
+trunk runs in yellow from the `clk` pin at mid-west to its eight taps, and the white rulers
+give the span of each pin group along its edge in microns. `doc/placed.png` shows the placed
+cell density.
 
 ## Status
 
-The block is **signed off**. Run r15, `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
-commit 9b7bc59 with an empty build folder, ended in **SIGNOFF PASS** (28 checks passed, 6 not
-applicable), with the three goals passed and every one of the project's own checks passing.
-It built the layout with the post-route repair stage and the frozen outline. The RTL is frozen
-at commit 52c7eea, with one later change that only refuses unsupported window depths at
-elaboration (commit 6524da3, same netlist). `signoff/pending` is empty.
+**Release 1.0** is commit 9c45b15, and the block is **signed off**. Release run r16 ran
+`make signoff SIGNOFF_FLAGS=--record`, `make handoff` and `make release` on one clean clone of
+that commit with an empty build folder. The whole sign-off ended in **SIGNOFF PASS** (28 checks
+passed, 6 not applicable), with the three goals passed and every one of the project's own
+checks passing. The release bars on the same build also ended in **SIGNOFF PASS** (29 passed,
+the record check against the figures just written among them), with nothing open:
+`signoff/pending` is empty. `make handoff` built every view of the integration notes, section
+8, and its checks passed. Later commits change documents and run records only.
 
-The table below gives each target of the specification against the measured result, with the
-run and commit that made it. Runs are described in `runs/`, and `runs/signoff.csv` holds the
-figures that run r15 recorded.
+The RTL is frozen at commit 52c7eea, with one later change that only refuses unsupported
+window depths at elaboration (commit 6524da3, same netlist).
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Throughput | 4.00 cycles per packet | 4.0000 | r15 bench `test=workload`, 9b7bc59 |
-| Header-to-first-request latency | 8 cycles | 7 | r15 bench `test=workload`, 9b7bc59 |
-| Setup at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty | >= 0 | +61.1 ps | r15, 9b7bc59 |
-| Hold at every corner, 8 ps uncertainty | >= 0 (goal +10 ps at FF) | +15.7 ps (FF, both modes) | r15, 9b7bc59 |
-| Port budgets, both modes | as specified | met (slack, sdc and clocks checks; port skew 23.1 ps) | r15, 9b7bc59 |
-| Insertion delay at every flop and macro clock pin, SS | 350 ps | clk 334.1 ps, ring_clk 333.7 ps | r15, 9b7bc59 |
-| Skew, SS | 80 ps | 54.0 ps | r15, 9b7bc59 |
-| Hold buffers | 10% of cell area | 4.77% | r15, 9b7bc59 |
-| SLVT share | 35% of cells | 6.17% | r15, 9b7bc59 |
-| Static IR drop per rail, SS | 3% | VDD 1.41%, VSS 1.29% (estimate, high side) | r15, 9b7bc59 |
-| DRC, LVS, routing | clean | 0 violations, pass, 0 router markers | r15, 9b7bc59 |
-| Testbench runs together | under 40 s | 23.1 s | r15, 9b7bc59 |
-| Cells | about 48,000 | 49,879 synthesized at a 48-byte window | r15, 9b7bc59 |
-| Die area | 43,147.4 to 43,147.5 um2 | 43,147.47 um2 (293.76 x 146.88 um) | r15, 9b7bc59 |
-| Utilization | 48% | 47.91% | r15, 9b7bc59 |
+The table below gives each target of the specification against the measured result of run
+r16, on commit 9c45b15. Runs are described in `runs/`, and `runs/signoff.csv` holds the figures
+that run r16 recorded.
+
+| Target | Limit | Measured |
+|---|---|---|
+| Throughput | 4.00 cycles per packet | 4.0000 (bench `test=workload`) |
+| Header-to-first-request latency | 8 cycles | 7 (bench `test=workload`) |
+| Setup at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty | >= 0 | +61.1 ps |
+| Hold at every corner, 8 ps uncertainty | >= 0 (goal +10 ps at FF) | +15.7 ps (FF, both modes) |
+| Port budgets, both modes | as specified | met (slack, sdc and clocks checks; port skew 23.1 ps) |
+| Insertion delay at every flop and macro clock pin, SS | 350 ps | clk 334.1 ps, ring_clk 333.7 ps |
+| Skew, SS | 80 ps | 54.0 ps |
+| Hold buffers | 10% of cell area | 4.77% |
+| SLVT share | 35% of cells | 6.17% |
+| Static IR drop per rail, SS | 3% | VDD 1.41%, VSS 1.29% (estimate, high side) |
+| DRC, LVS, routing | clean | 0 violations, pass, 0 router markers |
+| Testbench runs together | under 40 s | 23.1 s |
+| Cells | about 48,000 | 49,879 synthesized at a 48-byte window |
+| Die area | 43,147.4 to 43,147.5 um2 | 43,147.47 um2 (293.76 x 146.88 um) |
+| Utilization | 48% | 47.91% |
 
 Setup, hold, IR drop, DRC and LVS are sign-off's, after its own extraction. Insertion, skew,
 hold-buffer and SLVT figures come from the project's own scripts, the clock report on the final
 database with extracted wires. Hold at FF leaves about 10 ps for the chip, whose flat timing
-reads hold inside a block 4 to 6 ps worse (integration notes, section 4).
+reads hold inside a block 4 to 6 ps worse (integration notes, section 4.3).
 
 What the figures rest on, and what was not judged:
 - The 17 memories are the kit's fake SRAMs, with typical-only Liberty views and no layout. Paths
@@ -59,16 +65,13 @@ What the figures rest on, and what was not judged:
   specification's macro power to each macro's own Liberty power, so the macros draw 129 mW where
   the specification assumes 33 mW, and the drop figure is on the high side.
 - ASAP7 has no LVS deck: sign-off traced the GDS's metal and vias to the cells' pins and
-  extracted no device. Its DRC deck ran on 90 of the die's 450 windows, and on 185 of them in
-  three draws of run r15; markers in the 14 rules that stock blocks also break are not judged.
-  The kit has no antenna rules.
+  extracted no device. Its DRC deck runs on 90 of the die's 450 windows in each run, and ran on
+  185 of them in three draws of run r15, whose GDS is the one of run r16; markers in the 14
+  rules that stock blocks also break are not judged. The kit has no antenna rules.
 - Verilator honours the window-depth check only where its warnings stop the build, which the
   sign-off bench build does not; that build never changes the depth.
 
 Open items, none of them a target of the specification:
-- The hand-off SDC files count each port budget from the clock pin of the register nearest the
-  mean arrival (`-reference_pin`), not from a written figure, because one figure would hold at
-  one corner only.
 - The request output registers have no early clock taps. The port budgets are met without
   them, because they count from the mean clock arrival.
 - Mutant 12 of the sign-off draw (an inverted read clock of one context-store register file)
@@ -76,6 +79,9 @@ Open items, none of them a target of the specification:
 - The layout tool's own timing reads the feed-through from `hdr_last` to `hdr_ready` 24 ps
   worse for hold and 43 ps worse for setup than sign-off, so its reports show that path as the
   worst, where sign-off passes it with room (run r13).
+- The hand-off SDC files give register-to-output paths no reconvergence credit for the clock
+  path that they share with the reference register, so they read those paths 6 to 33 ps
+  worse than the block's own constraints (integration notes, section 8.1).
 
 ## Repository
 
@@ -110,16 +116,24 @@ It runs the reference model's tests; the sign-off lock, design, bench, mutant an
 checks; synthesis and the layout through placement with its floorplan check and flow faults;
 equivalence of the placed netlist with the RTL; the early sign-off run on the placed DEF; the
 scan shift and four-state reset simulations; and the faults of the project's own checks. It
-took 17.4 minutes (1,042 s) on a clean clone of commit 9b7bc59 with an empty HOME.
+took 15.9 minutes (952 s) on a clean clone of commit 9c45b15 with an empty HOME.
 
 `make signoff` builds every stage from synthesis to the GDS and the layout picture, runs the
 whole sign-off and the project's own checks, and `make signoff SIGNOFF_FLAGS=--record` also
 writes the figures to `runs/signoff.csv`. It took 60 minutes from an empty build folder on 15
-cores (run r15). `make handoff` writes the hand-off views (GDS,
-LEF, Liberty, netlist, SPEF and SDC) into `build/handoff/` and checks the abstract and the two
-timing views. `make model` runs the Murphi models (outside CI,
-with Debian's rumur). Single stages: `make synth`, `make layout`, `make cts`, `make route`,
-`make eco` (repair on extracted wires), `make finish`, `make gds`.
+cores (run r15). On the same build, `make handoff` writes the hand-off views into
+`build/handoff/` and checks them, and `make release` runs sign-off again with the release bars.
+The views are the GDS, the LEF abstract, the netlist, SPEF and Liberty at SS and FF, SDC of
+each mode at each corner, the clock report and its summary, the port figures of the Liberty
+views and the scan chain order; the integration notes, section 8, say what each is made from.
+Every view is rebuilt from a clean checkout by
+
+    make signoff
+    make handoff
+
+`make model` runs the Murphi models (outside CI, with Debian's rumur). Single stages:
+`make synth`, `make layout`, `make cts`, `make route`, `make eco` (repair on extracted wires),
+`make finish`, `make gds`.
 
 `make bench-window WINDOW_BYTES=64` runs the eleven testbench runs at another window depth
 (48, 64, 80 or 96) in the simulator, outside CI, with one log per run in
