@@ -162,8 +162,12 @@ Each looked-up slot gives one request. Its fields are listed below.
 369 : 368        slot        Lookup number j
 373 : 370        generation  Packet's generation (section 9)
 379 : 374        profile     Packet's profile
-383 : 380        zero        Always 0
+380              parity      Even parity of bits 379 : 0 (release 1.1), 0 in release 1.0
+383 : 381        zero        Always 0
 ===============  ==========  ===============================================================
+
+From release 1.1, the XOR of ``req_data[380:0]`` is 0 in every cycle in which ``req_valid`` is
+high, so that the controller can check each request it takes. Release 1.0 sends bit 380 as 0.
 
 Requests leave in packet order, and within a packet in ascending slot order. While
 ``req_ready`` is low, up to eight requests wait in the request FIFO. When it is full, intake

@@ -585,3 +585,88 @@ switched off once in a variant of a model, and each variant fails as expected.
   numbering restarts, so the drain must outlast the controller's longest response time.
 
 The models, their sizes and what they leave out are described with them in the model folder.
+
+
+14. Functional ECO 1: request parity
+====================================
+
+Release 1.1 sends the even parity of ``req_data[379:0]`` in ``req_data[380]``, so that the
+controller can check every request it takes. The change is made as an ECO on the routed and
+repaired database of release 1.0, whose RTL, testbench, constraints and layout scripts stay as
+they are. The base carries no spare cells, so the ECO adds cells on all layers and must be made
+before masks.
+
+14.1 Where the parity is formed
+-------------------------------
+
+The parity is formed once, from the FIFO's input entry, and stored as a 383rd bit of each
+request FIFO entry. The output register takes it with the other fields into a new register
+``req_parity_q``, which drives ``req_data[380]`` through the port's existing output buffer in
+place of its tie cell. The bit therefore moves with its request through the FIFO, the bypass of
+an empty FIFO and the output register, and holds with the fields while ``req_ready`` is low.
+
+Forming the parity at the output register instead was rejected for timing. From the register's
+outputs, nine levels of XOR2 leave the output path about 60 ps short of its budget at SS. From
+the register's inputs, the tree would follow the FIFO's read multiplexer, whose select fans out
+to every field bit and arrives about 810 ps after the edge (about 500 ps after the clock at the
+register), which leaves no room for nine levels.
+
+14.2 Timing budget at SS
+------------------------
+
+The fields reach the FIFO entries at most 285 ps after the launching register's clock (585 ps
+from the clock pin, figures of the release 1.0 database with extracted wires). A balanced tree
+of 379 XOR2 gates has nine levels. At SS an SLVT XOR2 with its wire takes 30 to 45 ps, so the
+tree takes about 400 ps, and its root, which drives the eight entry registers and the bypass,
+about 85 ps more. The budget is listed below, in ps from the clock pin at SS with 5% OCV.
+
+============================================  ==============  ===================================
+Path                                          Budget          Item
+============================================  ==============  ===================================
+Field bit at the FIFO entry input             585             Launch at about 300, logic 285
+Parity tree, nine levels                      +400            30 to 45 each, with wires
+Root to the entry registers and the bypass    +85             Nine loads over about 40 um
+Bypass gate into ``req_parity_q``             +60             Load enable, as for the fields
+Arrival                                       about 1,130     -
+Required at ``req_parity_q``                  about 1,076     Capture clock 260, less the 25 ps
+                                                              setup uncertainty and setup time
+============================================  ==============  ===================================
+
+The sum overstates the path, because the slowest field bits are not the ones at the deepest
+leaves. The tree is built from the layout, with each field bit read at the FIFO entry whose input
+has the most setup slack, and neighbours paired level by level, so the built path is the figure
+that counts. ``req_parity_q`` reaches the pin like every other request bit: its clock-to-output,
+one inverter and the port buffer take about 135 ps after its clock, against the 388 ps that the
+420 ps output budget leaves after the mean clock arrival (section 7.2).
+
+14.3 Cells and placement
+------------------------
+
+=============================  =====  ========================================================
+Cells                          Count  Origin
+=============================  =====  ========================================================
+Parity tree                    379    XOR2x1 (SLVT), built by the ECO script from the layout
+Parity registers               9      Eight FIFO entry bits and ``req_parity_q``
+Read multiplexer and enable    85     Copied from the resynthesized netlist
+Repair buffers                 <100   Slew, capacitance, setup and hold on the new nets
+Budget                         600    Goal of the ECO's sign-off configuration
+=============================  =====  ========================================================
+
+The ECO script reads the cells beyond the tree from the resynthesized netlist of the patched
+RTL: the fan-in cones of the new registers and of ``req_data[380]``, followed back to the
+registers, macros and ports of the base, and to nets that base registers take at their data
+inputs. These cones hold the read multiplexer of the parity bit, the bypass and a copy of the
+output register's load enable. Each new cell starts at the mean of its nets' pins, and each new
+register beside the nearest base register on its clock. The placer then moves only the new
+cells onto free sites, with every start cell locked.
+
+14.4 What stays frozen
+----------------------
+
+Pins, pin order, outline and the placement of every start cell stay as they are, and no start
+cell is removed. The clock tree keeps its cells and places. The nine new registers are its only
+new sinks, each on the leaf net of the base register that it is placed beside (the entry bits
+on their entry's gated clock), so no clock cell is added. The repair that follows holds every
+start cell and net, so it works only on the new logic, and only the nets whose pins changed are
+routed again. The new registers are plain flip-flops outside the scan chains, so the chains of
+release 1.0 are unchanged and the parity logic is tested only through the functional ports.
