@@ -97,6 +97,7 @@ $(EQUIV_DIR)/placed/pass: $(EQUIV_DIR)/placed.sha
 -include flow/backend.mk
 include scripts/checks.mk
 -include flow/handoff.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Protocol models and the reference model
@@ -164,7 +165,7 @@ signoff-early: place
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: test-model signoff-function layout check-flow-faults equiv-placed signoff-early \
+ci: test-model signoff-function eco1-function layout check-flow-faults equiv-placed signoff-early \
     check-scan-shift check-reset-x check-faults-own
 
 # ----------------------------------------------------------------------------
@@ -177,20 +178,23 @@ SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff release
-# The own checks read the final netlist and database, the clock report with
-# the extracted wires of the hand-off's slow corner
+# Release 1.0 and then release 1.1 on top of it. The own checks read the
+# final netlist and database, the clock report with the extracted wires of
+# the hand-off's slow corner.
 signoff: backend $(HANDOFF_DIR)/$(TOP)_ss.spef
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks-own SCAN_NETLIST=build/layout/final.v CLOCK_DB=build/layout/final.odb \
 	    CLOCK_WIRES=$(HANDOFF_DIR)/$(TOP)_ss.spef || status=1; \
+	$(MAKE) eco1-signoff || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
 # Release bars on the build of a whole sign-off
 # ----------------------------------------------------------------------------
 
-# Every check again, with nothing left open, on the layout that make signoff
-# built; make handoff writes the views from the same build
+# Every check of release 1.1 again, with nothing left open, on the layout that
+# make signoff built; make handoff writes its views from the same build, and
+# make release-1.0 and handoff-1.0 do the same for release 1.0
 release:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/release -j $(SIGNOFF_JOBS) --release
+	signoff run $(ECO_CONFIG) --out build/signoff/release -j $(SIGNOFF_JOBS) --release

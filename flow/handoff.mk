@@ -7,10 +7,11 @@
 # SHIFT_SDC, CHECKS_DIR, CHECKS_MAKE, FAULTS_DIR and expect_fault it uses.
 
 HANDOFF_DIR     := build/handoff
-HANDOFF_DB      := $(LAYOUT_DIR)/final.odb
+HANDOFF_LAYOUT  := $(LAYOUT_DIR)
+HANDOFF_DB      := $(HANDOFF_LAYOUT)/final.odb
 HANDOFF_SDC     := $(HANDOFF_DIR)/views.sdc
 HANDOFF_THREADS := 4
-HANDOFF_ENV      = LAYOUT_DIR=$(LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB) \
+HANDOFF_ENV      = LAYOUT_DIR=$(HANDOFF_LAYOUT) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB) \
                    HANDOFF_SDC=$(HANDOFF_SDC)
 HANDOFF_INPUTS  := $(HANDOFF_DB) flow/handoff.tcl flow/settings.tcl
 CORNER_INPUTS   := $(HANDOFF_INPUTS) $(HANDOFF_SDC) /opt/signoff/sdc.tcl
@@ -21,9 +22,10 @@ HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _ss.lib _ff.lib 
                  $(addprefix $(HANDOFF_DIR)/,scan_chains.txt clock_report.txt clock_summary.txt port_timing.txt \
                    sdc_figures.txt)
 
-.PHONY: handoff check-abstract fault-abstract fault-port-timing fault-sdc-figures
+.PHONY: handoff-views check-abstract fault-abstract fault-port-timing fault-sdc-figures
 
-handoff: $(HANDOFF_FILES) check-abstract fault-abstract fault-port-timing fault-sdc-figures
+# The views of the layout in HANDOFF_LAYOUT, written to HANDOFF_DIR
+handoff-views: $(HANDOFF_FILES) check-abstract fault-abstract fault-port-timing fault-sdc-figures
 	@ls -l $(HANDOFF_FILES)
 
 $(HANDOFF_DIR):
@@ -44,10 +46,10 @@ $(HANDOFF_DIR)/%: PNR_THREADS = $(HANDOFF_THREADS)
 
 # The netlist is the one that the fill stage wrote beside the DEF that
 # sign-off reads, and that the scan shift simulation ran on
-$(HANDOFF_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.gds | $(HANDOFF_DIR)
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_LAYOUT)/final.gds | $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP).v: $(LAYOUT_DIR)/final.v | $(HANDOFF_DIR)
+$(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_LAYOUT)/final.v | $(HANDOFF_DIR)
 	cp $< $@
 
 $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/abstract_whole.lef &: $(HANDOFF_INPUTS) | $(HANDOFF_DIR)

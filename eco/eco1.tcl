@@ -1,0 +1,442 @@
+# ============================================================================
+# eco1.tcl
+# Request parity added to the release 1.0 layout
+# ============================================================================
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+set base_db   $::env(ECO_BASE_DB)
+set cone_file $::env(ECO_CONE)
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $base_db
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $rc_file
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Base timing on extracted wires
+# ----------------------------------------------------------------------------
+
+set rules_file $platform_dir/rcx_patterns.rules
+define_process_corner -ext_model_index 0 $rules_file
+extract_parasitics -ext_model_file $rules_file
+write_spef $layout_dir/base.spef
+read_spef $layout_dir/base.spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+source $cone_file
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+proc base_iterm {inst_name pin} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "ECO: base instance $inst_name not found"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "ECO: $inst_name/$pin has no net"
+  }
+  return $iterm
+}
+
+proc new_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  return $net
+}
+
+proc new_cell {name master_name x y} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "ECO: no cell $master_name"
+  }
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  if {$inst eq "NULL"} {
+    error "ECO: instance $name exists already"
+  }
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# ----------------------------------------------------------------------------
+# State of the start
+# ----------------------------------------------------------------------------
+
+set base_insts [$block getInsts]
+set base_count [llength $base_insts]
+global_route -start_incremental
+
+# Nets whose pins change are routed again
+set touched {}
+proc touch {net} {
+  global touched
+  if {![$net isSpecial]} {
+    dict set touched [$net getName] $net
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Boundary of the new logic in the base
+# ----------------------------------------------------------------------------
+
+# A net that several base registers take at D is read at the one with the
+# most setup slack
+set net_map {}
+set net_xy {}
+foreach entry $eco_boundary {
+  lassign $entry name kind places
+  if {$kind eq "formed"} {
+    continue
+  }
+  if {$kind eq "port"} {
+    set bterm [$block findBTerm [lindex $places 0 0]]
+    if {$bterm eq "NULL"} {
+      error "ECO: no port [lindex $places 0 0]"
+    }
+    dict set net_map $name [$bterm getNet]
+    set box [$bterm getBBox]
+    dict set net_xy $name [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    continue
+  }
+  set best ""
+  set best_slack -1e9
+  foreach place $places {
+    lassign $place inst_name pin
+    set iterm [base_iterm $inst_name $pin]
+    set slack [get_property [get_pins "$inst_name/$pin"] slack_max]
+    if {$best eq "" || $slack > $best_slack} {
+      set best $iterm
+      set best_slack $slack
+    }
+  }
+  dict set net_map $name [$best getNet]
+  dict set net_xy $name [pin_xy $best]
+}
+
+# ----------------------------------------------------------------------------
+# Parity tree of the request fields
+# ----------------------------------------------------------------------------
+
+# Each field bit is read where the FIFO entry with the most setup slack takes
+# it. The tree pairs neighbours by halving the set along its longer side, so
+# that every gate sits between its two inputs.
+set parity_cell        XOR2x1_ASAP7_75t_SL
+set eco_parity_bits    380
+set eco_fifo_depth     8
+set eco_parity_pattern {u_format.g_entry[%d].data_q[%d]$_DFF_P_}
+set leaves {}
+for {set bit 0} {$bit < $eco_parity_bits} {incr bit} {
+  set best ""
+  set best_slack -1e9
+  for {set entry 0} {$entry < $eco_fifo_depth} {incr entry} {
+    set inst_name [format $eco_parity_pattern $entry $bit]
+    set iterm [base_iterm $inst_name D]
+    set slack [get_property [get_pins "$inst_name/D"] slack_max]
+    if {$best eq "" || $slack > $best_slack} {
+      set best $iterm
+      set best_slack $slack
+    }
+  }
+  lappend leaves [concat [list [$best getNet]] [pin_xy $best]]
+}
+
+set parity_count 0
+proc parity_tree {items} {
+  global parity_cell parity_count
+  if {[llength $items] == 1} {
+    return [lindex $items 0]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  set left  [parity_tree [lrange $sorted 0 [expr {$half - 1}]]]
+  set right [parity_tree [lrange $sorted $half end]]
+  set x [expr {([lindex $left 1] + [lindex $right 1]) / 2}]
+  set y [expr {([lindex $left 2] + [lindex $right 2]) / 2}]
+  set inst [new_cell "eco1_parity_$parity_count" $parity_cell $x $y]
+  set net [new_net "eco1_parity_net_$parity_count"]
+  incr parity_count
+  [$inst findITerm A] connect [lindex $left 0]
+  [$inst findITerm B] connect [lindex $right 0]
+  [$inst findITerm Y] connect $net
+  touch [lindex $left 0]
+  touch [lindex $right 0]
+  return [list $net $x $y]
+}
+
+set root [parity_tree $leaves]
+foreach entry $eco_boundary {
+  lassign $entry name kind places
+  if {$kind eq "formed"} {
+    dict set net_map $name [lindex $root 0]
+    dict set net_xy $name [lrange $root 1 2]
+  }
+}
+puts "ECO: parity tree of $eco_parity_bits bits, $parity_count gates"
+
+# ----------------------------------------------------------------------------
+# Output ports
+# ----------------------------------------------------------------------------
+
+# Each port keeps its output buffer, whose input leaves the tie cell for the
+# new logic
+set port_buffers {}
+foreach entry $eco_outputs {
+  lassign $entry port net_name
+  set port_net [[$block findBTerm $port] getNet]
+  set buffer ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+    error "ECO: $port is not driven by a buffer"
+  }
+  set input [$buffer findITerm A]
+  set tie ""
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tie [[$iterm getInst] getMaster]
+    }
+  }
+  if {$tie eq "" || ![string match TIE* [$tie getName]]} {
+    error "ECO: the buffer of $port is not driven by a tie cell"
+  }
+  dict set port_buffers $port [list $buffer $net_name]
+  dict set net_xy $net_name [pin_xy $input]
+}
+
+# ----------------------------------------------------------------------------
+# Cells of the cone
+# ----------------------------------------------------------------------------
+
+# Start positions are found by moving each cell to the mean of its nets'
+# pins a number of times, with the boundary pins held. Each new register is
+# then drawn hard to the nearest base register on its clock, which keeps its
+# stub on that leaf net short, and the rest follow.
+proc spread {rounds} {
+  global eco_cells cell_xy net_xy anchor_xy
+  for {set round 0} {$round < $rounds} {incr round} {
+    set net_sum {}
+    foreach cell $eco_cells {
+      lassign $cell name master connections
+      lassign [dict get $cell_xy $name] x y
+      foreach {pin net} $connections {
+        lassign [expr {[dict exists $net_sum $net] ? [dict get $net_sum $net] : {0 0 0}}] sx sy count
+        dict set net_sum $net [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$count + 1}]]
+      }
+    }
+    dict for {net sum} $net_sum {
+      if {[dict exists $net_xy $net]} {
+        lassign $sum sx sy count
+        lassign [dict get $net_xy $net] fx fy
+        dict set net_sum $net [list [expr {$sx + 4 * $fx}] [expr {$sy + 4 * $fy}] [expr {$count + 4}]]
+      }
+    }
+    set moved {}
+    foreach cell $eco_cells {
+      lassign $cell name master connections
+      lassign [dict get $cell_xy $name] x y
+      set sx 0.0
+      set sy 0.0
+      set count 0
+      foreach {pin net} $connections {
+        lassign [dict get $net_sum $net] nx ny nc
+        if {$nc > 1} {
+          set sx [expr {$sx + ($nx - $x) / double($nc - 1)}]
+          set sy [expr {$sy + ($ny - $y) / double($nc - 1)}]
+          incr count
+        }
+      }
+      if {[dict exists $anchor_xy $name]} {
+        lassign [dict get $anchor_xy $name] ax ay
+        set sx [expr {$sx + 16 * $ax}]
+        set sy [expr {$sy + 16 * $ay}]
+        incr count 16
+      }
+      dict set moved $name [expr {$count > 0 ? [list [expr {$sx / $count}] [expr {$sy / $count}]] : [list $x $y]}]
+    }
+    set cell_xy $moved
+  }
+}
+
+set core [$block getCoreArea]
+set cell_xy {}
+foreach cell $eco_cells {
+  dict set cell_xy [lindex $cell 0] [list [expr {([$core xMin] + [$core xMax]) / 2}] \
+                                         [expr {([$core yMin] + [$core yMax]) / 2}]]
+}
+set anchor_xy {}
+spread 40
+
+set sibling_clock {}
+foreach entry $eco_clock_siblings {
+  lassign $entry name siblings
+  lassign [dict get $cell_xy $name] x y
+  set best ""
+  foreach sibling $siblings {
+    set iterm [base_iterm $sibling CLK]
+    lassign [pin_xy $iterm] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $iterm
+      set best_distance $distance
+      dict set anchor_xy $name [list $sx $sy]
+    }
+  }
+  dict set sibling_clock $name $best
+}
+spread 40
+
+foreach cell $eco_cells {
+  lassign $cell name master connections
+  lassign [dict get $cell_xy $name] x y
+  set inst [new_cell $name $master $x $y]
+  foreach {pin net_name} $connections {
+    if {[dict exists $net_map $net_name]} {
+      set net [dict get $net_map $net_name]
+      touch $net
+    } else {
+      set net [new_net $net_name]
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "ECO: $master has no pin $pin"
+    }
+    $iterm connect $net
+  }
+}
+puts "ECO: [llength $eco_cells] cells of the cone, [dict size $net_map] boundary nets"
+
+dict for {port item} $port_buffers {
+  lassign $item buffer net_name
+  set input [$buffer findITerm A]
+  touch [$input getNet]
+  $input disconnect
+  $input connect [new_net $net_name]
+  touch [[$block findBTerm $port] getNet]
+  puts "ECO: $port driven through [$buffer getName] from $net_name"
+}
+
+# ----------------------------------------------------------------------------
+# Clocks of the new registers
+# ----------------------------------------------------------------------------
+
+# Each new register joins the leaf net of the base register that it was
+# placed beside
+dict for {name best} $sibling_clock {
+  set inst [$block findInst $name]
+  set clock_net [$best getNet]
+  [$inst findITerm CLK] connect $clock_net
+  touch $clock_net
+  lassign [$inst getLocation] x y
+  lassign [pin_xy $best] sx sy
+  puts [format "ECO: %s clocked from %s, %.1f um from %s" $name [$clock_net getName] \
+          [expr {(abs($sx - $x) + abs($sy - $y)) / 1000.0}] [[$best getInst] getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Placement of the new cells on free sites
+# ----------------------------------------------------------------------------
+
+# Every start cell is locked, so that only the new cells move
+foreach inst $base_insts {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_connect
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The repair stage that follows works on the new logic alone. Start cells
+# and nets are held, since the base's repair left its last few endpoints
+# under its margin on purpose and would only pile up buffers on them again.
+foreach inst $base_insts {
+  $inst setDoNotTouch 1
+}
+set base_nets 0
+foreach net [$block getNets] {
+  if {![string match eco1_* [$net getName]]} {
+    $net setDoNotTouch 1
+    incr base_nets
+  }
+}
+puts "ECO: $base_count start cells and $base_nets start nets held for the repair"
+
+set added [expr {[llength [$block getInsts]] - $base_count}]
+puts "ECO: $added cells added, [dict size $touched] start nets routed again"
+
+# ----------------------------------------------------------------------------
+# Routes of the touched nets
+# ----------------------------------------------------------------------------
+
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $layout_dir/congestion_eco1.rpt
+detailed_route -output_drc $layout_dir/eco1_drc.rpt \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] \
+  -verbose 1
+source $::env(ROUTE_CHECKS)
+
+write_db $layout_dir/routed.odb
+
+# ----------------------------------------------------------------------------
+# Reports on extracted wires
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $rules_file
+report_design_area
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -through [get_nets [lindex $root 0 ] ] -format full -digits 1
+report_checks -path_delay max -to [get_ports {req_data[380]}] -format full -digits 1
