@@ -65,7 +65,8 @@ ECO_LAYOUT := $(ECO_DIR)/layout
 ECO_CONE   := $(ECO_LAYOUT)/cone.tcl
 ECO_BASE   := $(LAYOUT_DIR)/eco.odb
 ECO_ENV     = LAYOUT_DIR=$(ECO_LAYOUT) SYNTH_NETLIST=$(ECO_DIR)/synth/$(TOP).v SDC_FILE=$(LAYOUT_SDC) \
-              SHIFT_SDC_FILE=$(SHIFT_SDC) ECO_BASE_DB=$(ECO_BASE) ECO_CONE=$(ECO_CONE)
+              SHIFT_SDC_FILE=$(SHIFT_SDC) ECO_BASE_DB=$(ECO_BASE) ECO_CONE=$(ECO_CONE) \
+              ECO_BASE_CHAINS=$(LAYOUT_DIR)/scan_chains.txt
 ECO_LEFS   := $(filter-out %tech_1x_201209.lef,$(KIT_LEFS))
 
 .PHONY: eco1-layout
@@ -85,11 +86,14 @@ $(ECO_CONE): $(ECO_DIR)/synth/$(TOP).v $(SYNTH_NETLIST) eco/cone.py
 
 $(ECO_LAYOUT)/routed.sha: $(ECO_BASE) $(ECO_CONE) FORCE
 	@$(STAMP) $@ eco/eco1.tcl flow/settings.tcl tools/route_checks.tcl $(LAYOUT_SDC) /opt/signoff/sdc.tcl \
-	    $(KIT_DIR)/rcx_patterns.rules $(ECO_BASE) $(ECO_CONE) --text "$(TOOL_VERSIONS)"
+	    $(KIT_DIR)/rcx_patterns.rules $(ECO_BASE) $(ECO_CONE) $(LAYOUT_DIR)/scan_chains.txt \
+	    --text "$(TOOL_VERSIONS)"
 
 $(ECO_LAYOUT)/routed.odb: $(ECO_LAYOUT)/routed.sha
 	$(call eco_stage,eco/eco1.tcl,eco1)
 	@grep -h "^ECO:\|^worst slack\|^Design area" $(ECO_LAYOUT)/eco1.log
+
+$(ECO_LAYOUT)/scan_chains.txt: $(ECO_LAYOUT)/routed.odb ;
 
 $(ECO_LAYOUT)/eco.sha: $(ECO_LAYOUT)/routed.odb FORCE
 	@$(STAMP) $@ flow/eco.tcl flow/settings.tcl tools/route_checks.tcl $(LAYOUT_SDC) $(SHIFT_SDC) \
@@ -128,20 +132,20 @@ ECO_VIEWS        = HANDOFF_LAYOUT=$(ECO_LAYOUT) HANDOFF_DIR=$(ECO_HANDOFF_DIR) C
 
 # The own checks read the ECO's final netlist, database and DEF with the
 # patched RTL, against the base's chains and floorplan, which the ECO keeps
-eco1-checks: $(ECO_LAYOUT)/final.gds $(ECO_HANDOFF_DIR)/$(TOP)_ss.spef
+eco1-checks: $(ECO_LAYOUT)/final.gds
+	@$(MAKE) --no-print-directory $(ECO_HANDOFF_DIR)/$(TOP)_ss.spef $(ECO_VIEWS)
 	@status=0; \
-	$(MAKE) -k checks-own $(ECO_VIEWS) SCAN_NETLIST=$(ECO_LAYOUT)/final.v \
+	$(MAKE) -k checks-own $(ECO_VIEWS) SCAN_NETLIST=$(ECO_LAYOUT)/final.v SCAN_CHAINS=$(ECO_LAYOUT)/scan_chains.txt \
 	    CLOCK_DB=$(ECO_LAYOUT)/final.odb CLOCK_WIRES=$(ECO_HANDOFF_DIR)/$(TOP)_ss.spef \
 	    HOLD_DEF=$(ECO_LAYOUT)/final.def FINAL_DEF=$(ECO_LAYOUT)/final.def \
 	    RESET_X_SIM='$(RESET_X_SIM) --rtl-root $(ECO_SRC)' || status=1; \
-	$(CHECK_FLOORPLAN) --def $(ECO_LAYOUT)/final.def > $(ECO_CHECKS_DIR)/check_floorplan.txt || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --floorplan-def $(LAYOUT_DIR)/floorplan.def --settings flow/settings.tcl \
+	    --chains $(ECO_LAYOUT)/scan_chains.txt --def $(ECO_LAYOUT)/final.def \
+	    > $(ECO_CHECKS_DIR)/check_floorplan.txt || status=1; \
 	tail -n 1 $(ECO_CHECKS_DIR)/check_floorplan.txt; \
 	exit $$status
 
-$(ECO_HANDOFF_DIR)/$(TOP)_ss.spef: $(ECO_LAYOUT)/final.gds
-	@$(MAKE) --no-print-directory $@ $(ECO_VIEWS)
-
-eco1-signoff: $(ECO_LAYOUT)/final.gds $(ECO_DIR)/synth/$(TOP).v $(ECO_DESIGN) $(ECO_HANDOFF_DIR)/$(TOP)_ss.spef
+eco1-signoff: $(ECO_LAYOUT)/final.gds $(ECO_DIR)/synth/$(TOP).v $(ECO_DESIGN)
 	@status=0; \
 	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k eco1-checks || status=1; \

@@ -125,13 +125,23 @@ foreach entry $eco_boundary {
     continue
   }
   if {$kind eq "port"} {
+    # An input is read behind its port buffer
     set bterm [$block findBTerm [lindex $places 0 0]]
     if {$bterm eq "NULL"} {
       error "ECO: no port [lindex $places 0 0]"
     }
-    dict set net_map $name [$bterm getNet]
-    set box [$bterm getBBox]
-    dict set net_xy $name [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set buffer ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq ""} {
+      error "ECO: input [lindex $places 0 0] has no port buffer"
+    }
+    set output [$buffer findITerm Y]
+    dict set net_map $name [$output getNet]
+    dict set net_xy $name [pin_xy $output]
     continue
   }
   set best ""
@@ -154,12 +164,14 @@ foreach entry $eco_boundary {
 # ----------------------------------------------------------------------------
 
 # Each field bit is read where the FIFO entry with the most setup slack takes
-# it. The tree pairs neighbours by halving the set along its longer side, so
-# that every gate sits between its two inputs.
+# it. The tree pairs bits 2j and 2j+1 at every level, as the patched RTL
+# does, so that each of its nodes has an equal one in the synthesized
+# netlist, and each gate sits between its two inputs.
 set parity_cell        XOR2x1_ASAP7_75t_SL
 set eco_parity_bits    380
 set eco_fifo_depth     8
 set eco_parity_pattern {u_format.g_entry[%d].data_q[%d]$_DFF_P_}
+set eco_parity_node    {u_format.g_parity_level[%d].g_node[%d].g_pair.pair}
 set leaves {}
 for {set bit 0} {$bit < $eco_parity_bits} {incr bit} {
   set best ""
@@ -177,34 +189,33 @@ for {set bit 0} {$bit < $eco_parity_bits} {incr bit} {
 }
 
 set parity_count 0
-proc parity_tree {items} {
-  global parity_cell parity_count
-  if {[llength $items] == 1} {
-    return [lindex $items 0]
+set level 0
+while {[llength $leaves] > 1} {
+  set next {}
+  for {set node 0} {2 * $node < [llength $leaves]} {incr node} {
+    if {2 * $node + 1 == [llength $leaves]} {
+      lappend next [lindex $leaves end]
+      continue
+    }
+    set left  [lindex $leaves [expr {2 * $node}]]
+    set right [lindex $leaves [expr {2 * $node + 1}]]
+    set x [expr {([lindex $left 1] + [lindex $right 1]) / 2}]
+    set y [expr {([lindex $left 2] + [lindex $right 2]) / 2}]
+    set inst [new_cell "eco1_parity_${level}_$node" $parity_cell $x $y]
+    set net [new_net [format $eco_parity_node $level $node]]
+    incr parity_count
+    [$inst findITerm A] connect [lindex $left 0]
+    [$inst findITerm B] connect [lindex $right 0]
+    [$inst findITerm Y] connect $net
+    touch [lindex $left 0]
+    touch [lindex $right 0]
+    lappend next [list $net $x $y]
   }
-  set xs [lmap item $items {lindex $item 1}]
-  set ys [lmap item $items {lindex $item 2}]
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $items]
-  set half [expr {[llength $sorted] / 2}]
-  set left  [parity_tree [lrange $sorted 0 [expr {$half - 1}]]]
-  set right [parity_tree [lrange $sorted $half end]]
-  set x [expr {([lindex $left 1] + [lindex $right 1]) / 2}]
-  set y [expr {([lindex $left 2] + [lindex $right 2]) / 2}]
-  set inst [new_cell "eco1_parity_$parity_count" $parity_cell $x $y]
-  set net [new_net "eco1_parity_net_$parity_count"]
-  incr parity_count
-  [$inst findITerm A] connect [lindex $left 0]
-  [$inst findITerm B] connect [lindex $right 0]
-  [$inst findITerm Y] connect $net
-  touch [lindex $left 0]
-  touch [lindex $right 0]
-  return [list $net $x $y]
+  set leaves $next
+  incr level
 }
 
-set root [parity_tree $leaves]
+set root [lindex $leaves 0]
 foreach entry $eco_boundary {
   lassign $entry name kind places
   if {$kind eq "formed"} {
@@ -332,6 +343,9 @@ spread 40
 foreach cell $eco_cells {
   lassign $cell name master connections
   lassign [dict get $cell_xy $name] x y
+  if {[lsearch -exact $eco_new_registers $name] >= 0} {
+    set master [regsub {^DFFHQNx} $master SDFHx]
+  }
   set inst [new_cell $name $master $x $y]
   foreach {pin net_name} $connections {
     if {[dict exists $net_map $net_name]} {
@@ -375,6 +389,88 @@ dict for {name best} $sibling_clock {
   puts [format "ECO: %s clocked from %s, %.1f um from %s" $name [$clock_net getName] \
           [expr {(abs($sx - $x) + abs($sy - $y)) / 1000.0}] [[$best getInst] getName]]
 }
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# The new registers take the scan twins of their flip-flops. Each joins the
+# chain of the nearest clk flip-flop of the start, behind it, and shares its
+# scan enable. A synchronizer's first stage keeps its second stage behind it.
+# The list keeps its lines as written, since its names carry the database's
+# escapes
+set headers {}
+set chain_file [open $::env(ECO_BASE_CHAINS)]
+while {[gets $chain_file line] >= 0} {
+  if {[regexp {^chain (\d+) (\S+) (\S+) (\d+)$} $line -> index input output count]} {
+    lappend headers [list $index $input $output $count]
+    set members($index) {}
+  } elseif {[regexp {^\s+(\S+) (\S+) (\S+)$} $line -> kind element clock]} {
+    lappend members($index) [list $kind $element $clock]
+  } else {
+    error "ECO: unread line in the chain list: $line"
+  }
+}
+close $chain_file
+set chains {}
+foreach header $headers {
+  lappend chains [list $header $members([lindex $header 0])]
+}
+
+foreach name $eco_new_registers {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  set best ""
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    set elements [lindex $chains $index 1]
+    for {set position 0} {$position < [llength $elements] - 1} {incr position} {
+      lassign [lindex $elements $position] kind element clock
+      lassign [lindex $elements [expr {$position + 1}]] next_kind
+      if {$kind ne "flop" || $next_kind ne "flop" || $clock ne "clk" || [string match $synchronizer_pattern $element]} {
+        continue
+      }
+      set candidate [$block findInst $element]
+      if {$candidate eq "NULL"} {
+        error "ECO: chain flip-flop $element not found"
+      }
+      lassign [$candidate getLocation] cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best [list $index $position]
+        set best_distance $distance
+      }
+    }
+  }
+  lassign $best index position
+  set elements [lindex $chains $index 1]
+  set previous [$block findInst [lindex $elements $position 1]]
+  set next     [$block findInst [lindex $elements [expr {$position + 1}] 1]]
+
+  set next_input [$next findITerm SI]
+  set scan_net [$next_input getNet]
+  $next_input disconnect
+  [$inst findITerm SI] connect $scan_net
+  $next_input connect [[$inst findITerm QN] getNet]
+  [$inst findITerm SE] connect [[$previous findITerm SE] getNet]
+  touch $scan_net
+  touch [[$previous findITerm SE] getNet]
+
+  lset chains $index 1 [linsert $elements [expr {$position + 1}] [list flop $name clk]]
+  lset chains $index 0 3 [expr {[lindex $chains $index 0 3] + 1}]
+  puts [format "ECO: %s in chain %d behind %s, %.1f um away" $name $index [$previous getName] \
+          [expr {$best_distance / 1000.0}]]
+}
+
+set chain_file [open $layout_dir/scan_chains.txt w]
+foreach chain $chains {
+  lassign [lindex $chain 0] index input output count
+  puts $chain_file "chain $index $input $output $count"
+  foreach element [lindex $chain 1] {
+    lassign $element kind name clock
+    puts $chain_file "  $kind $name $clock"
+  }
+}
+close $chain_file
 
 # ----------------------------------------------------------------------------
 # Placement of the new cells on free sites
@@ -435,8 +531,14 @@ write_db $layout_dir/routed.odb
 # ----------------------------------------------------------------------------
 
 extract_parasitics -ext_model_file $rules_file
+write_spef $layout_dir/eco1.spef
+read_spef $layout_dir/eco1.spef
 report_design_area
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-report_checks -path_delay max -through [get_nets [lindex $root 0 ] ] -format full -digits 1
+set new_inputs {}
+foreach name $eco_new_registers {
+  lappend new_inputs [get_pins "$name/D"]
+}
+report_checks -path_delay max -to $new_inputs -format full -digits 1
 report_checks -path_delay max -to [get_ports {req_data[380]}] -format full -digits 1

@@ -16,18 +16,43 @@
    localparam int INFO_BITS  = SLOTS + META_BITS;
    localparam int PTR_BITS   = $clog2(FIFO_DEPTH);
    localparam int PKT_BITS   = GEN_BITS + CONTEXT_BITS;
-@@ -100,6 +102,10 @@
+@@ -100,6 +102,35 @@
    assign in_entry[LAST_BIT]                        = key_last;
    assign in_entry[EMPTY_BIT]                       = key_empty;
  
 +  // The parity is formed once, on the way into the FIFO, so that the output
-+  // register takes it like any other field.
-+  assign in_entry[PARITY_BIT]                      = ^in_entry[FIELD_BITS-1:0];
++  // register takes it like any other field. It is a tree of two-input XORs
++  // in bit order whose outputs are kept through synthesis, so that the
++  // layout's copy of the tree can be proved equal to it node by node.
++  localparam int PARITY_LEVELS = $clog2(FIELD_BITS);
++
++  logic [PARITY_LEVELS:0][FIELD_BITS-1:0] parity_tree;
++
++  assign parity_tree[0] = in_entry[FIELD_BITS-1:0];
++
++  for (genvar level = 0; level < PARITY_LEVELS; level++) begin : g_parity_level
++    localparam int WIDTH = (FIELD_BITS + (1 << level) - 1) >> level;
++
++    for (genvar node = 0; node < FIELD_BITS; node++) begin : g_node
++      if (2 * node + 1 < WIDTH) begin : g_pair
++        (* keep *) logic pair;
++
++        assign pair = parity_tree[level][2 * node] ^ parity_tree[level][2 * node + 1];
++        assign parity_tree[level + 1][node] = pair;
++      end else if (2 * node < WIDTH) begin : g_single
++        assign parity_tree[level + 1][node] = parity_tree[level][2 * node];
++      end else begin : g_unused
++        assign parity_tree[level + 1][node] = 1'b0;
++      end
++    end
++  end
++
++  assign in_entry[PARITY_BIT] = parity_tree[PARITY_LEVELS][0];
 +
    // --------------------------------------------------------------------------
    // Request FIFO
    // --------------------------------------------------------------------------
-@@ -246,6 +252,7 @@
+@@ -246,6 +277,7 @@
    logic                  req_valid_q;
    logic                  req_held_q;
    logic [FIELD_BITS-1:0] req_fields_q;
@@ -35,7 +60,7 @@
    logic                  req_last_q;
  
    assign output_free = ~req_valid_q | req_ready;
-@@ -301,12 +308,13 @@
+@@ -301,12 +333,13 @@
    always_ff @(posedge clk) begin
      if (load) begin
        req_fields_q <= candidate[FIELD_BITS-1:0];

@@ -114,7 +114,7 @@ fault-sdc-figures: $(HANDOFF_DIR)/sdc_figures.txt
 	    $(call READ_SDC,func_ss),\
 	    HANDOFF_CHECK_SDC=$(FAULTS_DIR)/sdc-figures/fault.sdc $(call READ_SDC,func_ss))
 
-$(HANDOFF_DIR)/scan_chains.txt: $(LAYOUT_DIR)/scan_chains.txt | $(HANDOFF_DIR)
+$(HANDOFF_DIR)/scan_chains.txt: $(HANDOFF_LAYOUT)/scan_chains.txt | $(HANDOFF_DIR)
 	cp $< $@
 
 # The clock report of the final database with its extracted wires, and its
