@@ -71,7 +71,14 @@ proc base_iterm {inst_name pin} {
   return $iterm
 }
 
+# New names carry the database's escapes for brackets, as the start's do, so
+# that parasitics written for them read back onto the netlist
+proc db_name {name} {
+  return [string map {"\\" "\\" "\[" "\\[" "\]" "\\]"} $name]
+}
+
 proc new_net {name} {
+  set name [db_name $name]
   set block [ord::get_db_block]
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -81,6 +88,7 @@ proc new_net {name} {
 }
 
 proc new_cell {name master_name x y} {
+  set name [db_name $name]
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
     error "ECO: no cell $master_name"
@@ -100,6 +108,10 @@ proc new_cell {name master_name x y} {
 
 set base_insts [$block getInsts]
 set base_count [llength $base_insts]
+set start_nets {}
+foreach net [$block getNets] {
+  dict set start_nets [$net getName] 1
+}
 global_route -start_incremental
 
 # Nets whose pins change are routed again
@@ -455,7 +467,7 @@ foreach name $eco_new_registers {
   touch $scan_net
   touch [[$previous findITerm SE] getNet]
 
-  lset chains $index 1 [linsert $elements [expr {$position + 1}] [list flop $name clk]]
+  lset chains $index 1 [linsert $elements [expr {$position + 1}] [list flop [$inst getName] clk]]
   lset chains $index 0 3 [expr {[lindex $chains $index 0 3] + 1}]
   puts [format "ECO: %s in chain %d behind %s, %.1f um away" $name $index [$previous getName] \
           [expr {$best_distance / 1000.0}]]
@@ -498,7 +510,7 @@ foreach inst $base_insts {
 }
 set base_nets 0
 foreach net [$block getNets] {
-  if {![string match eco1_* [$net getName]]} {
+  if {![$net isSpecial] && [dict exists $start_nets [$net getName]]} {
     $net setDoNotTouch 1
     incr base_nets
   }

@@ -19,7 +19,7 @@ gds   = "build/eco1/layout/final.gds"
 start  = "build/layout/final.def"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "u_format.g_entry[*].data_q[382]$_DFF_P_",
+  "u_format.g_entry*.data_q*382*$_DFF_P_",
   "u_format.req_parity_q$_DFFE_PP_",
 ]
 reason = "the nine parity registers are new sinks, each on the leaf net of the base register beside it that the patched netlist clocks from the same net"
@@ -34,6 +34,10 @@ max    = 0
 
 [[goal]]
 figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
 max    = 0
 
 # The plan's budget: 379 parity gates, 88 cells of the cones (the nine
