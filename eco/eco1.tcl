@@ -406,9 +406,11 @@ dict for {name best} $sibling_clock {
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# The new registers take the scan twins of their flip-flops. Each joins the
-# chain of the nearest clk flip-flop of the start, behind it, and shares its
-# scan enable. A synchronizer's first stage keeps its second stage behind it.
+# The new registers take the scan twins of their flip-flops. Each joins a
+# chain behind its nearest clk flip-flop and shares that flip-flop's scan
+# enable. Only chains short enough to stay within two flip-flops of the
+# shortest are open to it, so the chains stay balanced. A synchronizer's
+# first stage keeps its second stage behind it.
 # The list keeps its lines as written, since its names carry the database's
 # escapes
 set headers {}
@@ -433,7 +435,15 @@ foreach name $eco_new_registers {
   set inst [$block findInst $name]
   lassign [$inst getLocation] x y
   set best ""
+  set lengths {}
+  foreach chain $chains {
+    lappend lengths [lindex $chain 0 3]
+  }
+  set shortest [tcl::mathfunc::min {*}$lengths]
   for {set index 0} {$index < [llength $chains]} {incr index} {
+    if {[lindex $lengths $index] > $shortest + 1} {
+      continue
+    }
     set elements [lindex $chains $index 1]
     for {set position 0} {$position < [llength $elements] - 1} {incr position} {
       lassign [lindex $elements $position] kind element clock
