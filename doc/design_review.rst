@@ -200,3 +200,51 @@ V5   The README picture shows only M6    low       The picture shows the macros 
 V1 and V2 are medium, because a legal build parameter gave wrong keys without an error, and a
 latency one edge over the design's own went unnoticed, though still inside the limit. V3 to V5
 are low, because they concern a plan figure, records and a picture, not the design.
+
+
+5. Review of functional ECO 1
+=============================
+
+The plan of the request parity ECO (plan, section 14) was reviewed from the requirements, the
+plan, the RTL patch and the ECO's sign-off configuration, with concrete cases at SS and FF, the
+FIFO bypass, a stall with ``req_ready`` low, scan and reset. The testbench change was written
+from the specification alone, and its findings are listed too. The table below gives each fault
+with the test or run that covers it.
+
+===  ==================================  ========  ========================================  ======================
+No.  Failing case                        Severity  Fix, or reason for none                   Covered by
+===  ==================================  ========  ========================================  ======================
+E1   A stuck-at fault on the parity      medium    The nine registers are the scan twins     Own scan shift check
+     tree's root cannot be seen by any             (SDFHx1) of their flip-flops, each        on the ECO's netlist
+     scan pattern, because the nine                behind a nearby clk flip-flop and on its  and chain list, and
+     new registers were plain                      scan enable, in chains that stay within   the floorplan check's
+     flip-flops outside the chains                 two flip-flops of each other (1,889 to    chain items
+                                                   1,891)
+E2   The ECO stage's last timing         low       The stage writes the parasitics it        ECO stage log, sign-off
+     reports used estimates for the                extracts and reads them back before its   of release 1.1
+     new nets and the old extraction               reports. Figures in the records are
+     for rerouted ones, and read a                 sign-off's or the repair stage's
+     bypass path at -2.4 ps that is
+     +27.7 ps on the ECO's extraction
+E3   The plan's timing table summed to   low       Section 14.2 now lists the measured       Plan, section 14.2
+     1,130 ps against 1,076 ps, and                parts of the binding path and counts the
+     counted the output margin from                output as section 7.2 does, for the tree
+     the register's own clock, not as              in bit order
+     section 7.2 does
+E4   The specification still gave bit    medium    Section 5 of the specification states     ``test=workload`` and
+     380 as zero, so every release                 bit 380 for each release, and the patched every run of the
+     1.1 request with odd field parity             testbench checks it on every cycle with   patched testbench
+     broke it                                      ``req_valid`` high
+E5   A lookup of an unwritten template   low       None in the design: the parity is that    ``test=reuse``, which
+     gives an unknown key in four-state            of the bits sent. The testbench checks    counts the request
+     simulation, so bit 380 is unknown             the parity wherever ``req_data[379:0]``   cycles it checks
+     too                                           is known, and fails a run that sends
+                                                   requests and checks none
+===  ==================================  ========  ========================================  ======================
+
+E1 and E4 are medium, because a defect in the new logic would have gone through production test
+unseen, and the written specification contradicted the release. E2, E3 and E5 are low, because
+they concern reports, the plan's arithmetic and a simulation artefact, not the layout. The cases
+that passed at review were the bypass with every workload request taken through it, a 598-cycle
+stall with the FIFO full, four core resets in traffic, hold at FF on every new path (+33.8 ps
+and more), the output at SS (+243.9 ps), and the frozen table's counts.

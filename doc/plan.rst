@@ -611,33 +611,41 @@ the register's inputs, the tree would follow the FIFO's read multiplexer, whose 
 to every field bit and arrives about 810 ps after the edge (about 500 ps after the clock at the
 register), which leaves no room for nine levels.
 
-14.2 Timing budget at SS
-------------------------
+The tree pairs bits 2j and 2j+1 at every level, in the RTL and in the layout alike, and
+synthesis keeps each of its nodes. Equivalence can then match the layout's tree to the
+synthesized one node by node. With the layout's tree paired by location and synthesis free to
+restructure the reduction, the nine new registers were left undecided.
 
-The fields reach the FIFO entries at most 285 ps after the launching register's clock (585 ps
-from the clock pin, figures of the release 1.0 database with extracted wires). A balanced tree
-of 379 XOR2 gates has nine levels. At SS an SLVT XOR2 with its wire takes 30 to 45 ps, so the
-tree takes about 400 ps, and its root, which drives the eight entry registers and the bypass,
-about 85 ps more. The budget is listed below, in ps from the clock pin at SS with 5% OCV.
+14.2 Timing budget
+------------------
 
-============================================  ==============  ===================================
-Path                                          Budget          Item
-============================================  ==============  ===================================
-Field bit at the FIFO entry input             585             Launch at about 300, logic 285
-Parity tree, nine levels                      +400            30 to 45 each, with wires
-Root to the entry registers and the bypass    +85             Nine loads over about 40 um
-Bypass gate into ``req_parity_q``             +60             Load enable, as for the fields
-Arrival                                       about 1,130     -
-Required at ``req_parity_q``                  about 1,076     Capture clock 260, less the 25 ps
-                                                              setup uncertainty and setup time
-============================================  ==============  ===================================
+The fields reach the FIFO entries at most 290 ps after the launching register's clock (587 ps
+from the clock pin at SS, on the release 1.0 database with extracted wires). At SS an SLVT XOR2
+with its wire takes 30 to 53 ps, and the tree's root, which drives the eight entry registers and
+the bypass, about 61 ps. The path that binds is the bypass into ``req_parity_q``, with the field
+bit that arrives last. Its parts at SS are listed below, in ps from the clock pin, with extracted
+wires and 5% OCV, as the layout tool reads them on the ECO's routed database. The capture
+register is a scan flip-flop, whose setup time is 22 ps.
 
-The sum overstates the path, because the slowest field bits are not the ones at the deepest
-leaves. The tree is built from the layout, with each field bit read at the FIFO entry whose input
-has the most setup slack, and neighbours paired level by level, so the built path is the figure
-that counts. ``req_parity_q`` reaches the pin like every other request bit: its clock-to-output,
-one inverter and the port buffer take about 135 ps after its clock, against the 388 ps that the
-420 ps output budget leaves after the mean clock arrival (section 7.2).
+==============================================  ==========  =================================
+Part of the path                                ps          Note
+==============================================  ==========  =================================
+Launch clock and field bit at the FIFO input    587.0       Crossbar key register, buffers
+Parity tree, nine levels                        +357.6      30 to 61 each, root last
+Bypass and load enable                          +100.9      Two cells copied from synthesis
+Arrival at ``req_parity_q``                     1,045.5     -
+Required at ``req_parity_q``                    1,064.3     Capture clock 261.6, uncertainty
+                                                            -25, reconvergence +16.9, setup
+                                                            -22.1
+Slack                                           +18.8       -
+==============================================  ==========  =================================
+
+The eight entry registers take the root directly, so they keep about 100 ps more. The output
+``req_data[380]`` is launched by ``req_parity_q`` like every other request bit and reaches the
+pin through one inverter and the port buffer, 129 ps after its clock. Against the 420 ps budget
+counted from the mean clock arrival (section 7.2) it keeps +236.8 ps. Hold at FF is not at risk
+on any of the new paths, because each runs through at least two cells from a register of the
+same leaf or a near one, and the entry registers see the whole tree.
 
 14.3 Cells and placement
 ------------------------
@@ -645,20 +653,21 @@ one inverter and the port buffer take about 135 ps after its clock, against the 
 =============================  =====  ========================================================
 Cells                          Count  Origin
 =============================  =====  ========================================================
-Parity tree                    379    XOR2x1 (SLVT), built by the ECO script from the layout
-Parity registers               9      Eight FIFO entry bits and ``req_parity_q``
-Read multiplexer and enable    85     Copied from the resynthesized netlist
+Parity tree                    379    XOR2x1 (SLVT), built by the ECO script in bit order
+Parity registers               9      Scan twins (SDFHx1) of the synthesized flip-flops
+Read multiplexer and enable    79     Copied from the resynthesized netlist
 Repair buffers                 <100   Slew, capacitance, setup and hold on the new nets
 Budget                         600    Goal of the ECO's sign-off configuration
 =============================  =====  ========================================================
 
 The ECO script reads the cells beyond the tree from the resynthesized netlist of the patched
 RTL: the fan-in cones of the new registers and of ``req_data[380]``, followed back to the
-registers, macros and ports of the base, and to nets that base registers take at their data
-inputs. These cones hold the read multiplexer of the parity bit, the bypass and a copy of the
-output register's load enable. Each new cell starts at the mean of its nets' pins, and each new
-register beside the nearest base register on its clock. The placer then moves only the new
-cells onto free sites, with every start cell locked.
+registers, macros and port buffers of the base, and to nets that base registers take at their
+data inputs. These cones hold the read multiplexer of the parity bit, the bypass and a copy of
+the output register's load enable. Each field bit is read at the FIFO entry whose input has the
+most setup slack. Each new cell starts at the mean of its nets' pins, and each new register
+beside the nearest base register on its clock. The placer then moves only the new cells onto
+free sites, with every start cell locked.
 
 14.4 What stays frozen
 ----------------------
@@ -666,7 +675,9 @@ cells onto free sites, with every start cell locked.
 Pins, pin order, outline and the placement of every start cell stay as they are, and no start
 cell is removed. The clock tree keeps its cells and places. The nine new registers are its only
 new sinks, each on the leaf net of the base register that it is placed beside (the entry bits
-on their entry's gated clock), so no clock cell is added. The repair that follows holds every
-start cell and net, so it works only on the new logic, and only the nets whose pins changed are
-routed again. The new registers are plain flip-flops outside the scan chains, so the chains of
-release 1.0 are unchanged and the parity logic is tested only through the functional ports.
+on their entry's gated clock), so no clock cell is added. Each new register joins a scan chain
+directly behind its nearest clk flip-flop and shares that flip-flop's scan enable. Only chains
+that stay within two flip-flops of the shortest are open to it, so the chains stay balanced
+(1,889 to 1,891 flip-flops, with hops of at most 18 um). The repair that follows holds
+every start cell and net, so it works only on the new logic, and only the nets whose pins
+changed are routed again.
