@@ -16,3 +16,20 @@ galliwasp_kgu,setup_slack_ns,0.061133
 galliwasp_kgu,synth_cells,49879
 galliwasp_kgu,timed_endpoints,68890
 galliwasp_kgu,wire_length_um,581003
+galliwasp_kgu_eco1,bench_cycles_per_packet,4
+galliwasp_kgu_eco1,bench_latency_cycles,7
+galliwasp_kgu_eco1,bench_workload_end_ns,7850.6
+galliwasp_kgu_eco1,bench_workload_start_ns,4438.6
+galliwasp_kgu_eco1,cell_area_um2,11027.5
+galliwasp_kgu_eco1,core_area_um2,41262.6
+galliwasp_kgu_eco1,die_area_um2,43147.5
+galliwasp_kgu_eco1,excepted_endpoints,364
+galliwasp_kgu_eco1,exceptions,18
+galliwasp_kgu_eco1,hold_slack_ns,0.015668
+galliwasp_kgu_eco1,max_delays_ns,0.833
+galliwasp_kgu_eco1,period_ns,0.833
+galliwasp_kgu_eco1,power_mw,162.398
+galliwasp_kgu_eco1,setup_slack_ns,0.035981
+galliwasp_kgu_eco1,synth_cells,50383
+galliwasp_kgu_eco1,timed_endpoints,68928
+galliwasp_kgu_eco1,wire_length_um,587116
