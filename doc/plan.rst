@@ -640,10 +640,13 @@ Required at ``req_parity_q``                    1,064.3     Capture clock 261.6,
 Slack                                           +18.8       -
 ==============================================  ==========  =================================
 
-The eight entry registers take the root directly, so they keep about 100 ps more. The output
+Sign-off, with its own extraction, reads the same path at +36.0 ps in release run r18, the
+worst setup slack of release 1.1. The eight entry registers take the root directly, so they keep
+about 100 ps more. The output
 ``req_data[380]`` is launched by ``req_parity_q`` like every other request bit and reaches the
 pin through one inverter and the port buffer, 129 ps after its clock. Against the 420 ps budget
-counted from the mean clock arrival (section 7.2) it keeps +236.8 ps. Hold at FF is not at risk
+counted from the mean clock arrival (section 7.2) it keeps +236.8 ps (+246.8 ps at sign-off in
+run r18). Hold at FF is not at risk
 on any of the new paths, because each runs through at least two cells from a register of the
 same leaf or a near one, and the entry registers see the whole tree.
 
