@@ -20,7 +20,7 @@ unless another run is named. Figures of release 1.0 alone come from run r16.
 ------------
 
 The releases are listed below. Release 1.1 keeps the outline, pins, pin order, placement and
-clock tree of release 1.0, and adds 467 cells on free sites, so a chip that has floorplanned
+clock tree of release 1.0, and adds 472 cells on free sites, so a chip that has floorplanned
 release 1.0 takes release 1.1 without a change of its own floorplan.
 
 =======  ========  ============================================  ===============================
