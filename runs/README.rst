@@ -29,6 +29,8 @@ r13    5927dbe   Repair, timing       +61.1       0          +15.7     0        
 r14    ad1bcfe   Whole sign-off       +61.1       0          +15.7     0         0      10,950
 r15    9b7bc59   Whole sign-off       +61.1       0          +15.7     0         0      10,950
 r16    9c45b15   Release              +61.1       0          +15.7     0         0      10,950
+r17    d2c655e   ECO sign-off         +50.4       0          +15.7     0         0      11,027
+r18    ca81fe6   Release 1.1          +36.0       0          +15.7     0         0      11,027
 =====  ========  ===================  ==========  =========  ========  ========  =====  ===========
 
 Runs r04 and r05 ran on a layout whose netlist predates the RTL freeze, with the flow of
@@ -61,7 +63,15 @@ SIGNOFF PASS, and r14's own clock check failed on the wiring hook's path. Run r1
 stand in ``runs/signoff.csv``. From run r13 on, the area is sign-off's cell area of the final
 layout. Run r16 is the release: the same command, ``make handoff`` and ``make release`` on one
 clean clone of commit 9c45b15. Its figures, which equal run r15's, stand in
-``runs/signoff.csv`` now.
+``runs/signoff.csv``.
+
+Run r17 is the series of ECO stages and partial sign-offs that built the request parity of
+release 1.1 on the main checkout, and its row gives the first whole sign-off of the ECO's
+configuration, which failed on the fill cells' supply pins and on parasitics of new nets. Run
+r18 is release 1.1: ``make signoff SIGNOFF_FLAGS=--record``, which builds and signs off both
+releases, ``make handoff`` and ``make release`` on one clean clone of commit ca81fe6. Its row
+gives release 1.1; its release 1.0 figures and ``final.def`` equal run r16's. Both
+configurations' figures stand in ``runs/signoff.csv``.
 
 2. Records
 ==========
@@ -83,3 +93,7 @@ clean clone of commit 9c45b15. Its figures, which equal run r15's, stand in
   worst paths, and run r14.
 - ``r16_release.rst``: release 1.0, the whole sign-off, the hand-off views and the release
   bars on one clean checkout.
+- ``r17_eco_parity.rst``: the request parity ECO, the three parity trees tried, the first whole
+  sign-off of release 1.1 and its failures.
+- ``r18_release_1_1.rst``: release 1.1 and the rebuilt release 1.0 on one clean checkout, the
+  ECO's frozen figures, its binding paths, the hand-off views and the release bars.

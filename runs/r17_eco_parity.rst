@@ -78,6 +78,10 @@ Eight of the nine registers had joined chain 6 behind their nearest flip-flops. 
 opens to each register only the chains that stay within two flip-flops of the shortest. The
 chains are then 1,889 to 1,891 flip-flops long, with scan hops of 0.1 to 17.9 um.
 
+The patched testbench passed all eleven runs in sign-off's bench check in 26.3 s together (the
+release 1.0 testbench took 30.5 s on the machine under the same load), and failed every run on
+the release 1.0 RTL and on the fault that inverts the parity.
+
 4. Not run
 ==========
 
