@@ -684,3 +684,134 @@ that stay within two flip-flops of the shortest are open to it, so the chains st
 (1,889 to 1,891 flip-flops, with hops of at most 18 um). The repair that follows holds
 every start cell and net, so it works only on the new logic, and only the nets whose pins
 changed are routed again.
+
+
+15. Spare-cell islands
+======================
+
+Release 1.2 is release 1.1 with islands of spare cells spread over the core, the block as it
+goes to masks. The function is release 1.1's. The islands are added as a pre-mask change on the
+repaired database of release 1.1 before fill, in the way the parity ECO was made, and the fill
+is then inserted again. After masks, a fault that a few gates or a register can mend is fixed by
+wiring spares in metal alone.
+
+15.1 Mix of each island
+-----------------------
+
+The mix follows the fixes that a block of this kind most often needs late: a condition inverted
+or gated, a term added to a compare or an enable, a flag delayed by one cycle, and a weak or
+long net driven again. Each island holds the cells below, all RVT like most of the base's
+logic, in the sizes that the flow itself uses (the flow keeps the weak ``xp`` cells out).
+
+=============  =====  ======================================================================
+Cell           Count  Typical use
+=============  =====  ======================================================================
+INVx2          2      Invert a condition or a select
+NAND2x1        2      Gate a condition, or build any two-input function with the others
+NOR2x1         2      Gate a condition low, or combine two flags
+AND2x2         1      Qualify an enable with a new term
+OR2x2          1      Add a term to an enable or a clear
+XOR2x1         1      Add a bit to a compare, or invert a bit under control
+XNOR2x1        1      Add a bit to an equality compare
+AOI22x1        1      Two-term compare or a two-input select with an inverter
+OAI22x1        1      The same in the other polarity
+AO21x1         1      Add an AND term to an enable
+OA21x2         1      Qualify an OR of two terms
+BUFx4f         1      Drive a long or heavily loaded net again
+BUFx2          1      Drive a branch, or add delay on a short hold path
+SDFHx1         2      Delay a flag by one cycle, or hold a new state bit
+TIELOx1        3      Tie cells of the island's inputs
+=============  =====  ======================================================================
+
+Every input of a spare is tied low. One tie cell holds the 16 inputs of the inverters, the
+two-input gates and the buffers, one the 18 inputs of the XOR, XNOR and complex gates, and one
+the 8 inputs of the two flip-flops (D, SI, SE and the clock pin). No tie net leaves its island,
+so a metal change cuts a short stub where a spare's input leaves the tie net. Every output is
+left open. A low input holds each gate in a defined state, and the largest tie load, about
+18 fF, is under half of the tie cell's limit at SS.
+
+15.2 Spare flip-flops
+---------------------
+
+The spare flip-flops have their clock pin tied low with their other inputs, and sit on no scan
+chain. The reasons are listed below.
+
+- Insertion delay and skew. With the clock tied, the tree keeps exactly the sinks, cells and
+  arrivals that release 1.1 signed off (``clk`` insertion 334.2 ps and skew 54.1 ps at SS, run
+  r18). On leaf nets, 90 spare sinks would each add a clock pin's load to a leaf that drives 10
+  to 30 registers, and draw clock power for registers that hold nothing.
+- Hold at FF. A spare starts and ends no timing path, so hold stays at release 1.1's figures.
+- Chain balance. A register whose clock is held cannot shift, so the spares stay off the chains,
+  which keep 1,889 to 1,891 flip-flops each.
+- Scan and reset pins. SE and SI are tied low. The ASAP7 scan flip-flop has no reset, so a fix
+  that needs a reset value gates D with the synchronized reset through a spare AND2x2.
+
+A metal change that uses a spare flip-flop cuts its clock stub from the tie net and connects the
+pin to the leaf net of the nearest register of the clock it needs (``clk``, a gated ``clk``
+branch, or ``ring_clk`` near the ring). One more sink adds about 0.6 fF and 1 to 2 ps to that
+leaf's arrivals, well inside the 80 ps skew limit. The register can stay off the chains with SE
+low, and is then listed as untested, or join a chain by cutting the scan link between two nearby
+flip-flops of the same clock and routing it through SI and QN. Hold at FF of the new path is
+checked after the change, and the island's BUFx2 can serve as delay.
+
+15.3 Islands and reach
+----------------------
+
+The islands are placed by a grid and a density rule. The core is divided into 10 by 4 tiles of
+28.9 by 35.6 um. Every tile that holds standard cells gets one island at the free point nearest
+its centre, outside the macros and their halos. A tile that holds more than 3,000 cells, nearly
+twice the mean of 1,640, gets two, at the centres of its west and east halves. The counts below
+are the standard cells (without taps and fill) of release 1.1 in each tile, north row first.
+
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+1,638  3,548  3,228  3,426  2,804    597  1,479  2,417  1,626      0
+3,462  3,225  2,838  2,741  2,652  1,292  3,032  4,074  2,891      0
+  444  1,165    352    364  1,367  1,895  2,177  2,310    729    918
+   80    373    194    208  1,674  1,986    126    364    619  1,351
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+This gives 45 islands. The densest tiles lie in the crossbar and formatter in the north-west
+and in the join unit in the north-east, and get the second islands. The two empty tiles, in the
+north-east corner beside the result pins, hold only fill. Each island's cells are placed on free
+sites around its point by the placer, with every start cell locked.
+
+The reach is the Manhattan distance, centre to centre, from a standard cell to the nearest
+spare of each type. Every register and logic cell must lie within 40 um of a spare of every
+type. At 40 um a metal change adds about 8 fF and a few ps of wire, as much as a typical repair
+buffer's net. Since each island holds every type, the reach is that of the nearest island. The
+worst figures at the islands' points, before the placer moves their cells, are listed below.
+The context store's logic mostly carries the join unit's names after synthesis, so the context
+row counts its registers and clock gates.
+
+=====================  ======  ==========
+Unit                   Cells   Reach (um)
+=====================  ======  ==========
+Header intake          3,624   28.8
+Key crossbar           13,071  31.5
+Template read          1,592   28.7
+Request formatter      8,943   31.8
+Join unit              20,516  31.0
+Context store          261     24.5
+Ring node              2,707   32.1
+Clock tree and repair  14,952  31.8
+=====================  ======  ==========
+
+15.4 Area and leakage
+---------------------
+
+An island takes 2.52 um2 of cells. The 45 islands take about 114 um2, which raises the
+utilization counted as sign-off counts it (cells, taps and macros over the core) from 52.40% in
+release 1.1 to about 52.67%. The plan's outline figure of section 10.1, taken on the synthesized
+netlist, does not change. The mean leakage of an island at SS with its inputs low is about
+20 nW, so the islands add about 0.9 uW to release 1.1's 3.0 mW of leakage at SS, 0.03%.
+
+15.5 What stays frozen
+----------------------
+
+Pins, pin order, outline, the placement of every start cell and the clock tree stay as release
+1.1 signed them off. No start cell is moved, removed or resized, and no clock sink is added.
+Only the tie nets are new, and only they are routed. The router may still move a few nearby
+wires of start nets, which changes coupling by a small amount. No repair runs after the islands
+are placed, so setup and hold change only through that coupling and stay near release 1.1's
++36.0 ps and +15.7 ps. The budget of cells added is 1,000: the 45 islands' 945 cells and room
+for two more islands if a tile count changes.
