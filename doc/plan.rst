@@ -760,14 +760,15 @@ checked after the change, and the island's BUFx2 can serve as delay.
 The islands are placed by a grid and a density rule. The core is divided into 10 by 4 tiles of
 28.9 by 35.6 um. Every tile that holds standard cells gets one island at the free point nearest
 its centre, outside the macros and their halos. A tile that holds more than 3,000 cells, nearly
-twice the mean of 1,640, gets two, at the centres of its west and east halves. The counts below
-are the standard cells (without taps and fill) of release 1.1 in each tile, north row first.
+twice the mean of 1,622, gets two, at the centres of its west and east halves. The counts below
+are the standard cells (without taps, tie cells and fill) of release 1.1 in each tile, north row
+first, as the spare stage counts them.
 
 =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
-1,638  3,548  3,228  3,426  2,804    597  1,479  2,417  1,626      0
-3,462  3,225  2,838  2,741  2,652  1,292  3,032  4,074  2,891      0
-  444  1,165    352    364  1,367  1,895  2,177  2,310    729    918
-   80    373    194    208  1,674  1,986    126    364    619  1,351
+1,631  3,552  3,231  3,423  2,799    605  1,476  2,415  1,630      0
+3,460  3,227  2,831  2,744  2,654  1,294  3,034  4,065  2,898      0
+  444  1,165    352    364  1,368  1,831  2,107  2,185    669    852
+   80    373    196    206  1,675  1,932     51    236    558  1,284
 =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
 This gives 45 islands. The densest tiles lie in the crossbar and formatter in the north-west

@@ -1,0 +1,257 @@
+# ============================================================================
+# spares.tcl
+# Spare-cell islands added to the release 1.1 layout
+# ============================================================================
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] spare_settings.tcl]
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $::env(SPARE_BASE_DB)
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $rc_file
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Base timing on extracted wires
+# ----------------------------------------------------------------------------
+
+set rules_file $platform_dir/rcx_patterns.rules
+define_process_corner -ext_model_index 0 $rules_file
+extract_parasitics -ext_model_file $rules_file
+write_spef $layout_dir/base.spef
+read_spef $layout_dir/base.spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------------
+# Cells of the start by tile
+# ----------------------------------------------------------------------------
+
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+set tile_width  [expr {($core_x1 - $core_x0) / $spare_columns}]
+set tile_height [expr {($core_y1 - $core_y0) / $spare_rows}]
+
+set base_insts [$block getInsts]
+set base_count [llength $base_insts]
+set blocked {}
+set tile_cells {}
+foreach inst $base_insts {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  if {[$master isBlock]} {
+    lappend blocked [list [expr {[$box xMin] - $macro_halo * $dbu}] [expr {[$box yMin] - $macro_halo * $dbu}] \
+                          [expr {[$box xMax] + $macro_halo * $dbu}] [expr {[$box yMax] + $macro_halo * $dbu}]]
+    continue
+  }
+  if {[$master getType] ne "CORE"} {
+    continue
+  }
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set column [expr {min($spare_columns - 1, int(($x - $core_x0) / $tile_width))}]
+  set row    [expr {min($spare_rows - 1, int(($y - $core_y0) / $tile_height))}]
+  dict incr tile_cells "$column $row"
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# ----------------------------------------------------------------------------
+# Island points
+# ----------------------------------------------------------------------------
+
+# An island needs about 10 um of free row around its point, so a point must
+# keep this much clear of macros, halos and blockages
+set island_half_width  [expr {3.0 * $dbu}]
+set island_half_height [expr {2.0 * $dbu}]
+
+proc point_clear {x y} {
+  global blocked island_half_width island_half_height core_x0 core_y0 core_x1 core_y1 dbu
+  set x0 [expr {$x - $island_half_width}]
+  set y0 [expr {$y - $island_half_height}]
+  set x1 [expr {$x + $island_half_width}]
+  set y1 [expr {$y + $island_half_height}]
+  if {$x0 < $core_x0 * $dbu || $y0 < $core_y0 * $dbu || $x1 > $core_x1 * $dbu || $y1 > $core_y1 * $dbu} {
+    return 0
+  }
+  foreach box $blocked {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The free point nearest the target, on a 0.54 um grid within the tile
+proc free_point {x y} {
+  global tile_width tile_height dbu
+  set step [expr {0.54 * $dbu}]
+  set reach [expr {int(max($tile_width, $tile_height) / 0.54 / 2)}]
+  for {set ring 0} {$ring <= $reach} {incr ring} {
+    set best ""
+    for {set dx -$ring} {$dx <= $ring} {incr dx} {
+      set rest [expr {$ring - abs($dx)}]
+      foreach dy [lsort -unique [list -$rest $rest]] {
+        set px [expr {round($x + $dx * $step)}]
+        set py [expr {round($y + $dy * $step)}]
+        if {[point_clear $px $py]} {
+          set distance [expr {hypot($px - $x, $py - $y)}]
+          if {$best eq "" || $distance < [lindex $best 2]} {
+            set best [list $px $py $distance]
+          }
+        }
+      }
+    }
+    if {$best ne ""} {
+      return [lrange $best 0 1]
+    }
+  }
+  return ""
+}
+
+set points {}
+for {set column 0} {$column < $spare_columns} {incr column} {
+  for {set row 0} {$row < $spare_rows} {incr row} {
+    set count [expr {[dict exists $tile_cells "$column $row"] ? [dict get $tile_cells "$column $row"] : 0}]
+    if {$count == 0} {
+      puts "Spares: tile $column $row holds no cells, no island"
+      continue
+    }
+    set y [expr {($core_y0 + ($row + 0.5) * $tile_height) * $dbu}]
+    if {$count > $spare_dense_cells} {
+      set shares {0.25 0.75}
+    } else {
+      set shares {0.5}
+    }
+    foreach share $shares {
+      set x [expr {($core_x0 + ($column + $share) * $tile_width) * $dbu}]
+      set point [free_point $x $y]
+      if {$point eq ""} {
+        error "Spares: no free point in tile $column $row"
+      }
+      lappend points [list {*}$point $column $row $count]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Islands
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+
+set tie_master [$db findMaster $spare_tie_master]
+set tie_output ""
+foreach mterm [$tie_master getMTerms] {
+  if {[$mterm getIoType] eq "OUTPUT"} {
+    set tie_output [$mterm getName]
+  }
+}
+
+set island 0
+set new_insts {}
+foreach point $points {
+  lassign $point x y column row count
+  incr island
+  set label [format "%s%02d" $spare_prefix $island]
+
+  set ties {}
+  for {set index 0} {$index < $spare_ties} {incr index} {
+    set tie [odb::dbInst_create $block $tie_master ${label}_tie_$index]
+    $tie setLocation [expr {int($x)}] [expr {int($y)}]
+    $tie setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${label}_low_$index]
+    [$tie findITerm $tie_output] connect $net
+    lappend ties $net
+    lappend new_insts $tie
+  }
+
+  set index 0
+  foreach {master_name copies tie_index} $spare_mix {
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "Spares: no cell $master_name"
+    }
+    for {set copy 0} {$copy < $copies} {incr copy} {
+      set inst [odb::dbInst_create $block $master [format "%s_%02d" $label $index]]
+      $inst setLocation [expr {int($x)}] [expr {int($y)}]
+      $inst setPlacementStatus PLACED
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
+          [$inst findITerm [$mterm getName]] connect [lindex $ties $tie_index]
+        }
+      }
+      lappend new_insts $inst
+      incr index
+    }
+  }
+  puts [format "Spares: island %s at %.2f %.2f um, tile %d %d of %d cells" $label \
+          [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $column $row $count]
+}
+
+# ----------------------------------------------------------------------------
+# Placement on free sites
+# ----------------------------------------------------------------------------
+
+# Every start cell is locked, so that only the spares move
+set locked {}
+foreach inst $base_insts {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_connect
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set added [expr {[llength [$block getInsts]] - $base_count}]
+puts "Spares: $island islands, $added cells added"
+
+# ----------------------------------------------------------------------------
+# Routes of the tie nets
+# ----------------------------------------------------------------------------
+
+global_route -end_incremental -congestion_report_file $layout_dir/congestion_spares.rpt
+detailed_route -output_drc $layout_dir/spares_drc.rpt \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] \
+  -verbose 1
+source $::env(ROUTE_CHECKS)
+
+# The fill stage reads the layout that it finishes from eco.odb
+write_db $layout_dir/eco.odb
+
+# ----------------------------------------------------------------------------
+# Reports on extracted wires
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $rules_file
+write_spef $layout_dir/spares.spef
+read_spef $layout_dir/spares.spef
+report_design_area
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
