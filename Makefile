@@ -177,24 +177,37 @@ SIGNOFF_OUT := build/signoff/$(TOP)
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff release
-# Release 1.0 and then release 1.1 on top of it. The own checks read the
-# final netlist and database, the clock report with the extracted wires of
-# the hand-off's slow corner.
-signoff: backend $(HANDOFF_DIR)/$(TOP)_ss.spef
+.PHONY: signoff signoff-1.0 signoff-1.1 release-layouts
+
+# The older releases' layouts, rebuilt from their committed sources, must
+# equal those of their release runs byte for byte
+RELEASE_LAYOUTS := runs/release_layouts.sha256
+
+release-layouts: $(LAYOUT_DIR)/final.def $(ECO_LAYOUT)/final.def
+	sha256sum --check --strict $(RELEASE_LAYOUTS)
+
+# Release 1.2, built on the rebuilt layouts of releases 1.1 and 1.0
+signoff: release-layouts
+	@$(MAKE) --no-print-directory spares-signoff
+
+# Release 1.0 alone. The own checks read the final netlist and database, the
+# clock report with the extracted wires of the hand-off's slow corner.
+signoff-1.0: backend $(HANDOFF_DIR)/$(TOP)_ss.spef
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks-own SCAN_NETLIST=build/layout/final.v CLOCK_DB=build/layout/final.odb \
 	    CLOCK_WIRES=$(HANDOFF_DIR)/$(TOP)_ss.spef || status=1; \
-	$(MAKE) eco1-signoff || status=1; \
 	exit $$status
 
+signoff-1.1: eco1-signoff
+
 # ----------------------------------------------------------------------------
-# Release bars on the build of a whole sign-off
+# Release bars and views
 # ----------------------------------------------------------------------------
 
-# Every check of release 1.1 again, with nothing left open, on the layout that
-# make signoff built; make handoff writes its views from the same build, and
-# make release-1.0 and handoff-1.0 do the same for release 1.0
-release:
-	signoff run $(ECO_CONFIG) --out build/signoff/release -j $(SIGNOFF_JOBS) --release
+# make release applies the release bars of release 1.2 to the layout that
+# make signoff built, and make handoff writes its views (eco/spares.mk);
+# release-1.1, release-1.0, handoff-1.1 and handoff-1.0 do the same for the
+# older releases (eco/eco.mk)
+
+include eco/spares.mk

@@ -128,7 +128,7 @@ ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
 ECO_CHECKS_DIR  := $(ECO_DIR)/checks
 ECO_VIEWS        = HANDOFF_LAYOUT=$(ECO_LAYOUT) HANDOFF_DIR=$(ECO_HANDOFF_DIR) CHECKS_DIR=$(ECO_CHECKS_DIR)
 
-.PHONY: eco1-signoff eco1-checks handoff handoff-1.0 release-1.0
+.PHONY: eco1-signoff eco1-checks handoff-1.1 handoff-1.0 release-1.1 release-1.0
 
 # The own checks read the ECO's final netlist, database and DEF with the
 # patched RTL, against the base's chains and floorplan, which the ECO keeps
@@ -151,13 +151,15 @@ eco1-signoff: $(ECO_LAYOUT)/final.gds $(ECO_DIR)/synth/$(TOP).v $(ECO_DESIGN)
 	$(MAKE) -k eco1-checks || status=1; \
 	exit $$status
 
-# make handoff writes the views of release 1.1, make handoff-1.0 those of
-# release 1.0 from the base build
-handoff: $(ECO_LAYOUT)/final.gds
+# make handoff-1.1 and handoff-1.0 write the views of the older releases
+handoff-1.1: $(ECO_LAYOUT)/final.gds
 	@$(MAKE) --no-print-directory handoff-views $(ECO_VIEWS)
 
 handoff-1.0: $(LAYOUT_DIR)/final.gds
 	@$(MAKE) --no-print-directory handoff-views
+
+release-1.1:
+	signoff run $(ECO_CONFIG) --out build/signoff/release_1.1 -j $(SIGNOFF_JOBS) --release
 
 release-1.0:
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/release_1.0 -j $(SIGNOFF_JOBS) --release
