@@ -361,11 +361,15 @@ def check_outline(report, plan, placed, masters):
                 f"{utilization:.2f} % (cells {cells:.0f} um2 with scan flip-flops, macros {macros:.0f} um2,"
                 f" core {core_area:.0f} um2; target {UTILIZATION_PCT} +- {UTILIZATION_TOLERANCE})")
 
+    # Fill and decap share the spacer class and are left out, as sign-off
+    # leaves them out of its utilization
     placed_area = 0.0
     for component in placed["components"].values():
         master = masters[component["master"]]
-        placed_area += master["size"][0] * master["size"][1]
-    print(f"INFO placed utilization: {100.0 * placed_area / core_area:.2f} % with taps and repair buffers")
+        if not (master["class"] or "").startswith("CORE SPACER"):
+            placed_area += master["size"][0] * master["size"][1]
+    print(f"INFO placed utilization: {100.0 * placed_area / core_area:.2f} % (placed standard cells with taps,"
+          f" repair and clock buffers, and macros, over the core; fill and decap not counted)")
 
     die = placed["die"]
     aspect = (die[2] - die[0]) / (die[3] - die[1])

@@ -6,11 +6,15 @@
 
 import argparse
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import (LAYOUT_ERRORS, ParseError, Report, area, check_outline, read_def,  # noqa: E402
                              read_lefs, standard_cells)
+
+
+SPARE_NAME = re.compile(r"^spare_\d+_")
 
 
 def core_box(design):
@@ -22,8 +26,9 @@ def core_box(design):
 
 # The plan's utilization is fixed on the floorplan, from the synthesized
 # netlist with scan flip-flops, and the outline is frozen from it. The final
-# layout must keep that outline; its own figure, with the cells that the
-# clock tree and repair added, is reported beside it.
+# layout must keep that outline. Its own figure counts standard cells, taps
+# and macros over the core, as sign-off does, with the cells that the clock
+# tree, repair and spare islands added.
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True, help="final DEF")
@@ -51,9 +56,15 @@ def main():
         final_cells = sum(area(masters, master) for master in standard_cells(final, masters).values())
         macro_area = sum(area(masters, component["master"]) for component in final["components"].values()
                          if (masters[component["master"]]["class"] or "").startswith("BLOCK"))
-        utilization = 100.0 * (final_cells + macro_area) / core_area
-        print(f"INFO final utilization: {utilization:.2f} % (cells {final_cells:.0f} um2, macros {macro_area:.0f} um2,"
-              f" core {core_area:.0f} um2); cell area {100.0 * (final_cells / plan_cells - 1):+.1f} % from the floorplan")
+        tap_area = sum(area(masters, component["master"]) for component in final["components"].values()
+                       if (masters[component["master"]]["class"] or "").startswith("CORE WELLTAP"))
+        spare_area = sum(area(masters, master) for name, master in standard_cells(final, masters).items()
+                         if SPARE_NAME.match(name))
+        utilization = 100.0 * (final_cells + tap_area + macro_area) / core_area
+        print(f"INFO final utilization: {utilization:.2f} % (standard cells {final_cells:.0f} um2 with"
+              f" {spare_area:.0f} um2 of spare and tie cells, taps {tap_area:.0f} um2, macros {macro_area:.0f} um2,"
+              f" core {core_area:.0f} um2; fill and decap not counted)")
+        print(f"INFO standard-cell area {100.0 * (final_cells / plan_cells - 1):+.1f} % from the floorplan's")
     except LAYOUT_ERRORS as error:
         report.read_failure(error)
 
