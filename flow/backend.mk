@@ -20,6 +20,7 @@ KIT_LEFS      := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
 KIT_LAYER_MAP := $(KIT_DIR)/KLayout/asap7.lyt
 KLAYOUT_PY    ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 LAYOUT_PICTURE := doc/layout.png
+PICTURE_LAYOUT := build/spares/layout
 
 # The macros are the kit's fake memories, which have no layout
 GDS_ALLOW_EMPTY := fakeram_* fakeregfile_*
@@ -32,7 +33,7 @@ eco:            $(LAYOUT_DIR)/eco.odb
 finish:         $(LAYOUT_DIR)/final.def
 gds:            $(LAYOUT_DIR)/final.gds
 layout-picture: $(LAYOUT_PICTURE)
-backend:        gds layout-picture
+backend:        gds
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
@@ -96,9 +97,15 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/stream_gds.py $(KIT_GDS) $
 # Picture of the routed layout
 # ----------------------------------------------------------------------------
 
-$(LAYOUT_PICTURE): $(LAYOUT_DIR)/final.def flow/layout_picture.tcl flow/settings.tcl
-	@QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$< PICTURE_IMAGE=$@ \
-	    timeout 600 openroad -no_splash -gui flow/layout_picture.tcl > $(LAYOUT_DIR)/layout_picture.log 2>&1 \
-	    || { tail -n 20 $(LAYOUT_DIR)/layout_picture.log; exit 1; }
-	@test -f $@ && test $$(stat -c %s $@) -lt $(PICTURE_MAX) \
-	    || { echo "$@ missing or over $(PICTURE_MAX) bytes"; exit 1; }
+# $(call layout_picture,DEF,IMAGE,MARK_SPARES)
+define layout_picture
+@QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$1 PICTURE_IMAGE=$2 PICTURE_SPARES=$3 \
+    timeout 600 openroad -no_splash -gui flow/layout_picture.tcl > $(dir $1)picture_$(basename $(notdir $2)).log 2>&1 \
+    || { tail -n 20 $(dir $1)picture_$(basename $(notdir $2)).log; exit 1; }
+@test -f $2 && test $$(stat -c %s $2) -lt $(PICTURE_MAX) \
+    || { echo "$2 missing or over $(PICTURE_MAX) bytes"; exit 1; }
+endef
+
+# The README's picture shows the newest release (eco/spares.mk)
+$(LAYOUT_PICTURE): $(PICTURE_LAYOUT)/final.def flow/layout_picture.tcl flow/settings.tcl
+	$(call layout_picture,$<,$@,0)

@@ -158,6 +158,38 @@ foreach patterns {{hdr_*} {req_*} {rsp_*} {res_*} {ring_* scan_*}} {
 }
 
 # ----------------------------------------------------------------------------
+# Spare-cell islands
+# ----------------------------------------------------------------------------
+
+# A ring at the centre of each island's cells, with its number
+set mark_spares [expr {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES)}]
+set islands {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_} [$inst getName] -> island]} {
+    set box [$inst getBBox]
+    dict lappend islands $island [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }
+}
+if {$mark_spares} {
+  if {[dict size $islands] == 0} {
+    error "picture: no spare islands in $def_file"
+  }
+  dict for {island points} $islands {
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach {x y} $points {
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+    }
+    set count [expr {[llength $points] / 2}]
+    set x [expr {$x_sum / $count / $dbu}]
+    set y [expr {$y_sum / $count / $dbu}]
+    add_label -position [list $x $y] -size 12 -color white "\u25cb"
+    add_label -position [list [expr {$x + 2.5}] $y] -anchor "left center" -size 7 -color white [scan $island %d]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Legend
 # ----------------------------------------------------------------------------
 
@@ -168,10 +200,13 @@ set legend {
   yellow    "clock trunk and taps"
   #c04040   "standard cells"
 }
+if {$mark_spares} {
+  lappend legend white "spare islands"
+}
 set legend_x    -12
 set legend_step [expr {($die_x + 24) / ([llength $legend] / 2)}]
 foreach {color text} $legend {
-  add_label -position [list $legend_x -14] -anchor "left center" -size 9 -color $color $text
+  add_label -position [list $legend_x -14] -anchor "left center" -size [expr {$mark_spares ? 8 : 9}] -color $color $text
   set legend_x [expr {$legend_x + $legend_step}]
 }
 
