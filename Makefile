@@ -165,7 +165,7 @@ signoff-early: place
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: test-model signoff-function eco1-function layout check-flow-faults equiv-placed signoff-early \
+ci: test-model signoff-function eco1-function layout check-flow-faults equiv-placed signoff-early check-spares-case \
     check-scan-shift check-reset-x check-faults-own
 
 # ----------------------------------------------------------------------------

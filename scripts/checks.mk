@@ -106,6 +106,21 @@ check-utilization:
 	@$(PYTHON) scripts/check_utilization.py --def $(FINAL_DEF) --floorplan-def $(FLOORPLAN_DEF) $(CHECK_LEFS) \
 	    | tee $(CHECKS_DIR)/utilization.txt
 
+# ----------------------------------------------------------------------------
+# Spare-cell islands of release 1.2
+# ----------------------------------------------------------------------------
+
+# The final DEF of release 1.2, with the islands that layout added
+SPARE_DEF      ?= build/spares/layout/final.def
+SPARE_SETTINGS ?= eco/spare_settings.tcl
+
+.PHONY: check-spares check-spares-case
+
+check-spares:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/check_spares.py --def $(SPARE_DEF) --settings $(SPARE_SETTINGS) $(CHECK_LEFS) \
+	    --json $(CHECKS_DIR)/spares.json | tee $(CHECKS_DIR)/spares.txt
+
 # ============================================================================
 # Faults: each check passes on a clean input and fails on a broken copy
 # ============================================================================
@@ -190,3 +205,35 @@ fault-utilization:
 	    $(PYTHON) scripts/check_utilization.py --def $(FAULT_BASE_DEF) --floorplan-def $(FLOORPLAN_DEF) $(CHECK_LEFS),\
 	    $(PYTHON) scripts/check_utilization.py --def $(FAULTS_DIR)/utilization/fault.def \
 	        --floorplan-def $(FLOORPLAN_DEF) $(CHECK_LEFS))
+
+# ----------------------------------------------------------------------------
+# Spares case: the committed layout and three broken copies
+# ----------------------------------------------------------------------------
+
+SPARE_CASE        := tests/cases/spares
+SPARE_CASE_DIR    := $(FAULTS_DIR)/spares
+SPARE_CASE_FAULTS := island_removed input_floating output_driving
+SPARE_CASE_CHECK   = $(PYTHON) scripts/check_spares.py --settings $(SPARE_CASE)/settings.tcl $(CHECK_LEFS) --def
+
+# $(call spare_fault,NAME,CAUSE): the copy NAME must fail, with CAUSE in a FAIL line
+define spare_fault
+$(call expect_fault,spares/$1,$(SPARE_CASE_CHECK) $(SPARE_CASE)/case.def,$(SPARE_CASE_CHECK) $(SPARE_CASE_DIR)/$1.def)
+@grep -q "^FAIL $2" $(SPARE_CASE_DIR)/$1/fault.txt || { echo "fault spares/$1: failed for another cause"; exit 1; }
+endef
+
+# The case is written again and compared first, since a hand edit of it
+# would go unseen otherwise. It reads the kit LEFs in place, so that CI needs
+# nothing else.
+check-spares-case:
+	@rm -rf $(SPARE_CASE_DIR) && mkdir -p $(addprefix $(SPARE_CASE_DIR)/,$(SPARE_CASE_FAULTS))
+	@$(PYTHON) $(SPARE_CASE)/make_case.py $(CHECK_LEFS) --out $(SPARE_CASE_DIR)/case.def > /dev/null
+	@cmp -s $(SPARE_CASE)/case.def $(SPARE_CASE_DIR)/case.def \
+	    || { echo "FAIL spares case: $(SPARE_CASE)/case.def is not what make_case.py writes"; exit 1; }
+	@$(SPARE_CASE_CHECK) $(SPARE_CASE)/case.def > $(SPARE_CASE_DIR)/clean.txt \
+	    || { grep -h "^FAIL" $(SPARE_CASE_DIR)/clean.txt; echo "FAIL spares case: the clean case fails"; exit 1; }
+	@grep -h "^INFO worst reach\|^check_spares" $(SPARE_CASE_DIR)/clean.txt
+	@$(PYTHON) $(SPARE_CASE)/break_case.py $(SPARE_CASE)/case.def $(SPARE_CASE_DIR)
+	$(call spare_fault,island_removed,reach .* over the limit)
+	$(call spare_fault,input_floating,island .* inputs: .* on no net)
+	$(call spare_fault,output_driving,island .* outputs: .* more pins)
+	@echo "check-spares-case PASS: clean case passes, $(words $(SPARE_CASE_FAULTS)) broken copies fail for their cause"
