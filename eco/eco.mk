@@ -113,10 +113,8 @@ $(ECO_LAYOUT)/final.def: $(ECO_LAYOUT)/final.sha
 
 $(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.v: $(ECO_LAYOUT)/final.def ;
 
-$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def flow/stream_gds.py $(KIT_GDS) $(KIT_LEFS) $(KIT_LAYER_MAP)
-	@$(KLAYOUT_PY) flow/stream_gds.py --def $< --tech $(KIT_LAYER_MAP) --out $@ \
-	    $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) \
-	    $(addprefix --allow-empty ,$(GDS_ALLOW_EMPTY))
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def $(GDS_INPUTS)
+	$(call stream_gds,$<,$@)
 
 # ----------------------------------------------------------------------------
 # Sign-off, own checks and views of release 1.1

@@ -47,10 +47,8 @@ $(SPARE_LAYOUT)/final.def: $(SPARE_LAYOUT)/final.sha
 
 $(SPARE_LAYOUT)/final.odb $(SPARE_LAYOUT)/final.v: $(SPARE_LAYOUT)/final.def ;
 
-$(SPARE_LAYOUT)/final.gds: $(SPARE_LAYOUT)/final.def flow/stream_gds.py $(KIT_GDS) $(KIT_LEFS) $(KIT_LAYER_MAP)
-	@$(KLAYOUT_PY) flow/stream_gds.py --def $< --tech $(KIT_LAYER_MAP) --out $@ \
-	    $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) \
-	    $(addprefix --allow-empty ,$(GDS_ALLOW_EMPTY))
+$(SPARE_LAYOUT)/final.gds: $(SPARE_LAYOUT)/final.def $(GDS_INPUTS)
+	$(call stream_gds,$<,$@)
 
 # The islands marked on the layout, beside the README's picture
 SPARE_PICTURE := doc/spares.png

@@ -88,10 +88,17 @@ $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/final.sha
 
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.def ;
 
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/stream_gds.py $(KIT_GDS) $(KIT_LEFS) $(KIT_LAYER_MAP)
-	@$(KLAYOUT_PY) flow/stream_gds.py --def $< --tech $(KIT_LAYER_MAP) --out $@ \
-	    $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) \
-	    $(addprefix --allow-empty ,$(GDS_ALLOW_EMPTY))
+# The releases that build on this layout stream theirs with the same rule
+GDS_INPUTS := flow/stream_gds.py $(KIT_GDS) $(KIT_LEFS) $(KIT_LAYER_MAP)
+
+define stream_gds
+@$(KLAYOUT_PY) flow/stream_gds.py --def $1 --tech $(KIT_LAYER_MAP) --out $2 \
+    $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) \
+    $(addprefix --allow-empty ,$(GDS_ALLOW_EMPTY))
+endef
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def $(GDS_INPUTS)
+	$(call stream_gds,$<,$@)
 
 # ----------------------------------------------------------------------------
 # Picture of the routed layout
