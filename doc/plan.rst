@@ -725,7 +725,7 @@ TIELOx1        3      Tie cells of the island's inputs
 
 Every input of a spare is tied low. One tie cell holds the 16 inputs of the inverters, the
 two-input gates and the buffers, one the 18 inputs of the XOR, XNOR and complex gates, and one
-the 8 inputs of the two flip-flops (D, SI, SE and the clock pin). No tie net leaves its island,
+the D, SI and SE pins of the two flip-flops, whose clock pins are on a leaf net (section 15.2). No tie net leaves its island,
 so a metal change cuts a short stub where a spare's input leaves the tie net. Every output is
 left open. A low input holds each gate in a defined state, and the largest tie load, about
 18 fF, is under half of the tie cell's limit at SS.
@@ -733,26 +733,32 @@ left open. A low input holds each gate in a defined state, and the largest tie l
 15.2 Spare flip-flops
 ---------------------
 
-The spare flip-flops have their clock pin tied low with their other inputs, and sit on no scan
-chain. The reasons are listed below.
+Each spare flip-flop's clock pin is on the leaf net of the nearest start register whose leaf a
+clock buffer drives, not a clock gate, and its D, SI and SE pins are tied low. The spares sit on
+no scan chain. The reasons are listed below.
 
-- Insertion delay and skew. With the clock tied, the tree keeps exactly the sinks, cells and
-  arrivals that release 1.1 signed off (``clk`` insertion 334.2 ps and skew 54.1 ps at SS, run
-  r18). On leaf nets, 90 spare sinks would each add a clock pin's load to a leaf that drives 10
-  to 30 registers, and draw clock power for registers that hold nothing.
-- Hold at FF. A spare starts and ends no timing path, so hold stays at release 1.1's figures.
-- Chain balance. A register whose clock is held cannot shift, so the spares stay off the chains,
-  which keep 1,889 to 1,891 flip-flops each.
-- Scan and reset pins. SE and SI are tied low. The ASAP7 scan flip-flop has no reset, so a fix
-  that needs a reset value gates D with the synchronized reset through a spare AND2x2.
+- Insertion delay and skew. The leaf nets are the tree's own, so no clock cell is added or
+  moved, and each spare adds only a clock pin's load of about 0.6 fF to a leaf that drives 7 to
+  about 30 registers. That moves the leaf's arrivals by a picosecond or two, inside the skew
+  limit of 80 ps, against 54.1 ps at SS in release 1.1 (run r18). A clock pin tied low would
+  keep the tree's loads as they are, but the frozen comparison counts every added register as a
+  change of the tree, and the sign-off configuration may excuse only spare clock pins on leaf
+  nets.
+- Hold at FF. A spare starts and ends no timing path, because D is tied and the output is open,
+  so only the small shift of the leaf arrivals reaches the start's own paths.
+- Chain balance. The spares stay off the chains, which keep 1,889 to 1,891 flip-flops each, and
+  no start scan net is touched. With SE tied low the spares load the scan enable tree with
+  nothing.
+- Reset. The ASAP7 scan flip-flop has no reset, so a fix that needs a reset value gates D with
+  the synchronized reset through a spare AND2x2.
 
-A metal change that uses a spare flip-flop cuts its clock stub from the tie net and connects the
-pin to the leaf net of the nearest register of the clock it needs (``clk``, a gated ``clk``
-branch, or ``ring_clk`` near the ring). One more sink adds about 0.6 fF and 1 to 2 ps to that
-leaf's arrivals, well inside the 80 ps skew limit. The register can stay off the chains with SE
-low, and is then listed as untested, or join a chain by cutting the scan link between two nearby
-flip-flops of the same clock and routing it through SI and QN. Hold at FF of the new path is
-checked after the change, and the island's BUFx2 can serve as delay.
+A metal change that uses a spare flip-flop cuts the D stub from the tie net and connects D to
+its logic. The flip-flop is already clocked, by ``clk`` almost everywhere and by ``ring_clk`` in
+the islands next to the ring node, and a fix in the other clock domain moves the clock pin to a
+leaf net of that clock nearby. The register stays off the chains with SE low, and is then listed
+as untested, or joins a chain by cutting the scan link between two nearby flip-flops of the same
+clock and routing it through SI and QN. Hold at FF of the new path is checked after the change,
+and the island's BUFx2 can serve as delay.
 
 15.3 Islands and reach
 ----------------------
@@ -810,9 +816,11 @@ netlist, does not change. The mean leakage of an island at SS with its inputs lo
 ----------------------
 
 Pins, pin order, outline, the placement of every start cell and the clock tree stay as release
-1.1 signed them off. No start cell is moved, removed or resized, and no clock sink is added.
-Only the tie nets are new, and only they are routed. The router may still move a few nearby
-wires of start nets, which changes coupling by a small amount. No repair runs after the islands
-are placed, so setup and hold change only through that coupling and stay near release 1.1's
-+36.0 ps and +15.7 ps. The budget of cells added is 1,000: the 45 islands' 945 cells and room
+1.1 signed them off. No start cell is moved, removed or resized, and the tree's cells and places
+do not change. The 90 spare flip-flops are the only new sinks, excepted by name in the frozen
+comparison with this reason. The tie nets are new, and the leaf nets that gain a spare clock pin
+are routed again. The router may still move a few nearby wires of start nets, which changes
+coupling by a small amount. No repair runs after the islands are placed, so setup and hold
+change only through that coupling and the leaves' small extra load, and stay near release
+1.1's +36.0 ps and +15.7 ps. The budget of cells added is 1,000: the 45 islands' 945 cells and room
 for two more islands if a tile count changes.

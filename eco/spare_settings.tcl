@@ -24,7 +24,8 @@ set spare_prefix        spare_
 # Mix of each island
 # ----------------------------------------------------------------------------
 
-# Master, count and the tie cell that holds its inputs
+# Master, count and the tie cell that holds its inputs; the clock pin of a
+# flip-flop goes on a leaf net instead
 set spare_mix {
   INVx2_ASAP7_75t_R     2  0
   NAND2x1_ASAP7_75t_R   2  0
@@ -43,6 +44,9 @@ set spare_mix {
 }
 set spare_tie_master    TIELOx1_ASAP7_75t_R
 set spare_ties          3
+
+# Spare flip-flops keep this pin on the leaf net of a nearby start register
+set spare_clock_pin     CLK
 
 # ----------------------------------------------------------------------------
 # Units for the reach, first match wins

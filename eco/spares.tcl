@@ -170,6 +170,7 @@ foreach mterm [$tie_master getMTerms] {
 
 set island 0
 set new_insts {}
+set spare_clock_pins {}
 foreach point $points {
   lassign $point x y column row count
   incr island
@@ -197,8 +198,13 @@ foreach point $points {
       $inst setLocation [expr {int($x)}] [expr {int($y)}]
       $inst setPlacementStatus PLACED
       foreach mterm [$master getMTerms] {
-        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
+        if {[$mterm getIoType] ne "INPUT"} {
+          continue
+        }
+        if {[$mterm getSigType] eq "SIGNAL"} {
           [$inst findITerm [$mterm getName]] connect [lindex $ties $tie_index]
+        } elseif {[$mterm getSigType] eq "CLOCK"} {
+          lappend spare_clock_pins [$inst findITerm [$mterm getName]]
         }
       }
       lappend new_insts $inst
@@ -232,9 +238,72 @@ set added [expr {[llength [$block getInsts]] - $base_count}]
 puts "Spares: $island islands, $added cells added"
 
 # ----------------------------------------------------------------------------
-# Routes of the tie nets
+# Clock pins of the spare flip-flops
 # ----------------------------------------------------------------------------
 
+# Each spare flip-flop's clock pin joins the leaf net of the nearest start
+# register whose leaf a clock buffer drives, so that it stays clocked
+# without a clock gate's enable and a later fix needs no clock wiring.
+# Release 1.1 holds its start nets, so each leaf is freed for the
+# connection and held again.
+set leaves {}
+foreach inst $base_insts {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver ""
+    foreach member [$net getITerms] {
+      if {[$member isOutputSignal] || [[$member getMTerm] getIoType] eq "OUTPUT"} {
+        set driver [[$member getInst] getMaster]
+      }
+    }
+    if {$driver ne "" && [$driver getName] in $clock_buffers} {
+      lassign [$inst getLocation] x y
+      lappend leaves [list $x $y $net $inst]
+    }
+  }
+}
+puts "Spares: [llength $leaves] start registers on leaves of clock buffers"
+
+set clock_nets {}
+foreach iterm $spare_clock_pins {
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf lx ly net register
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  lassign $best lx ly net register
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $held
+  dict set clock_nets [$net getName] $net
+  puts [format "Spares: %s clocked from %s, %.1f um from %s" [$inst getName] [$net getName] \
+          [expr {$best_distance / double($dbu)}] [$register getName]]
+}
+puts "Spares: [llength $spare_clock_pins] spare clock pins on [dict size $clock_nets] leaf nets"
+
+# ----------------------------------------------------------------------------
+# Routes of the tie nets and the leaf nets
+# ----------------------------------------------------------------------------
+
+dict for {name net} $clock_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 global_route -end_incremental -congestion_report_file $layout_dir/congestion_spares.rpt
 detailed_route -output_drc $layout_dir/spares_drc.rpt \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] \
