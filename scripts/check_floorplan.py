@@ -266,6 +266,7 @@ def read_net(words, design):
 # ----------------------------------------------------------------------------
 
 PHYSICAL_CLASSES = ("CORE WELLTAP", "CORE SPACER", "ENDCAP")
+SPARE_NAME = re.compile(r"^spare_\d+_")
 
 # Input errors that fail a check as unreadable
 LAYOUT_ERRORS = (ParseError, OSError, KeyError, ValueError, IndexError, TypeError)
@@ -556,7 +557,10 @@ def check_chains(report, design, masters, chains):
     components = design["components"]
     net_of = design["net_of"]
     nets = design["nets"]
-    scan_flops = {n for n, c in components.items() if c["master"].startswith("SDFH")}
+    # Spare flip-flops of the islands hold their scan pins low and stay off
+    # the chains
+    spare_flops = {n for n, c in components.items() if c["master"].startswith("SDFH") and SPARE_NAME.match(n)}
+    scan_flops = {n for n, c in components.items() if c["master"].startswith("SDFH")} - spare_flops
     indices = sorted(chain["index"] for chain in chains)
     report.item("chain count", indices == list(range(CHAIN_COUNT)), f"chains {indices}")
 
@@ -605,7 +609,8 @@ def check_chains(report, design, masters, chains):
     strange = set(seen) - scan_flops
     report.item("chain membership", not twice and not missing and not strange,
                 f"{len(scan_flops)} scan flops, {len(missing)} on no chain, {len(twice)} on two, "
-                f"{len(strange)} listed that are no scan flop")
+                f"{len(strange)} listed that are no scan flop; {len(spare_flops)} spare flip-flops off the chains"
+                + (f", first missing {sorted(missing)[0]}" if missing else ""))
     if lengths:
         report.item("chain balance", max(lengths) - min(lengths) <= CHAIN_SPREAD,
                     f"lengths {min(lengths)} to {max(lengths)}")

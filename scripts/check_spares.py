@@ -15,7 +15,8 @@ from collections import Counter
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import LAYOUT_ERRORS, PHYSICAL_CLASSES, ParseError, Report, read_lefs  # noqa: E402
 
-SETTING_KEYS = ("spare_prefix", "spare_mix", "spare_tie_master", "spare_ties", "spare_reach_um", "spare_units")
+SETTING_KEYS = ("spare_prefix", "spare_mix", "spare_tie_master", "spare_ties", "spare_clock_pin", "spare_reach_um",
+                "spare_units")
 BIN_UM = 5.0
 FAULTS_SHOWN = 3
 
@@ -70,6 +71,7 @@ def read_settings(path):
         "mix": [(mix[i], int(mix[i + 1]), int(mix[i + 2])) for i in range(0, len(mix), 3)],
         "tie_master": values["spare_tie_master"],
         "ties": int(values["spare_ties"]),
+        "clock_pin": values["spare_clock_pin"],
         "reach_um": float(values["spare_reach_um"]),
         "units": [(units[i], units[i + 1]) for i in range(0, len(units), 2)],
     }
@@ -284,7 +286,7 @@ def shown(faults):
     return count + ", " + "; ".join(faults[:FAULTS_SHOWN]) + ("; ..." if len(faults) > FAULTS_SHOWN else "")
 
 
-def check_island(report, number, island, layout, masters, settings, pin_net):
+def check_island(report, number, island, layout, masters, settings, pin_net, family):
     cells = layout["cells"]
     nets = layout["nets"]
     dbu = layout["dbu"]
@@ -336,14 +338,18 @@ def check_island(report, number, island, layout, masters, settings, pin_net):
     report.item(f"island {number} ties", not faults,
                 f"{good_ties} tie cells: " + (", ".join(tie_nets) or "none") + (f"; {shown(faults)}" if faults else ""))
 
-    # Inputs on the island's own tie nets
+    # Inputs on the island's own tie nets, clock pins on leaf nets
     own_nets = {net for net in tie_drivers.values() if net is not None}
     inputs = set()
+    clocks = []
     faults = []
     for name in sorted(spares):
         for pin in sorted(masters[spares[name]]["inputs"]):
-            inputs.add((name, pin))
             net = pin_net.get((name, pin))
+            if pin == settings["clock_pin"]:
+                clocks.append((name, pin, net))
+                continue
+            inputs.add((name, pin))
             if net is None:
                 faults.append(f"{name}/{pin} on no net")
             elif net not in own_nets:
@@ -354,6 +360,26 @@ def check_island(report, number, island, layout, masters, settings, pin_net):
                 faults.append(f"tie net {net} reaches {member[0]}/{member[1]}, no spare input of island {number}")
     tied = f"; {shown(faults)}" if faults else " tied low by the island's tie cells"
     report.item(f"island {number} inputs", not faults, f"{len(inputs)} spare inputs{tied}")
+
+    # A clock pin is on a leaf net that a cell outside the islands drives and
+    # that clocks start registers too
+    faults = []
+    leaves = []
+    for name, pin, net in clocks:
+        members = nets.get(net, [])
+        drivers = [m for m in members if m[0] in cells and m[1] in masters[cells[m[0]][0]]["outputs"]]
+        sinks = [m for m in members if m not in drivers and m[0] in cells and not family[1].match(m[0])]
+        if net is None:
+            faults.append(f"{name}/{pin} on no net")
+        elif net in own_nets or len(drivers) != 1 or family[1].match(drivers[0][0]):
+            faults.append(f"{name}/{pin} on net {net}, which no clock cell outside the islands drives")
+        elif not sinks:
+            faults.append(f"{name}/{pin} on net {net}, which clocks no start register")
+        else:
+            leaves.append(f"{name} on {net} ({len(sinks)} start sinks)")
+    report.item(f"island {number} clocks", not faults,
+                f"{len(clocks)} spare clock pins" + (f"; {shown(faults)}" if faults else ": " + ", ".join(leaves)))
+    summary["clocks"] = leaves
 
     # Open outputs
     outputs = 0
@@ -521,7 +547,7 @@ def main():
             for member in members:
                 pin_net[member] = net
         for number, island in islands.items():
-            summary["islands"].append(check_island(report, number, island, layout, masters, settings, pin_net))
+            summary["islands"].append(check_island(report, number, island, layout, masters, settings, pin_net, family))
 
         units = check_reach(report, layout, masters, settings, islands, family)
         summary["units"] = units

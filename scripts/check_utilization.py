@@ -6,15 +6,11 @@
 
 import argparse
 import os
-import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import (LAYOUT_ERRORS, ParseError, Report, area, check_outline, read_def,  # noqa: E402
-                             read_lefs, standard_cells)
-
-
-SPARE_NAME = re.compile(r"^spare_\d+_")
+from check_floorplan import (LAYOUT_ERRORS, SPARE_NAME, ParseError, Report, area, check_outline,  # noqa: E402
+                             read_def, read_lefs, standard_cells)
 
 
 def core_box(design):

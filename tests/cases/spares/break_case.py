@@ -12,6 +12,7 @@ import sys
 REMOVED_ISLAND = "01"
 FLOATING = ("spare_00_tie_0", "spare_00_00", "A")
 DRIVING = ("spare_00_00", "INVx2_ASAP7_75t_R", "Y")
+TIED_CLOCK = ("spare_00_tie_2", "spare_00_16", "CLK")
 
 
 def read_case(path):
@@ -65,7 +66,8 @@ def island_removed(case):
     kept = [line for line in case["components"] if not line.split()[1].startswith(prefix)]
     if len(kept) == len(case["components"]):
         raise SystemExit(f"no island {REMOVED_ISLAND} in the case")
-    nets = [net for net in case["nets"] if not net_name(net).startswith(prefix + "tie_")]
+    nets = [re.sub(rf"\( {prefix}\d+ CLK \) ?", "", net) for net in case["nets"]
+            if not net_name(net).startswith(prefix + "tie_")]
     if any(f"( {prefix}" in net for net in nets):
         raise SystemExit(f"island {REMOVED_ISLAND} reaches a net that is not its own tie net")
     return dict(case, components=kept, nets=nets)
@@ -94,7 +96,22 @@ def output_driving(case):
     return dict(case, nets=nets)
 
 
-FAULTS = {"island_removed": island_removed, "input_floating": input_floating, "output_driving": output_driving}
+def clock_tied(case):
+    """One spare flip-flop's clock pin moved from its leaf onto its island's tie net."""
+    tie, spare, pin = TIED_CLOCK
+    member = f"( {spare} {pin} )"
+    leaf = next((i for i, net in enumerate(case["nets"]) if member in net), None)
+    if leaf is None:
+        raise SystemExit(f"{spare}/{pin} is on no net")
+    nets = list(case["nets"])
+    nets[leaf] = nets[leaf].replace(member + " ", "", 1).replace(" " + member, "", 1)
+    index = find_net(case, tie)
+    nets[index] = nets[index].replace(" + USE SIGNAL ;", f" {member} + USE SIGNAL ;", 1)
+    return dict(case, nets=nets)
+
+
+FAULTS = {"island_removed": island_removed, "input_floating": input_floating, "output_driving": output_driving,
+          "clock_tied": clock_tied}
 
 
 def main():

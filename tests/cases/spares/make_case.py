@@ -80,9 +80,10 @@ def overlaps(a, b):
 
 
 def place_islands(settings, masters, components):
-    """Spares packed row by row from each island's corner, tie cells last."""
+    """Spares packed row by row from each island's corner, tie cells last. Clock pins go on the clock net."""
     boxes = []
     tie_nets = []
+    clock_pins = []
     for number, x_um, y_um in ISLANDS:
         cells = []
         index = 0
@@ -112,9 +113,12 @@ def place_islands(settings, masters, components):
             members = [(tie, sorted(masters[tie_master]["outputs"])[0])]
             for name, master, tie_index in cells:
                 if tie_index == index:
-                    members += [(name, pin) for pin in sorted(masters[master]["inputs"])]
+                    members += [(name, pin) for pin in sorted(masters[master]["inputs"])
+                                if pin != settings["clock_pin"]]
             tie_nets.append((tie, members))
-    return boxes, tie_nets
+        clock_pins += [(name, settings["clock_pin"]) for name, master, _ in cells
+                       if settings["clock_pin"] in masters[master]["inputs"]]
+    return boxes, tie_nets, clock_pins
 
 
 def free_slots(blocked):
@@ -179,7 +183,7 @@ def main():
     components = []
 
     # Islands and the macro
-    blocked, tie_nets = place_islands(settings, masters, components)
+    blocked, tie_nets, spare_clocks = place_islands(settings, masters, components)
     name, master, x_um, y_um = MACRO
     width, height = masters[master]["size"]
     components.append((name, master, round(x_um * DBU), round(y_um * DBU), "N", "FIXED"))
@@ -223,7 +227,7 @@ def main():
     for cells in groups:
         group_nets, number = logic_nets(cells, masters, number)
         nets += group_nets
-    nets.append(("clk", [(CLOCK_BUFFER[0], "Y")] + [(flop, "CLK") for flop in flops]))
+    nets.append(("clk", [(CLOCK_BUFFER[0], "Y")] + [(flop, "CLK") for flop in flops] + spare_clocks))
     nets += tie_nets
 
     with open(args.out, "w") as handle:

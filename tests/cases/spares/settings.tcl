@@ -36,6 +36,9 @@ set spare_mix {
 set spare_tie_master    TIELOx1_ASAP7_75t_R
 set spare_ties          3
 
+# Spare flip-flops keep this pin on the leaf net of a nearby start register
+set spare_clock_pin     CLK
+
 # ----------------------------------------------------------------------------
 # Units for the reach, first match wins
 # ----------------------------------------------------------------------------
