@@ -15,10 +15,11 @@ gds   = "build/spares/layout/final.gds"
 # Release 1.1 layout, frozen
 # ----------------------------------------------------------------------------
 
-# The spare flip-flops' clock pins are tied low, so the tree keeps its sinks
 [frozen]
-start = "build/eco1/layout/final.def"
-keep  = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+start  = "build/eco1/layout/final.def"
+keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["spare_*_16", "spare_*_17"]
+reason = "the 90 spare flip-flops are new sinks, each with its clock pin on the leaf net of the nearest start register that a clock buffer drives; no clock cell is added or moved"
 
 # ----------------------------------------------------------------------------
 # Goals of the islands
