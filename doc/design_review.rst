@@ -248,3 +248,59 @@ they concern reports, the plan's arithmetic and a simulation artefact, not the l
 that passed at review were the bypass with every workload request taken through it, a 598-cycle
 stall with the FIFO full, four core resets in traffic, hold at FF on every new path (+33.8 ps
 and more), the output at SS (+243.9 ps), and the frozen table's counts.
+
+
+6. Review of the spare-cell islands
+===================================
+
+The plan of the spare-cell islands of release 1.2 (plan, section 15) was reviewed from the
+requirements and the plan, with the kit's views and the layout of release 1.1 for its figures.
+The cases worked were a fix in the join unit's timeout compare, one in the request formatter's
+output register, one in the ring's clock domain and one at a port, hold at FF and setup at SS
+around an island, scan shift and equivalence. The table below gives each fault with the test or
+run that covers it.
+
+===  ==================================  ========  ========================================  ======================
+No.  Failing case                        Severity  Fix, or reason for none                   Covered by
+===  ==================================  ========  ========================================  ======================
+S1   A spare flip-flop with its clock    high      Each spare flip-flop's clock pin is on    Sign-off of release
+     pin tied low is an unclocked                  the leaf net of the nearest start         1.2 (constrained,
+     register pin, which the timer                 register that a clock buffer drives; D,   frozen, clocks and
+     reports and sign-off's check of               SI and SE stay tied. The frozen           slack checks), and the
+     constraints fails, 90 times in                comparison excepts the 90 spare           spare report's clock
+     release 1.2. The first sign-off               flip-flops by name with that reason       items, with the case
+     trial also failed frozen                                                                 of a clock pin moved
+     ``clock_tree`` on the same 90                                                            onto its tie net
+     registers
+S2   Joining a spare flip-flop to a      medium    Section 15.2 now cuts SE from the tie     Plan, section 15.2;
+     chain by cutting a scan link                  net and joins it to the neighbour's scan  the own scan shift
+     left SE tied low, so the spare                enable net, updates the chain list and    check reads the chain
+     takes D on every shift cycle and              its inversion, and runs the scan shift    list of each release
+     the chain breaks                              simulation and hold at FF in shift mode
+                                                   again
+S3   The leakage of an island with its   low       Section 15.4 gives 34 nW an island and    Plan, section 15.4
+     inputs low is 33.6 nW at SS, not              1.5 uW in all, 0.05% of the leakage
+     20 nW, so 1.5 uW in all
+S4   The tie cell's capacitance limit    low       The claim is gone. Section 15.1 gives     Plan, section 15.1;
+     at SS that the plan cited does not            the largest load, about 17 fF of pins     the spare report's pin
+     exist in the kit's Liberty                    and 3 um of wire, from the Liberty pin    count and length of
+                                                   capacitances                              every tie net
+S5   The plan gave 10 to 30 registers    low       Section 15.2 gives the leaves' median     Plan, sections 15.2
+     on a leaf, where the ``clk``                  and largest size, and section 15.3 no     and 15.3
+     leaves have 9 at the median and               longer places the empty tiles beside the
+     42 at most, and placed the empty              result pins
+     tiles beside the result pins,
+     which lie further south
+===  ==================================  ========  ========================================  ======================
+
+S1 is high, because release 1.2 could not have been signed off with the spare flip-flops as
+first planned, and the first sign-off trial on the layout failed the same way. S2 is medium,
+because the plan's procedure for a later fix would have broken a chain. S3 to S5 are low,
+because they concern figures and wording. The cases that passed at review were the timeout
+compare fixed with spares of the nearest island (+24.1 ps at SS with 91 um of wire as
+capacitance only, about +10 ps with its resistance), a spare register behind the formatter's
+output (hold at FF +23.0 ps on the nearest ``clk`` leaf, ``req_data`` output +173.7 ps), a
+two-stage synchronizer on ``ring_clk`` from the islands 2.9 and 4.3 um from the ring's
+registers, every pin within 33.8 um of an island with the port paths' slack at SS between
++60.7 and +173.7 ps, equivalence of a netlist with tie cells, open outputs and spare registers,
+and the tile counts, island area, utilization and budget.

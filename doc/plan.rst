@@ -727,8 +727,8 @@ Every input of a spare is tied low. One tie cell holds the 16 inputs of the inve
 two-input gates and the buffers, one the 18 inputs of the XOR, XNOR and complex gates, and one
 the D, SI and SE pins of the two flip-flops, whose clock pins are on a leaf net (section 15.2). No tie net leaves its island,
 so a metal change cuts a short stub where a spare's input leaves the tie net. Every output is
-left open. A low input holds each gate in a defined state, and the largest tie load, about
-18 fF, is under half of the tie cell's limit at SS.
+left open. A low input holds each gate in a defined state. The largest tie load is about 17 fF
+of pins and 3 um of wire, and the kit's tie cell states no capacitance limit.
 
 15.2 Spare flip-flops
 ---------------------
@@ -738,12 +738,12 @@ clock buffer drives, not a clock gate, and its D, SI and SE pins are tied low. T
 no scan chain. The reasons are listed below.
 
 - Insertion delay and skew. The leaf nets are the tree's own, so no clock cell is added or
-  moved, and each spare adds only a clock pin's load of about 0.6 fF to a leaf that drives 7 to
-  about 30 registers. That moves the leaf's arrivals by a picosecond or two, inside the skew
-  limit of 80 ps, against 54.1 ps at SS in release 1.1 (run r18). A clock pin tied low would
-  keep the tree's loads as they are, but the frozen comparison counts every added register as a
-  change of the tree, and the sign-off configuration may excuse only spare clock pins on leaf
-  nets.
+  moved, and each spare adds only a clock pin's load of about 0.5 fF to a leaf (the ``clk``
+  leaves drive 9 registers at the median and 42 at most). That moves the leaf's arrivals by a
+  picosecond or two, inside the skew limit of 80 ps, against 54.1 ps at SS in release 1.1 (run
+  r18). A clock pin tied low would keep the tree's loads as they are, but it leaves 90
+  unclocked register pins, which the timer reports and sign-off's check of constraints fails,
+  and the frozen comparison counts every added register as a change of the tree.
 - Hold at FF. A spare starts and ends no timing path, because D is tied and the output is open,
   so only the small shift of the leaf arrivals reaches the start's own paths.
 - Chain balance. The spares stay off the chains, which keep 1,889 to 1,891 flip-flops each, and
@@ -756,9 +756,12 @@ A metal change that uses a spare flip-flop cuts the D stub from the tie net and 
 its logic. The flip-flop is already clocked, by ``clk`` almost everywhere and by ``ring_clk`` in
 the islands next to the ring node, and a fix in the other clock domain moves the clock pin to a
 leaf net of that clock nearby. The register stays off the chains with SE low, and is then listed
-as untested, or joins a chain by cutting the scan link between two nearby flip-flops of the same
-clock and routing it through SI and QN. Hold at FF of the new path is checked after the change,
-and the island's BUFx2 can serve as delay.
+as untested, or joins a chain. To join, the scan link between two nearby flip-flops of the same
+clock is cut and routed through SI and QN, and SE is cut from the tie net and joined to the
+neighbour's scan enable net. The chain then gains one flip-flop and one inversion, so its list
+and the expected shift data change, and the scan shift simulation and hold at FF in shift mode
+are run again. Hold at FF of every new path is checked after the change, and the island's
+BUFx2 can serve as delay.
 
 15.3 Islands and reach
 ----------------------
@@ -779,7 +782,7 @@ first, as the spare stage counts them.
 
 This gives 45 islands. The densest tiles lie in the crossbar and formatter in the north-west
 and in the join unit in the north-east, and get the second islands. The two empty tiles, in the
-north-east corner beside the result pins, hold only fill. Each island's cells are placed on free
+north-east corner, hold only fill. Each island's cells are placed on free
 sites around its point by the placer, with every start cell locked.
 
 The reach is the Manhattan distance, centre to centre, from a standard cell to the nearest
@@ -809,8 +812,8 @@ Clock tree and repair  14,952  31.8
 An island takes 2.52 um2 of cells. The 45 islands take about 114 um2, which raises the
 utilization counted as sign-off counts it (cells, taps and macros over the core) from 52.40% in
 release 1.1 to about 52.67%. The plan's outline figure of section 10.1, taken on the synthesized
-netlist, does not change. The mean leakage of an island at SS with its inputs low is about
-20 nW, so the islands add about 0.9 uW to release 1.1's 3.0 mW of leakage at SS, 0.03%.
+netlist, does not change. The leakage of an island at SS with its inputs low is about 34 nW, so
+the islands add about 1.5 uW to release 1.1's 3.0 mW of leakage at SS, 0.05%.
 
 15.5 What stays frozen
 ----------------------
