@@ -85,7 +85,8 @@ $(ECO_CONE): $(ECO_DIR)/synth/$(TOP).v $(SYNTH_NETLIST) eco/cone.py
 	    | tee $(ECO_LAYOUT)/cone.txt
 
 $(ECO_LAYOUT)/routed.sha: $(ECO_BASE) $(ECO_CONE) FORCE
-	@$(STAMP) $@ eco/eco1.tcl flow/settings.tcl tools/route_checks.tcl $(LAYOUT_SDC) /opt/signoff/sdc.tcl \
+	@$(STAMP) $@ eco/eco1.tcl eco/start.tcl eco/reroute.tcl flow/settings.tcl tools/route_checks.tcl $(LAYOUT_SDC) \
+	    /opt/signoff/sdc.tcl \
 	    $(KIT_DIR)/rcx_patterns.rules $(ECO_BASE) $(ECO_CONE) $(LAYOUT_DIR)/scan_chains.txt \
 	    --text "$(TOOL_VERSIONS)"
 

@@ -5,43 +5,9 @@
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
-set base_db   $::env(ECO_BASE_DB)
+set start_db  $::env(ECO_BASE_DB)
 set cone_file $::env(ECO_CONE)
-
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib $slow_libs {
-  read_liberty $lib
-}
-read_db $base_db
-
-set ::clock_tree_built 1
-read_sdc $sdc_file
-source $rc_file
-set_layer_rc -layer M8 -resistance $m8_resistance
-set_layer_rc -layer M9 -resistance $m9_resistance
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use $dont_use_cells
-foreach {layers adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layers $adjustment
-}
-
-set db    [ord::get_db]
-set block [ord::get_db_block]
-
-# ----------------------------------------------------------------------------
-# Base timing on extracted wires
-# ----------------------------------------------------------------------------
-
-set rules_file $platform_dir/rcx_patterns.rules
-define_process_corner -ext_model_index 0 $rules_file
-extract_parasitics -ext_model_file $rules_file
-write_spef $layout_dir/base.spef
-read_spef $layout_dir/base.spef
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+source [file join [file dirname [info script]] start.tcl]
 
 source $cone_file
 
@@ -539,25 +505,10 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $layout_dir/congestion_eco1.rpt
-detailed_route -output_drc $layout_dir/eco1_drc.rpt \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] \
-  -verbose 1
-source $::env(ROUTE_CHECKS)
+set stage_name eco1
+set stage_db   $layout_dir/routed.odb
+source [file join [file dirname [info script]] reroute.tcl]
 
-write_db $layout_dir/routed.odb
-
-# ----------------------------------------------------------------------------
-# Reports on extracted wires
-# ----------------------------------------------------------------------------
-
-extract_parasitics -ext_model_file $rules_file
-write_spef $layout_dir/eco1.spef
-read_spef $layout_dir/eco1.spef
-report_design_area
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 set new_inputs {}
 foreach name $eco_new_registers {
   lappend new_inputs [get_pins "$name/D"]

@@ -27,8 +27,9 @@ endef
 
 $(SPARE_LAYOUT)/eco.sha: $(SPARE_BASE) FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ eco/spares.tcl eco/spare_settings.tcl flow/settings.tcl tools/route_checks.tcl $(LAYOUT_SDC) \
-	    /opt/signoff/sdc.tcl $(KIT_DIR)/rcx_patterns.rules $(SPARE_BASE) --text "$(TOOL_VERSIONS)"
+	@$(STAMP) $@ eco/spares.tcl eco/spare_settings.tcl eco/start.tcl eco/reroute.tcl flow/settings.tcl \
+	    tools/route_checks.tcl $(LAYOUT_SDC) /opt/signoff/sdc.tcl $(KIT_DIR)/rcx_patterns.rules $(SPARE_BASE) \
+	    --text "$(TOOL_VERSIONS)"
 
 $(SPARE_LAYOUT)/eco.odb: $(SPARE_LAYOUT)/eco.sha
 	$(call spare_stage,eco/spares.tcl,spares)

@@ -6,40 +6,10 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] spare_settings.tcl]
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib $slow_libs {
-  read_liberty $lib
-}
-read_db $::env(SPARE_BASE_DB)
+set start_db $::env(SPARE_BASE_DB)
+source [file join [file dirname [info script]] start.tcl]
 
-set ::clock_tree_built 1
-read_sdc $sdc_file
-source $rc_file
-set_layer_rc -layer M8 -resistance $m8_resistance
-set_layer_rc -layer M9 -resistance $m9_resistance
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layers adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layers $adjustment
-}
-
-set db    [ord::get_db]
-set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-
-# ----------------------------------------------------------------------------
-# Base timing on extracted wires
-# ----------------------------------------------------------------------------
-
-set rules_file $platform_dir/rcx_patterns.rules
-define_process_corner -ext_model_index 0 $rules_file
-extract_parasitics -ext_model_file $rules_file
-write_spef $layout_dir/base.spef
-read_spef $layout_dir/base.spef
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 
 # ----------------------------------------------------------------------------
 # Cells of the start by tile
@@ -304,23 +274,8 @@ dict for {name net} $clock_nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $layout_dir/congestion_spares.rpt
-detailed_route -output_drc $layout_dir/spares_drc.rpt \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] \
-  -verbose 1
-source $::env(ROUTE_CHECKS)
 
 # The fill stage reads the layout that it finishes from eco.odb
-write_db $layout_dir/eco.odb
-
-# ----------------------------------------------------------------------------
-# Reports on extracted wires
-# ----------------------------------------------------------------------------
-
-extract_parasitics -ext_model_file $rules_file
-write_spef $layout_dir/spares.spef
-read_spef $layout_dir/spares.spef
-report_design_area
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+set stage_name spares
+set stage_db   $layout_dir/eco.odb
+source [file join [file dirname [info script]] reroute.tcl]
