@@ -500,13 +500,9 @@ puts "ECO: $added cells added, [dict size $touched] start nets routed again"
 # Routes of the touched nets
 # ----------------------------------------------------------------------------
 
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-set stage_name eco1
-set stage_db   $layout_dir/routed.odb
+set stage_name   eco1
+set stage_db     $layout_dir/routed.odb
+set touched_nets $touched
 source [file join [file dirname [info script]] reroute.tcl]
 
 set new_inputs {}

@@ -3,9 +3,14 @@
 # Routes of a layout change, its database and reports
 # ============================================================================
 
-# Sourced after eco/start.tcl and the change, with stage_name and stage_db
-# set, once the wires of every touched net are destroyed
+# Sourced after eco/start.tcl and the change, with stage_name, stage_db and
+# the dictionary touched_nets of start nets whose pins changed
 
+dict for {name net} $touched_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 global_route -end_incremental -congestion_report_file $layout_dir/congestion_$stage_name.rpt
 detailed_route -output_drc $layout_dir/${stage_name}_drc.rpt \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] \

@@ -269,13 +269,8 @@ puts "Spares: [llength $spare_clock_pins] spare clock pins on [dict size $clock_
 # Routes of the tie nets and the leaf nets
 # ----------------------------------------------------------------------------
 
-dict for {name net} $clock_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
 # The fill stage reads the layout that it finishes from eco.odb
-set stage_name spares
-set stage_db   $layout_dir/eco.odb
+set stage_name   spares
+set stage_db     $layout_dir/eco.odb
+set touched_nets $clock_nets
 source [file join [file dirname [info script]] reroute.tcl]
