@@ -264,14 +264,14 @@ run that covers it.
 No.  Failing case                        Severity  Fix, or reason for none                   Covered by
 ===  ==================================  ========  ========================================  ======================
 S1   A spare flip-flop with its clock    high      Each spare flip-flop's clock pin is on    Sign-off of release
-     pin tied low is an unclocked                  the leaf net of the nearest start         1.2 (constrained,
-     register pin, which the timer                 register that a clock buffer drives; D,   frozen, clocks and
-     reports and sign-off's check of               SI and SE stay tied. The frozen           slack checks), and the
-     constraints fails, 90 times in                comparison excepts the 90 spare           spare report's clock
-     release 1.2. The first sign-off               flip-flops by name with that reason       items, with the case
-     trial also failed frozen                                                                 of a clock pin moved
-     ``clock_tree`` on the same 90                                                            onto its tie net
-     registers
+     pin tied low is an unclocked                  the leaf net of the nearest start         1.2 (frozen, clocks,
+     register pin, which the timer's               register that a clock buffer drives; D,   constrained and slack
+     own check of the constraints                  SI and SE stay tied. The frozen           checks), and the spare
+     reports, 90 times in release 1.2.             comparison excepts the 90 spare           report's clock items,
+     The first sign-off trial failed               flip-flops by name with that reason       with the case of a
+     frozen ``clock_tree`` on the                                                            clock pin moved onto
+     same 90 registers, though its                                                           its tie net
+     check of constraints passed
 S2   Joining a spare flip-flop to a      medium    Section 15.2 now cuts SE from the tie     Plan, section 15.2;
      chain by cutting a scan link                  net and joins it to the neighbour's scan  the own scan shift
      left SE tied low, so the spare                enable net, updates the chain list and    check reads the chain
@@ -294,7 +294,7 @@ S5   The plan gave 10 to 30 registers    low       Section 15.2 gives the leaves
 ===  ==================================  ========  ========================================  ======================
 
 S1 is high, because release 1.2 could not have been signed off with the spare flip-flops as
-first planned, and the first sign-off trial on the layout failed the same way. S2 is medium,
+first planned: the first sign-off trial on that layout failed the frozen comparison. S2 is medium,
 because the plan's procedure for a later fix would have broken a chain. S3 to S5 are low,
 because they concern figures and wording. The cases that passed at review were the timeout
 compare fixed with spares of the nearest island (+24.1 ps at SS with 91 um of wire as

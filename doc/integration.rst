@@ -466,8 +466,57 @@ supply pins under an M9 obstruction, the slow view labelled as the fast one, and
 delay moved by 10 ps.
 
 
-9. What was not judged
-======================
+9. Spare cells
+==============
+
+Release 1.2 carries 45 islands of spare cells, so that a fault found after masks can be fixed in
+metal alone. ``doc/spares.png`` marks them on the layout, and the spare report of the hand-off
+views (``spare_report.txt``) lists each island with its place, cells, tie nets and the leaf
+nets of its flip-flops. The islands lie on a grid of 10 by 4 tiles of the core, one at the free
+point nearest each tile's centre and two in the seven densest tiles, so every standard cell of
+the block lies within 34 um of a spare of every type, centre to centre (plan, section 15.3).
+
+Each island holds the cells below, all RVT, with three ``TIELOx1`` tie cells.
+
+=============  =====  =============  =====
+Cell           Count  Cell           Count
+=============  =====  =============  =====
+``INVx2``      2      ``AOI22x1``    1
+``NAND2x1``    2      ``OAI22x1``    1
+``NOR2x1``     2      ``AO21x1``     1
+``AND2x2``     1      ``OA21x2``     1
+``OR2x2``      1      ``BUFx4f``     1
+``XOR2x1``     1      ``BUFx2``      1
+``XNOR2x1``    1      ``SDFHx1``     2
+=============  =====  =============  =====
+
+The spares are named ``spare_<island>_<index>`` and the tie cells ``spare_<island>_tie_<index>``.
+Every data input of a spare is tied low by its island's tie cells, every output is open, and each
+spare flip-flop's clock pin is on the leaf net of the nearest register whose leaf a clock buffer
+drives (``clk`` everywhere but beside the ring node, where five are on ``ring_clk`` leaves). The
+spare flip-flops are on no scan chain, and their SE and SI pins are tied low.
+
+A metal change uses a spare as follows:
+
+1. Pick the nearest island that holds the cells the fix needs (the spare report gives each
+   island's box).
+2. Cut each input that the fix uses from its tie net, where the pin's stub leaves the net, and
+   route it to its new driver. Inputs that stay unused stay tied.
+3. Route the output to the loads that the fix changes, cutting their old drivers' branches.
+4. For a spare flip-flop, cut D from the tie net. It is already clocked. A fix in the other
+   clock domain moves the clock pin to a leaf of that clock nearby. To put it on a chain, cut a
+   scan link of two nearby flip-flops of the same clock, route it through SI and QN, and move
+   SE from the tie net to their scan enable net; the chain's list gains one flip-flop and one
+   inversion.
+5. Extract and time the changed layout at SS and FF in both modes, run the scan shift
+   simulation if a chain changed, and compare the changed netlist with the fixed RTL.
+
+The base layers stay as they are, since the spares and their tie cells are already placed
+among the fill cells.
+
+
+10. What was not judged
+=======================
 
 The figures above stand on the inputs below, which were not judged, or only in part.
 

@@ -742,8 +742,8 @@ no scan chain. The reasons are listed below.
   leaves drive 9 registers at the median and 42 at most). That moves the leaf's arrivals by a
   picosecond or two, inside the skew limit of 80 ps, against 54.1 ps at SS in release 1.1 (run
   r18). A clock pin tied low would keep the tree's loads as they are, but it leaves 90
-  unclocked register pins, which the timer reports and sign-off's check of constraints fails,
-  and the frozen comparison counts every added register as a change of the tree.
+  unclocked register pins, which the timer reports, and the frozen comparison counts every
+  added register as a change of the tree, which only spare clock pins on leaf nets may excuse.
 - Hold at FF. A spare starts and ends no timing path, because D is tied and the output is open,
   so only the small shift of the leaf arrivals reaches the start's own paths.
 - Chain balance. The spares stay off the chains, which keep 1,889 to 1,891 flip-flops each, and
