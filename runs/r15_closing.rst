@@ -47,7 +47,7 @@ Port skew (ps)                     23.1                23.1
 Static IR drop, VDD                1.41%               1.41%
 Power at the workload, SS (mW)     161.7               162.0
 DRC, LVS, router markers           0, pass, 0          0, pass, 0
-Cells placed with taps and fill    n/a                 65,194
+Placed cells, no taps or fill      n/a                 65,194
 Hold buffers (own check)           3.10%               4.77%
 SLVT share (own check)             6.46%               6.17%
 Insertion, clk and ring_clk, SS    334.1, 333.7 ps     334.1, 333.7 ps
@@ -55,6 +55,10 @@ Skew, clk, SS (own check)          54.0 ps             54.0 ps
 Utilization (own check)            47.91%              47.91%
 Testbench runs together            24.4 s              23.1 s
 =================================  ==================  ==================
+
+The placed cells are sign-off's count of standard cells, taps, fill and decap left out, the
+cells that the SLVT share also counts. An earlier version of this record labelled the figure as
+counted with taps and fill. The utilization is the plan's, on the floorplan's netlist.
 
 3. Worst paths
 ==============

@@ -68,7 +68,7 @@ Port skew                          23.1 ps
 Static IR drop, VDD and VSS        1.41%, 1.29%
 Power at the workload, SS          162.0 mW
 DRC, LVS, router markers           0, pass, 0
-Cells placed with taps and fill    65,194
+Placed cells, no taps or fill      65,194
 Cell area                          10,949.7 um2
 Wire length                        581,003 um
 Hold buffers (own check)           4.77%
@@ -79,6 +79,10 @@ Skew, clk, SS (own check)          54.0 ps
 Mutants, all and control           29 of 30, 20 of 20
 Testbench runs together            23.5 s
 =================================  ==================
+
+The placed cells are sign-off's count of standard cells, taps, fill and decap left out, the
+cells that the SLVT share also counts. An earlier version of this record labelled the figure as
+counted with taps and fill. The utilization is the plan's, on the floorplan's netlist.
 
 The worst paths are those of run r15, described in its record.
 
