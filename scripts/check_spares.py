@@ -99,22 +99,50 @@ def net_members(tokens, where):
     return members
 
 
+def net_use(words, use):
+    """The USE property among a net's words, added to those already seen."""
+    for index, word in enumerate(words[:-1]):
+        if word == "+" and words[index + 1] == "USE":
+            if index + 2 >= len(words):
+                raise ParseError(f"USE without a value in '{' '.join(words)}'")
+            use = use + [words[index + 2]]
+    return use
+
+
+def keep_net(layout, family, net, header, use, where):
+    """Counts a net, and keeps the connections of one that touches a spare or
+    tie cell, or that is a clock net."""
+    layout["net_count"] += 1
+    if len(use) > 1:
+        raise ParseError(f"{where}: net {net} has {len(use)} USE properties")
+    spare = any(token.startswith(family[0]) and family[1].match(token) for token in header)
+    clock = use == ["CLOCK"]
+    if spare or clock:
+        members = net_members(header, where)
+        if spare:
+            layout["nets"][net] = members
+        if clock:
+            layout["clock_nets"][net] = members
+
+
 # The file is streamed line by line. Components keep their master and centre
 # unless they are fill, taps or decap, and of the nets only the connection
-# lists of those that touch a spare or tie cell are kept. Routing, special
+# lists of those that touch a spare or tie cell, and of the clock nets, are
+# kept. Routing, special
 # nets and pins are skipped as text, which keeps a full final DEF to seconds.
 def read_layout(path, masters, family):
     physical = {name for name, master in masters.items()
                 if (master["class"] or "").startswith(PHYSICAL_CLASSES)}
-    layout = {"dbu": None, "components": 0, "physical": 0, "cells": {}, "nets": {}, "net_count": 0}
+    layout = {"dbu": None, "components": 0, "physical": 0, "cells": {}, "nets": {}, "net_count": 0,
+              "clock_nets": {}}
     cells = layout["cells"]
-    nets = layout["nets"]
     declared = {}
     section = None
     pending = ""
     start = 0
     net = None
     header = []
+    use = []
     depth = 0
     in_body = False
     done = False
@@ -122,10 +150,13 @@ def read_layout(path, masters, family):
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
 
-            # Routing of a kept or dropped net
+            # Properties and routing of a net, of which only its use is read
             if in_body:
+                use = net_use(line.split(), use)
                 if line.rstrip().endswith(";"):
                     in_body = False
+                    keep_net(layout, family, net, header, use, f"{path}:{start}")
+                    net = None
                 continue
 
             if section in SKIPPED_SECTIONS:
@@ -153,7 +184,7 @@ def read_layout(path, masters, family):
                     depth = 0
                     words = words[2:]
                 ended = False
-                for word in words:
+                for position, word in enumerate(words):
                     if word == "(":
                         depth += 1
                     elif word == ")":
@@ -161,14 +192,14 @@ def read_layout(path, masters, family):
                     elif depth == 0 and (word[0] == "+" or word == ";"):
                         ended = True
                         in_body = not line.rstrip().endswith(";")
+                        use = net_use(words[position:], [])
                         break
                     header.append(word)
                 if not ended:
                     continue
-                layout["net_count"] += 1
-                if any(token.startswith(family[0]) and family[1].match(token) for token in header):
-                    nets[net] = net_members(header, f"{path}:{start}")
-                net = None
+                if not in_body:
+                    keep_net(layout, family, net, header, use, f"{path}:{start}")
+                    net = None
                 continue
 
             if not pending and line.lstrip().startswith("#"):
@@ -362,17 +393,24 @@ def check_island(report, number, island, layout, masters, settings, pin_net, fam
     report.item(f"island {number} inputs", not faults, f"{len(inputs)} spare inputs{tied}")
 
     # A clock pin is on a leaf net that a cell outside the islands drives and
-    # that clocks start registers too
+    # that clocks start registers too. A leaf feeds no cell that drives a
+    # clock net, such as a clock gate or a further clock buffer.
     faults = []
     leaves = []
     for name, pin, net in clocks:
         members = nets.get(net, [])
         drivers = [m for m in members if m[0] in cells and m[1] in masters[cells[m[0]][0]]["outputs"]]
         sinks = [m for m in members if m not in drivers and m[0] in cells and not family[1].match(m[0])]
+        above = sorted({m[0] for m in sinks if m[0] in layout["clock_drivers"]})
         if net is None:
             faults.append(f"{name}/{pin} on no net")
         elif net in own_nets or len(drivers) != 1 or family[1].match(drivers[0][0]):
             faults.append(f"{name}/{pin} on net {net}, which no clock cell outside the islands drives")
+        elif net not in layout["clock_nets"]:
+            faults.append(f"{name}/{pin} on net {net}, which is not a clock net")
+        elif above:
+            faults.append(f"{name}/{pin} on net {net}, which is no leaf: it also clocks {len(above)} clock cell{'s' if len(above) != 1 else ''}"
+                          f" ({', '.join(above[:2])})")
         elif not sinks:
             faults.append(f"{name}/{pin} on net {net}, which clocks no start register")
         else:
@@ -541,6 +579,12 @@ def main():
         report.item("islands", bool(islands),
                     f"{len(islands)} islands, {spare_count} spares, {tie_count} tie cells" if islands else
                     f"no island: no instance named {settings['prefix']}<island>_<index> in the layout")
+
+        # Cells that drive a clock net: clock buffers and clock gates
+        layout["clock_drivers"] = {
+            member[0] for members in layout["clock_nets"].values() for member in members
+            if member[0] in cells and member[1] in masters[cells[member[0]][0]]["outputs"]}
+        print(f"INFO clock nets: {len(layout['clock_nets'])}, driven by {len(layout['clock_drivers'])} cells")
 
         pin_net = {}
         for net, members in layout["nets"].items():

@@ -212,7 +212,7 @@ fault-utilization:
 
 SPARE_CASE        := tests/cases/spares
 SPARE_CASE_DIR    := $(FAULTS_DIR)/spares
-SPARE_CASE_FAULTS := island_removed input_floating output_driving clock_tied
+SPARE_CASE_FAULTS := island_removed input_floating output_driving clock_tied clock_above_leaf
 SPARE_CASE_CHECK   = $(PYTHON) scripts/check_spares.py --settings $(SPARE_CASE)/settings.tcl $(CHECK_LEFS) --def
 
 # $(call spare_fault,NAME,CAUSE): the copy NAME must fail, with CAUSE in a FAIL line
@@ -237,4 +237,5 @@ check-spares-case:
 	$(call spare_fault,input_floating,island .* inputs: .* on no net)
 	$(call spare_fault,output_driving,island .* outputs: .* more pins)
 	$(call spare_fault,clock_tied,island .* clocks: .* no clock cell outside the islands drives)
+	$(call spare_fault,clock_above_leaf,island .* clocks: .* which is no leaf)
 	@echo "check-spares-case PASS: clean case passes, $(words $(SPARE_CASE_FAULTS)) broken copies fail for their cause"

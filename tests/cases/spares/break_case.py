@@ -13,6 +13,7 @@ REMOVED_ISLAND = "01"
 FLOATING = ("spare_00_tie_0", "spare_00_00", "A")
 DRIVING = ("spare_00_00", "INVx2_ASAP7_75t_R", "Y")
 TIED_CLOCK = ("spare_00_tie_2", "spare_00_16", "CLK")
+ROOT_CLOCK = ("clknet_0_clk", "spare_02_17", "CLK")
 
 
 def read_case(path):
@@ -110,8 +111,25 @@ def clock_tied(case):
     return dict(case, nets=nets)
 
 
+def clock_above_leaf(case):
+    """One spare flip-flop's clock pin moved from its leaf onto the net above
+    it, which drives the leaf buffer."""
+    root, spare, pin = ROOT_CLOCK
+    member = f"( {spare} {pin} )"
+    leaf = next((i for i, net in enumerate(case["nets"]) if member in net), None)
+    if leaf is None:
+        raise SystemExit(f"{spare}/{pin} is on no net")
+    nets = list(case["nets"])
+    nets[leaf] = nets[leaf].replace(member + " ", "", 1).replace(" " + member, "", 1)
+    index = find_net(case, root)
+    if " + USE CLOCK ;" not in nets[index]:
+        raise SystemExit(f"{root} is not a clock net")
+    nets[index] = nets[index].replace(" + USE CLOCK ;", f" {member} + USE CLOCK ;", 1)
+    return dict(case, nets=nets)
+
+
 FAULTS = {"island_removed": island_removed, "input_floating": input_floating, "output_driving": output_driving,
-          "clock_tied": clock_tied}
+          "clock_tied": clock_tied, "clock_above_leaf": clock_above_leaf}
 
 
 def main():

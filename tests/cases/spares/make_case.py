@@ -33,7 +33,9 @@ SLOT_STRIDE = 7919
 TAP = "TAPCELL_ASAP7_75t_R"
 FILL_MASTERS = ["DECAPx4_ASAP7_75t_R", "FILLER_ASAP7_75t_R", "FILLERxp5_ASAP7_75t_R"]
 MACRO = ("u_join.g_bank\\[0\\].g_half\\[0\\].u_bank.u_macro", "fakeregfile_128x64", 108.0, 6.0)
-CLOCK_BUFFER = ("clkbuf_0_clk", "BUFx4f_ASAP7_75t_R", 60.0, 40.0)
+# The clock's root buffer drives the leaf buffer, which clocks every register
+CLOCK_ROOT = ("clkbuf_0_clk", "BUFx4f_ASAP7_75t_R", 60.0, 34.0)
+CLOCK_BUFFER = ("clkbuf_leaf_0_clk", "BUFx4f_ASAP7_75t_R", 60.0, 40.0)
 FLOP = "SDFHx1_ASAP7_75t_R"
 LOGIC = ["INVx1_ASAP7_75t_R", "NAND2xp5_ASAP7_75t_R", "AO21x1_ASAP7_75t_R", "NOR2xp33_ASAP7_75t_R",
          "AND2x2_ASAP7_75t_R", "XOR2xp5_ASAP7_75t_R", "AOI22xp5_ASAP7_75t_R", "OA21x2_ASAP7_75t_R",
@@ -166,9 +168,9 @@ def logic_nets(cells, masters, first_number):
     return nets, number
 
 
-def write_net(handle, name, members):
+def write_net(handle, name, members, use="SIGNAL"):
     lines = [" ".join(f"( {instance} {pin} )" for instance, pin in members[i:i + 6]) for i in range(0, len(members), 6)]
-    handle.write(f"    - {name} " + "\n      ".join(lines) + " + USE SIGNAL ;\n")
+    handle.write(f"    - {name} " + "\n      ".join(lines) + f" + USE {use} ;\n")
 
 
 def main():
@@ -207,10 +209,10 @@ def main():
         groups.append(cells)
         flops += [cell_name for cell_name, cell_master in cells if cell_master == FLOP]
 
-    name, master, x_um, y_um = CLOCK_BUFFER
-    slot = take_slot(slots, (x_um, y_um, x_um + 5.0, y_um + 2.0))
-    components.append((name, master, CORE_X + slot[0] * SITE, CORE_Y + slot[1] * ROW_HEIGHT,
-                       row_orient(slot[1]), "PLACED"))
+    for name, master, x_um, y_um in (CLOCK_ROOT, CLOCK_BUFFER):
+        slot = take_slot(slots, (x_um, y_um, x_um + 5.0, y_um + 2.0))
+        components.append((name, master, CORE_X + slot[0] * SITE, CORE_Y + slot[1] * ROW_HEIGHT,
+                           row_orient(slot[1]), "PLACED"))
 
     # Taps at both row ends, and fill in some of the slots left
     for row in range(ROW_COUNT):
@@ -227,7 +229,9 @@ def main():
     for cells in groups:
         group_nets, number = logic_nets(cells, masters, number)
         nets += group_nets
-    nets.append(("clk", [(CLOCK_BUFFER[0], "Y")] + [(flop, "CLK") for flop in flops] + spare_clocks))
+    clock_nets = [("clknet_0_clk", [(CLOCK_ROOT[0], "Y"), (CLOCK_BUFFER[0], "A")]),
+                  ("clk", [(CLOCK_BUFFER[0], "Y")] + [(flop, "CLK") for flop in flops] + spare_clocks)]
+    nets += [(name, members, "CLOCK") for name, members in clock_nets]
     nets += tie_nets
 
     with open(args.out, "w") as handle:
@@ -244,8 +248,8 @@ def main():
             handle.write(f"    - {name} {master} + {status} ( {x} {y} ) {orient} ;\n")
         handle.write("END COMPONENTS\n")
         handle.write(f"NETS {len(nets)} ;\n")
-        for name, members in nets:
-            write_net(handle, name, members)
+        for net in nets:
+            write_net(handle, *net)
         handle.write("END NETS\nEND DESIGN\n")
     print(f"{args.out}: {len(components)} components, {len(nets)} nets, {len(ISLANDS)} islands")
     return 0
