@@ -213,10 +213,30 @@ puts "Spares: $island islands, $added cells added"
 
 # Each spare flip-flop's clock pin joins the leaf net of the nearest start
 # register whose leaf a clock buffer drives, so that it stays clocked
-# without a clock gate's enable and a later fix needs no clock wiring.
-# Release 1.1 holds its start nets, so each leaf is freed for the
-# connection and held again.
+# without a clock gate's enable and a later fix needs no clock wiring. A
+# leaf drives no cell whose output is a clock net: a net that also feeds a
+# clock gate or a further clock buffer lies above the leaves and is clocked
+# earlier than the registers below it. Release 1.1 holds its start nets, so
+# each leaf is freed for the connection and held again.
+proc spare_is_leaf {net} {
+  foreach member [$net getITerms] {
+    if {[$member isOutputSignal] || [[$member getMTerm] getIoType] eq "OUTPUT"} {
+      continue
+    }
+    foreach output [[$member getInst] getITerms] {
+      if {[[$output getMTerm] getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      if {[[$output getNet] getSigType] eq "CLOCK"} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 set leaves {}
+set leaf_nets {}
 foreach inst $base_insts {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master isBlock]} {
@@ -227,13 +247,18 @@ foreach inst $base_insts {
       continue
     }
     set net [$iterm getNet]
-    set driver ""
-    foreach member [$net getITerms] {
-      if {[$member isOutputSignal] || [[$member getMTerm] getIoType] eq "OUTPUT"} {
-        set driver [[$member getInst] getMaster]
+    set name [$net getName]
+    if {![dict exists $leaf_nets $name]} {
+      set driver ""
+      foreach member [$net getITerms] {
+        if {[$member isOutputSignal] || [[$member getMTerm] getIoType] eq "OUTPUT"} {
+          set driver [[$member getInst] getMaster]
+        }
       }
+      dict set leaf_nets $name [expr {$driver ne "" && [$driver getName] in $clock_buffers
+                                      && [spare_is_leaf $net]}]
     }
-    if {$driver ne "" && [$driver getName] in $clock_buffers} {
+    if {[dict get $leaf_nets $name]} {
       lassign [$inst getLocation] x y
       lappend leaves [list $x $y $net $inst]
     }
