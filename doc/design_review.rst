@@ -304,3 +304,27 @@ two-stage synchronizer on ``ring_clk`` from the islands 2.9 and 4.3 um from the 
 registers, every pin within 33.8 um of an island with the port paths' slack at SS between
 +60.7 and +173.7 ps, equivalence of a netlist with tie cells, open outputs and spare registers,
 and the tile counts, island area, utilization and budget.
+
+One more fault was found after the review, in the clock report of the first release run of
+release 1.2 (run r20), and is listed here with its fix.
+
+===  ==================================  ========  ========================================  ======================
+No.  Failing case                        Severity  Fix, or reason for none                   Covered by
+===  ==================================  ========  ========================================  ======================
+S6   The spare stage took any net that   medium    The stage takes a net as a leaf only      The spare report's
+     a clock buffer drives and that                when none of its sinks drives a clock     clock items, which
+     clocks a sequential cell as a                 net. In run r21 the 90 pins sit on 50     fail on 19 islands of
+     leaf, clock gates included. 34 of             leaf nets and the skew is back at         run r20's layout and
+     the 90 spare flip-flops sat on                release 1.1's figure                      on the case of a spare
+     nets above clock gates, up to                                                           clock pin moved onto
+     12 ps ahead of the earliest                                                             the net above its leaf
+     register at SS, and the own clock
+     report's ``clk`` skew at SS rose
+     from 54.1 to 62.8 ps. A metal fix
+     through such a spare would launch
+     early and lose hold margin
+===  ==================================  ========  ========================================  ======================
+
+S6 is medium: the skew stayed inside the specification's 80 ps, and sign-off passed, but the
+spares did not sit where the plan put them, and a later fix would have had less hold margin than
+the plan assumes.
