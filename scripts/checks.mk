@@ -207,7 +207,7 @@ fault-utilization:
 	        --floorplan-def $(FLOORPLAN_DEF) $(CHECK_LEFS))
 
 # ----------------------------------------------------------------------------
-# Spares case: the committed layout and three broken copies
+# Spares case: the committed layout and its broken copies
 # ----------------------------------------------------------------------------
 
 SPARE_CASE        := tests/cases/spares
