@@ -11,32 +11,41 @@ parser and the look-aside controller. It is delivered as a flat hard block in AS
 SRAM macros. Its ports and registers are specified in the Galliwasp-KGU interface
 specification, and its floorplan and clocking in the Galliwasp-KGU plan.
 
-These notes cover release 1.1, which adds the parity of each request in ``req_data[380]`` by an
-ECO on the layout of release 1.0. The figures come from release run r18, which built both
-releases from an empty build folder, signed both off and wrote the hand-off views of section 8,
-unless another run is named. Figures of release 1.0 alone come from run r16.
+These notes cover release 1.2, the block as it goes to masks: release 1.1, which adds the
+parity of each request in ``req_data[380]`` by an ECO on the layout of release 1.0, with 45
+islands of spare cells added for fixes in metal alone (section 9). The figures come from
+release run r21, which rebuilt releases 1.0 and 1.1 from an empty build folder, built and signed
+off release 1.2 and wrote the hand-off views of section 8, unless another run is named. Figures
+of release 1.1 alone come from run r18, and of release 1.0 alone from run r16.
 
 1.1 Releases
 ------------
 
 The releases are listed below. Release 1.1 keeps the outline, pins, pin order, placement and
-clock tree of release 1.0, and adds 472 cells on free sites, so a chip that has floorplanned
-release 1.0 takes release 1.1 without a change of its own floorplan.
+clock tree of release 1.0, and adds 472 cells on free sites. Release 1.2 keeps those of release
+1.1 in the same way and adds 945 spare and tie cells, so a chip that has floorplanned release 1.0
+takes either later release without a change of its own floorplan.
 
 =======  ========  ============================================  ===============================
 Release  Commit    Change at the ports                           Views
 =======  ========  ============================================  ===============================
 1.0      9c45b15   First release. ``req_data[383:380]`` are 0    ``make handoff-1.0``, in
                                                                  ``build/handoff/``
-1.1      ca81fe6   ``req_data[380]`` is the even parity of       ``make handoff``, in
+1.1      ca81fe6   ``req_data[380]`` is the even parity of       ``make handoff-1.1``, in
                    ``req_data[379:0]`` while ``req_valid`` is    ``build/eco1/handoff/``
                    high. No other port, latency or throughput
                    changes
+1.2      707fd51   None. Spare cells for metal fixes, with       ``make handoff``, in
+                   their inputs tied and outputs open            ``build/spares/handoff/``
 =======  ========  ============================================  ===============================
 
 In release 1.1 the nine new registers join scan chains 3, 5, 6 and 7 (section 6), so the chain
-lists of the two releases differ, and the timing views differ only in the arcs to ``req_data[380]``,
-which now has a clock-to-output arc where release 1.0 had a constant.
+lists of releases 1.0 and 1.1 differ, and their timing views differ only in the arcs to
+``req_data[380]``, which now has a clock-to-output arc where release 1.0 had a constant. Release
+1.2 keeps release 1.1's chain list, netlist function and ports; its views differ from release
+1.1's in the spare and tie cells of the netlist, GDS and SPEF, in the routes of the tie nets,
+of the 50 leaf nets that clock the spare flip-flops and of the nets that the router moved
+(273 nets routed again in all), and in the new spare report.
 
 1.2 Outline
 -----------
@@ -51,7 +60,9 @@ Core                               2.16 um inside the die on every side, 289.44 
 Standard-cell rows                 ASAP7 7.5-track rows, 0.27 um high
 Macros                             5 ``fakeram_256x128`` and 12 ``fakeregfile_128x64``, inside
                                    the core
-Utilization                        47.91% of the core, cells and macros
+Utilization                        47.91% of the core at the floorplan, cells and macros;
+                                   52.67% in release 1.2, with taps, repair and clock
+                                   buffers and spares, fill and decap not counted
 Signal layers                      M1 to M7
 Supply layers                      M8 and M9, with the supply pins on M9
 =================================  ==============================================================
@@ -222,20 +233,20 @@ arrival of the group, and skew is the spread of the nominal arrival within it.
 ============================================  ============  ======  =======  =======  =======  =======  =======  =======
 Sinks                                         Clock         Pins    SS min   SS max   SS skew  FF min   FF max   FF skew
 ============================================  ============  ======  =======  =======  =======  =======  =======  =======
-``hdr_*`` port registers                      ``clk``       880     250.3    327.8    33.9     154.3    199.2    19.8
-``req_*`` port registers                      ``clk``       405     246.6    326.2    36.3     153.0    197.5    19.7
+``hdr_*`` port registers                      ``clk``       880     250.3    327.8    33.9     154.3    199.5    20.1
+``req_*`` port registers                      ``clk``       405     246.6    326.1    36.3     153.0    197.5    19.7
 ``rsp_*`` port registers                      ``clk``       81      248.8    331.5    38.3     153.1    201.6    23.4
-``res_*`` port registers                      ``clk``       331     252.3    330.3    33.2     154.9    199.7    19.9
+``res_*`` port registers                      ``clk``       331     252.7    330.3    33.1     154.8    199.7    19.9
 ``ring_*`` port registers                     ``clk``       1       281.7    327.4    0.0      172.0    197.7    0.0
-``ring_*`` port registers                     ``ring_clk``  369     280.7    333.7    6.2      147.8    175.6    4.8
+``ring_*`` port registers                     ``ring_clk``  369     280.8    333.8    6.2      147.8    175.6    4.8
 ``scan_*`` port registers                     ``clk``       7       254.1    326.0    28.6     157.5    196.2    13.9
 ``scan_*`` port registers                     ``ring_clk``  1       281.4    328.1    0.0      149.1    172.2    0.0
 ``rst_*`` port registers                      ``clk``       1       250.9    292.2    0.0      156.0    179.9    0.0
 Template SRAMs, ``fakeram_256x128``           ``clk``       5       240.4    285.8    10.2     144.1    174.1    9.4
-Context store, ``fakeregfile_128x64``         ``clk``       8       257.6    295.5    3.6      146.2    168.7    3.3
+Context store, ``fakeregfile_128x64``         ``clk``       8       257.6    295.6    3.6      146.2    168.7    3.3
 Result banks, ``fakeregfile_128x64``          ``clk``       16      239.7    293.4    20.5     139.1    169.8    11.8
-Every register and macro pin                  ``clk``       14713   239.7    334.2    54.1     139.1    203.7    41.7
-Every register and macro pin                  ``ring_clk``  436     280.7    333.7    6.2      147.8    175.6    4.8
+Every register and macro pin                  ``clk``       14801   239.7    334.2    54.0     139.1    203.6    41.6
+Every register and macro pin                  ``ring_clk``  438     280.8    333.8    6.2      147.8    175.6    4.8
 ============================================  ============  ======  =======  =======  =======  =======  =======  =======
 
 The macro clock pins hang on the register tree and are clocked 5 to 35 ps ahead of the mean
@@ -256,13 +267,13 @@ interface's inputs, and the output columns give the latest and the earliest cloc
 Ports         Clock         Budget     Setup    Setup    Hold     Hold     Out max  Out max  Out min  Out min
                             in/out     SS       FF       SS       FF       SS       FF       SS       FF
 ============  ============  =========  =======  =======  =======  =======  =======  =======  =======  =======
-``hdr_*``     ``clk``       330/330    104      51       212      138      554      312      463      273
-``req_*``     ``clk``       420/420    4        -7       195      125      488      293      400      233
-``rsp_*``     ``clk``       420/-      -46      -61      189      128      -        -        -        -
-``res_*``     ``clk``       330/330    54       17       200      122      580      327      393      227
+``hdr_*``     ``clk``       330/330    104      51       212      138      554      312      464      273
+``req_*``     ``clk``       420/420    4        -7       195      127      490      294      400      233
+``rsp_*``     ``clk``       420/-      -46      -61      191      129      -        -        -        -
+``res_*``     ``clk``       330/330    52       17       200      122      583      328      393      228
 ``ring_*``    ``clk``       4500/4500  -226     -142     -        -        -        -        -        -
-``ring_*``    ``ring_clk``  4500/4500  589      272      237      123      495      249      436      225
-``scan_*``    ``clk``       330/330    -16      -54      187      131      569      312      405      241
+``ring_*``    ``ring_clk``  4500/4500  590      273      237      124      495      249      436      225
+``scan_*``    ``clk``       330/330    -16      -54      191      131      569      312      405      241
 ``scan_*``    ``ring_clk``  -/330      -        -        -        -        519      262      486      250
 ``rst_*``     ``clk``       -/-        -26      -46      -        -        -        -        -        -
 ============  ============  =========  =======  =======  =======  =======  =======  =======  =======  =======
@@ -307,7 +318,7 @@ fed over the full length of every M9 strap, is listed below with the share left 
 grid up to the straps.
 
 ======  ================  ================  ================
-Rail    Block (r18)       Limit             Left to the chip
+Rail    Block (r21)       Limit             Left to the chip
 ======  ================  ================  ================
 VDD     1.41%, 8.9 mV     3%, 18.9 mV       1.59%, 10.0 mV
 VSS     1.29%, 8.1 mV     3%, 18.9 mV       1.71%, 10.8 mV
@@ -330,14 +341,17 @@ views.
 Part                             Power (mW)
 ===============================  ============
 Clock network                    11.8
-Registers                        12.5
+Registers                        12.6
 Combinational logic              8.7
 Macros, estimate                 129.4
-Total                            162.4
+Total                            162.5
 Of the total, leakage            3.0
 ===============================  ============
 
-The logic without the macros draws 33.0 mW, 0.4 mW more than in release 1.0. The activity comes from a simulation without cell
+The logic without the macros draws 33.2 mW, 0.1 mW more than in release 1.1 and 0.6 mW more
+than in release 1.0. The spares switch nothing of their own, since their inputs are tied, so the
+difference comes mostly from the clock pins of the 90 spare flip-flops on their leaves; their
+leakage is about 1.5 uW (plan, section 15.4). The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
 
@@ -345,28 +359,30 @@ delays, so glitch power is left out.
 =======
 
 Full scan uses eight chains from ``scan_in[i]`` to ``scan_out[i]``, stitched by location after
-the first global placement. Every register of the block is on a chain. In release 1.1 each of
-the nine parity registers sits directly behind a nearby ``clk`` flip-flop, in a chain chosen
-so that the chains stay within two flip-flops of each other. The chain lengths are listed below, and ``scan_chains.txt`` gives each chain's order.
+the first global placement. Every register of the block's function is on a chain. In release
+1.1 each of the nine parity registers sits directly behind a nearby ``clk`` flip-flop, in a
+chain chosen so that the chains stay within two flip-flops of each other. Release 1.2 keeps
+release 1.1's chains; its 90 spare flip-flops are on no chain (section 9). The chain lengths are
+listed below, and ``scan_chains.txt`` gives each chain's order.
 
-=====================  ============================  ============  ============
-Chain                  Ends                          Release 1.0   Release 1.1
-=====================  ============================  ============  ============
+=====================  ============================  ============  ===================
+Chain                  Ends                          Release 1.0   Releases 1.1, 1.2
+=====================  ============================  ============  ===================
 0 to 2, 4              ``clk`` flip-flops            1,889 each    1,889 each
 3                      ``clk`` flip-flops            1,889         1,890
 5                      ``clk`` flip-flops            1,888         1,891
 6                      ``clk`` flip-flops            1,889         1,891
 7                      ``ring_clk`` flip-flops       1,888         1,891
-=====================  ============================  ============  ============
+=====================  ============================  ============  ===================
 
 Chain 7 ends on the ``ring_clk`` flip-flops behind a lockup latch. The kit's scan flip-flops
 have only an inverting output, so a bit that passes an odd number of flip-flops leaves
 inverted. In shift mode ``scan_en`` is 1, every clock gate is open and both clock pins take one
 100 MHz tester clock. The scan ports have 2 ns each way of the 10 ns cycle, and the block's
 shift paths meet setup with several nanoseconds to spare and hold with the margin of section
-4.3. A shift of 1,891 cycles takes 18.9 us in release 1.1. The project's scan shift simulation
-passed a pattern through every chain of the final netlist of each release in run r18. No test
-patterns were generated.
+4.3. A shift of 1,891 cycles takes 18.9 us in releases 1.1 and 1.2. The project's scan shift
+simulation passed a pattern through every chain of the final netlist of release 1.2 in run r21,
+and of releases 1.0 and 1.1 in run r18. No test patterns were generated.
 
 
 7. Limits
@@ -384,11 +400,12 @@ same way. The controller's longest response time must therefore stay below both.
 8. Hand-off views
 =================
 
-``make handoff`` builds the views of release 1.1 below into ``build/eco1/handoff/`` from the
-ECO's final database, and ``make handoff-1.0`` builds those of release 1.0 into
-``build/handoff/`` from the base's. Either final database is the post-route repair stage's
-output after fill, and both releases use the signed-off constraints. Each view is listed with
-the stage and files that it is made from.
+``make handoff`` builds the views of release 1.2 below into ``build/spares/handoff/`` from the
+spare stage's final database, ``make handoff-1.1`` those of release 1.1 into
+``build/eco1/handoff/`` from the ECO's, and ``make handoff-1.0`` those of release 1.0 into
+``build/handoff/`` from the base's. Each final database is its stage's output after fill, and
+every release uses the signed-off constraints. Each view is listed with the stage and files
+that it is made from; the spare report is release 1.2's alone.
 
 ==============  ================================  ============================  ==================================
 View            File                              Made from                     Note
@@ -415,6 +432,9 @@ Clock report    ``clock_report.txt``,             ``final.odb``, the SS SPEF    
                 ``clock_summary.txt``
 Port figures    ``port_timing.txt``               The two Liberty views         Section 4.2
 Scan chains     ``scan_chains.txt``               Scan stitching stage          Section 6
+Spare report    ``spare_report.txt``              ``final.def``, the spare      Section 9. Each island with its
+                                                  settings                      cells, tie nets, clock leaves and
+                                                                                open outputs, and the reach
 ==============  ================================  ============================  ==================================
 
 8.1 Constraints
@@ -431,16 +451,16 @@ beside the mean arrival of every register of the clock. Both modes use the same 
 ============  ======  ========  ========  ==============
 Clock         Corner  Early     Late      Mean, all
 ============  ======  ========  ========  ==============
-``clk``       SS      263.29    307.41    285.36
-``ring_clk``  SS      283.35    330.06    306.70
-``clk``       FF      162.90    189.39    176.15
-``ring_clk``  FF      149.67    172.81    161.24
+``clk``       SS      263.12    307.64    285.38
+``ring_clk``  SS      283.65    329.86    306.75
+``clk``       FF      163.58    188.75    176.17
+``ring_clk``  FF      149.68    172.82    161.26
 ============  ======  ========  ========  ==============
 
 ``make handoff`` reads each file back at its corner and compares the worst port slacks with
 those of the constraints that it came from (``sdc_figures.txt``). Inputs and the feed-through
 keep their slack to 0.05 ps. Paths from a register to an output lose the reconvergence credit
-of the clock path that they share with the reference register, 6.5 to 33.0 ps in run r18, and
+of the clock path that they share with the reference register, 6.5 to 33.0 ps in run r21, and
 still meet their budgets. The files keep no comments, so the reasons for the exceptions stand in
 ``constraints/``.
 
@@ -474,7 +494,7 @@ metal alone. ``doc/spares.png`` marks them on the layout, and the spare report o
 views (``spare_report.txt``) lists each island with its place, cells, tie nets and the leaf
 nets of its flip-flops. The islands lie on a grid of 10 by 4 tiles of the core, one at the free
 point nearest each tile's centre and two in the seven densest tiles, so every standard cell of
-the block lies within 34 um of a spare of every type, centre to centre (plan, section 15.3).
+the block lies within 33.5 um of a spare of every type, centre to centre (plan, section 15.3).
 
 Each island holds the cells below, all RVT, with three ``TIELOx1`` tie cells.
 
@@ -493,8 +513,10 @@ Cell           Count  Cell           Count
 The spares are named ``spare_<island>_<index>`` and the tie cells ``spare_<island>_tie_<index>``.
 Every data input of a spare is tied low by its island's tie cells, every output is open, and each
 spare flip-flop's clock pin is on the leaf net of the nearest register whose leaf a clock buffer
-drives (``clk`` everywhere but beside the ring node, where five are on ``ring_clk`` leaves). The
-spare flip-flops are on no scan chain, and their SE and SI pins are tied low.
+drives, a net that feeds no clock gate or further clock buffer. The 90 clock pins sit on
+50 leaf nets, of ``clk`` everywhere but in the island beside the ring node, whose two
+are on ``ring_clk`` leaves. The spare flip-flops are on no scan chain, and their SE and SI pins
+are tied low.
 
 A metal change uses a spare as follows:
 
@@ -526,10 +548,12 @@ The figures above stand on the inputs below, which were not judged, or only in p
   of power and the IR drop. The chip must place real memories of the same size and pins, and
   time the block again with their views.
 - The DRC deck of the kit was run on a sample of the die's 450 windows in each sign-off run,
-  90 windows in runs r16 and r18. Markers of the rules that stock blocks of the kit also break
-  are not judged.
+  90 windows in each. Release 1.2's GDS was checked in three draws of run r21, which cover
+  184 of the 450 windows; the other windows were not checked. Markers of the rules that
+  stock blocks of the kit also break are not judged.
 - The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and
   extracted no device.
 - The kit has no antenna rules, so no antenna check was made.
 - The SPEF files come from the kit's one RC model. No corner of interconnect was judged.
-- No scan test patterns were generated, and no fault coverage is known.
+- No scan test patterns were generated, and no fault coverage is known. The spare flip-flops are
+  on no chain.

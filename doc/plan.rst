@@ -728,14 +728,18 @@ two-input gates and the buffers, one the 18 inputs of the XOR, XNOR and complex 
 the D, SI and SE pins of the two flip-flops, whose clock pins are on a leaf net (section 15.2). No tie net leaves its island,
 so a metal change cuts a short stub where a spare's input leaves the tie net. Every output is
 left open. A low input holds each gate in a defined state. The largest tie load is about 17 fF
-of pins and 3 um of wire, and the kit's tie cell states no capacitance limit.
+of pins and a tie net of at most 6.4 um half perimeter (run r21), and the kit's tie cell states
+no capacitance limit.
 
 15.2 Spare flip-flops
 ---------------------
 
 Each spare flip-flop's clock pin is on the leaf net of the nearest start register whose leaf a
-clock buffer drives, not a clock gate, and its D, SI and SE pins are tied low. The spares sit on
-no scan chain. The reasons are listed below.
+clock buffer drives, not a clock gate, and its D, SI and SE pins are tied low. A leaf is a net
+none of whose sinks drives a clock net: a net that also feeds a clock gate or a further clock
+buffer lies above the leaves and reaches its sinks earlier than the registers below them (up to
+12 ps ahead of the earliest register at SS in run r20). The spares sit on no scan chain. The
+reasons are listed below.
 
 - Insertion delay and skew. The leaf nets are the tree's own, so no clock cell is added or
   moved, and each spare adds only a clock pin's load of about 0.5 fF to a leaf (the ``clk``
@@ -805,6 +809,9 @@ Context store          261     24.5
 Ring node              2,707   32.1
 Clock tree and repair  14,952  31.8
 =====================  ======  ==========
+
+On the placed islands of release 1.2, the spare report measured 24.8 to 33.5 um per unit in
+run r21, 33.45 um at worst in the join unit.
 
 15.4 Area and leakage
 ---------------------
