@@ -31,6 +31,9 @@ r15    9b7bc59   Whole sign-off       +61.1       0          +15.7     0        
 r16    9c45b15   Release              +61.1       0          +15.7     0         0      10,950
 r17    d2c655e   ECO sign-off         +50.4       0          +15.7     0         0      11,027
 r18    ca81fe6   Release 1.1          +36.0       0          +15.7     0         0      11,027
+r19    1707cb6   Spare trials         +35.9       0          +15.7     0         0      11,141
+r20    06f3ee6   Release 1.2 (cand.)  +35.9       0          +15.7     0         0      11,141
+r21    707fd51   Release 1.2          +35.9       0          +15.7     0         0      11,141
 =====  ========  ===================  ==========  =========  ========  ========  =====  ===========
 
 Runs r04 and r05 ran on a layout whose netlist predates the RTL freeze, with the flow of
@@ -73,6 +76,16 @@ releases, ``make handoff`` and ``make release`` on one clean clone of commit ca8
 gives release 1.1; its release 1.0 figures and ``final.def`` equal run r16's. Both
 configurations' figures stand in ``runs/signoff.csv``.
 
+Run r19 is the series of spare stages and sign-off trials that built the islands of release
+1.2 on the main checkout; its row gives the partial sign-off of trial 2, whose clock pins are on
+leaf nets. The first whole trial, with the spare clock pins tied low, failed the frozen
+comparison of the clock tree. Run r20 is the first release run of release 1.2, which passed on
+one clean clone of commit 06f3ee6 but showed 34 spare flip-flops on nets above the clock gates;
+release 1.2 was not taken from it. Run r21 is release 1.2: ``make signoff
+SIGNOFF_FLAGS=--record``, which rebuilds releases 1.0 and 1.1 byte for byte and builds and signs
+off release 1.2, ``make handoff``, ``make release`` and two more DRC draws on one clean clone of
+commit 707fd51. Its figures stand in ``runs/signoff.csv`` under ``galliwasp_kgu_spares``.
+
 2. Records
 ==========
 
@@ -97,3 +110,10 @@ configurations' figures stand in ``runs/signoff.csv``.
   sign-off of release 1.1 and its failures.
 - ``r18_release_1_1.rst``: release 1.1 and the rebuilt release 1.0 on one clean checkout, the
   ECO's frozen figures, its binding paths, the hand-off views and the release bars.
+- ``r19_spare_islands.rst``: the spare stage's trials, the tied clock pins that failed the
+  frozen comparison, and the clock pins on leaf nets.
+- ``r20_spares_candidate.rst``: the first release run of release 1.2 and the spare flip-flops
+  above the clock gates that its clock report showed.
+- ``r21_release_1_2.rst``: release 1.2 on one clean checkout with the rebuilt older releases,
+  the frozen figures, the islands and their reach, the DRC draws, the hand-off views and the
+  release bars.
