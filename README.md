@@ -11,63 +11,72 @@ trip. The block is one flat ASAP7 layout of about 50,000 cells and 17 SRAM macro
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the floorplan of the routed block of release 1.0 (runs r16 and r18); release
-1.1 adds 472 cells on free sites among the request formatter's cells and moves none. The
-template SRAMs (T0 to T4) stand on the south edge west of centre, the context store (C0 to C3)
-in the middle and the result banks (R0 to R7) in the east half, among the standard cells in
-dark red. The clock trunk runs in yellow from the `clk` pin at mid-west to its eight taps, and
-the white rulers give the span of each pin group along its edge in microns. `doc/placed.png`
-shows the placed cell density.
+The picture shows the routed block of release 1.2 (run r21). The template SRAMs (T0 to T4)
+stand on the south edge west of centre, the context store (C0 to C3) in the middle and the
+result banks (R0 to R7) in the east half, among the standard cells in dark red. The clock trunk
+runs in yellow from the `clk` pin at mid-west to its eight taps, and the white rulers give the
+span of each pin group along its edge in microns. `doc/spares.png` marks the 45 spare-cell
+islands on the same layout, and `doc/placed.png` shows the placed cell density.
 
 ## Status
 
-**Release 1.1** is commit ca81fe6, and it is **signed off**. It adds the even parity of
-`req_data[379:0]` in `req_data[380]` by an ECO on the signed-off layout of release 1.0, with
-472 cells added on free sites and no cell of release 1.0 moved, removed or resized; pins,
-outline, placement and clock tree are unchanged (integration notes, section 1.1). Release run
-r18 ran `make signoff SIGNOFF_FLAGS=--record`, `make handoff` and `make release` on one clean
-clone of that commit with an empty build folder. The whole sign-off of release 1.1 ended in
-**SIGNOFF PASS** (30 checks passed, 4 not applicable), with every goal of the ECO passed, and
-every one of the project's own checks passed on its database. The release bars on the same
-build also ended in **SIGNOFF PASS** (31 passed, the record check against the figures just
-written among them), with nothing open: `signoff/pending` is empty. Later commits change
-documents and run records only.
+**Release 1.2** is commit 707fd51, and it is **signed off**. It is the block as it goes to
+masks: release 1.1 with 45 islands of spare cells spread over the core, so that a fault found
+after masks can be fixed in metal alone (plan, section 15; integration notes, section 9). The
+945 spare and tie cells stand on free sites, with every input tied low, every output open and
+each spare flip-flop clocked from a nearby leaf of the clock tree; no cell of release 1.1 was
+moved, removed or resized, and pins, outline, placement and clock tree are unchanged. Release
+run r21 ran `make signoff SIGNOFF_FLAGS=--record`, `make handoff` and `make release` on one
+clean clone of that commit with an empty build folder. The whole sign-off of release 1.2 ended
+in **SIGNOFF PASS** (30 checks passed, 4 not applicable), with every goal passed and
+every one of the project's own checks passed on its database, the spare report among them. The
+release bars on the same build also ended in **SIGNOFF PASS** (31 passed), with
+nothing open: `signoff/pending` is empty. Later commits change documents, run records and one
+comment of a make file only.
 
-**Release 1.0** is commit 9c45b15 (release run r16). `make signoff` still builds it first and
-signs it off: in run r18 its `final.def` was the same, byte for byte, and its sign-off ended in
-SIGNOFF PASS with run r16's figures. The RTL of release 1.0 is frozen at commit 52c7eea, with
-one later change that only refuses unsupported window depths at elaboration (commit 6524da3,
-same netlist); release 1.1 changes it only through the patches in `eco/`.
+**Release 1.1** is commit ca81fe6 (release run r18), which adds the even parity of
+`req_data[379:0]` in `req_data[380]` by an ECO on the layout of release 1.0. **Release 1.0** is
+commit 9c45b15 (release run r16). In run r21 `make signoff` rebuilt both older layouts from
+their sources, and their `final.def` files equal those of runs r16 and r18 byte for byte;
+`make signoff-1.1` and `make signoff-1.0` sign them off again. The RTL of release 1.0 is frozen
+at commit 52c7eea, with one later change that only refuses unsupported window depths at
+elaboration (commit 6524da3, same netlist); release 1.1 changes it only through the patches in
+`eco/`, and release 1.2 not at all.
 
-The table below gives each target of the specification against the measured result of run
-r18 for both releases. Runs are described in `runs/`, and `runs/signoff.csv` holds the figures
-that run r18 recorded for each.
+The table below gives each target of the specification against the measured result of run r21
+for release 1.2, and of runs r18 and r16 for the older releases. Runs are described in `runs/`,
+and `runs/signoff.csv` holds the figures that each release run recorded.
 
-| Target | Limit | Release 1.1 | Release 1.0 |
-|---|---|---|---|
-| Throughput | 4.00 cycles per packet | 4.0000 (bench `test=workload`) | 4.0000 |
-| Header-to-first-request latency | 8 cycles | 7 | 7 |
-| Setup at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty | >= 0 | +36.0 ps (parity bypass) | +61.1 ps |
-| Hold at every corner, 8 ps uncertainty | >= 0 (goal +10 ps at FF) | +15.7 ps (FF, both modes) | +15.7 ps |
-| Port budgets, both modes | as specified | met (port skew 23.1 ps) | met (23.1 ps) |
-| Insertion delay at every flop and macro clock pin, SS | 350 ps | clk 334.2 ps, ring_clk 333.7 ps | 334.1, 333.7 ps |
-| Skew, SS | 80 ps | 54.1 ps | 54.0 ps |
-| Hold buffers | 10% of cell area | 4.74% | 4.77% |
-| SLVT share | 35% of cells | 6.78% | 6.17% |
-| Static IR drop per rail, SS | 3% | VDD 1.41%, VSS 1.29% (estimate, high side) | the same |
-| DRC, LVS, routing | clean | 0 violations, pass, 0 router markers | the same |
-| Testbench runs together | under 40 s | 26.3 s (patched testbench, run r17) | 23.5 s (r16) |
-| Cells | about 48,000 | 50,383 synthesized from the patched RTL | 49,879 |
-| Die area | 43,147.4 to 43,147.5 um2 | 43,147.47 um2 (293.76 x 146.88 um) | the same |
-| Utilization | 48% | 47.91% at the floorplan, unchanged | 47.91% |
+| Target | Limit | Release 1.2 (r21) | Release 1.1 (r18) | Release 1.0 (r16) |
+|---|---|---|---|---|
+| Throughput | 4.00 cycles per packet | 4.0000 (bench `test=workload`) | 4.0000 | 4.0000 |
+| Header-to-first-request latency | 8 cycles | 7 | 7 | 7 |
+| Setup at 1.2 GHz, SS, 5% OCV, 25 ps uncertainty | >= 0 | +35.9 ps (parity bypass) | +36.0 ps | +61.1 ps |
+| Hold at every corner, 8 ps uncertainty | >= 0 (goal +10 ps at FF) | +15.7 ps (FF, both modes) | +15.7 ps | +15.7 ps |
+| Port budgets, both modes | as specified | met (port skew 23.1 ps) | met (23.1 ps) | met (23.1 ps) |
+| Insertion delay at every flop and macro clock pin, SS | 350 ps | clk 334.2 ps, ring_clk 333.8 ps | 334.2, 333.7 ps | 334.1, 333.7 ps |
+| Skew, SS | 80 ps | 54.0 ps | 54.1 ps | 54.0 ps |
+| Hold buffers | 10% of cell area | 4.69% | 4.74% | 4.77% |
+| SLVT share | 35% of cells | 6.69% | 6.78% | 6.17% |
+| Static IR drop per rail, SS | 3% | VDD 1.41%, VSS 1.29% (estimate, high side) | 1.41%, 1.29% | the same |
+| DRC, LVS, routing | clean | 0 violations, pass, 0 router markers | the same | the same |
+| Testbench runs together | under 40 s | 17.5 s in sign-off's bench check | 26.3 s (r17) | 23.5 s |
+| Cells | about 48,000 | 50,383 synthesized, as release 1.1 | 50,383 | 49,879 |
+| Die area | 43,147.4 to 43,147.5 um2 | 43,147.47 um2 (293.76 x 146.88 um) | the same | the same |
+| Utilization | 48% | 47.91% at the floorplan, unchanged | 47.91% | 47.91% |
 
-The goals of the ECO's sign-off configuration, all passed in run r18:
+The goals of release 1.2's sign-off configuration, all passed in run r21:
 
-| Goal | Bound | Release 1.1 |
+| Goal | Bound | Release 1.2 |
 |---|---|---|
 | Cells moved, removed, resized | 0 | 0, 0, 0 |
-| Cells added | 600, the plan's budget (plan, section 14.3) | 472 |
+| Cells added | 1,000, the plan's budget (plan, section 15.5) | 945 |
 | Hold at FF, func and shift | +10 ps | +15.7 ps, +15.7 ps |
+
+The spare report of run r21 found 45 islands of 18 spares and three tie cells each, every input
+tied, every output open and every spare flip-flop on a leaf net, and every standard cell within
+33.5 um of a spare of every type (the plan's reach is 40 um). The spares take 114 um2, which
+raises the placed utilization from 52.40% to 52.67% of the core (fill and decap not counted).
 
 Setup, hold, IR drop, DRC and LVS are sign-off's, after its own extraction. Insertion, skew,
 hold-buffer and SLVT figures come from the project's own scripts, the clock report on the final
@@ -80,16 +89,17 @@ What the figures rest on, and what was not judged:
   specification's macro power to each macro's own Liberty power, so the macros draw 129 mW where
   the specification assumes 33 mW, and the drop figure is on the high side.
 - ASAP7 has no LVS deck: sign-off traced the GDS's metal and vias to the cells' pins and
-  extracted no device. Its DRC deck runs on 90 of the die's 450 windows in each run, and ran on
-  185 of them in three draws of run r15, whose GDS is the one of run r16; release 1.1's GDS
-  was checked on one draw of 90 windows in run r18. Markers in the 14 rules that stock blocks
-  also break are not judged. The kit has no antenna rules.
+  extracted no device. Its DRC deck runs on 90 of the die's 450 windows in each run; release
+  1.2's GDS was checked in three draws of run r21, which cover 184 of the 450 windows,
+  and the other windows were not checked. Markers in the 14 rules that stock blocks also break
+  are not judged. The kit has no antenna rules.
 - Verilator honours the window-depth check only where its warnings stop the build, which the
   sign-off bench build does not; that build never changes the depth.
 
 Open items, none of them a target of the specification:
-- The parity registers of release 1.1 are scan flip-flops on the chains, but no test patterns
-  were generated for either release, so the parity logic's fault coverage is not known.
+- No test patterns were generated for any release, so the fault coverage is not known, that of
+  release 1.1's parity logic included. The 90 spare flip-flops are on no scan chain, and a fix
+  that uses one must join it to a chain or list it as untested (integration notes, section 9).
 - The release 1.0 testbench fails on the release 1.1 RTL, which sends bit 380 as parity, so the
   testbench and RTL patches in `eco/` must always be applied together.
 - The request output registers have no early clock taps. The port budgets are met without
@@ -113,10 +123,10 @@ Open items, none of them a target of the specification:
 | `doc/` | Plan, interface specification, review table and integration notes |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | Layout scripts, one per stage, with their settings |
-| `eco/` | Functional ECO 1 of release 1.1: RTL, testbench and model patches, the ECO stage, its cone extraction and its fault |
+| `eco/` | Functional ECO 1 of release 1.1: RTL, testbench and model patches, the ECO stage, its cone extraction and its fault; the spare stage of release 1.2 and its settings |
 | `tools/` | The design tools' commands, synthesis script and versions (see `tools/README.rst`) |
 | `scripts/` | The project's own checks |
-| `signoff/` | Sign-off configurations of both releases, the specification's limits and the open items |
+| `signoff/` | Sign-off configurations of the three releases, the specification's limits and the open items |
 | `runs/` | Run table, records and the recorded sign-off figures |
 | `tests/` | Test benches and inputs of the project's own checks |
 
@@ -136,32 +146,42 @@ The test command, which CI runs, is
 It runs the reference model's tests; the sign-off lock, design, bench, mutant and coverage
 checks; the lock, design and bench checks of release 1.1's patched sources; synthesis and the
 layout through placement with its floorplan check and flow faults; equivalence of the placed
-netlist with the RTL; the early sign-off run on the placed DEF; the scan shift and four-state
-reset simulations; and the faults of the project's own checks. It took 16.9 minutes (1,011 s)
-on a clean clone of commit c7d66a6 with an empty HOME.
+netlist with the RTL; the early sign-off run on the placed DEF; the spare report on its
+committed case and five broken copies of it; the scan shift and four-state reset simulations;
+and the faults of the project's own checks. It took 10.2 minutes (611 s) on a clean
+clone of commit 6a58bf9 with an empty HOME.
 
-`make signoff` builds release 1.0 from synthesis to the GDS and the layout picture, runs its
-whole sign-off and the project's own checks, then builds release 1.1 by the ECO (patched copy
-and its synthesis in `build/eco1/`, the ECO stage on release 1.0's repaired database, repair,
-fill and GDS) and runs its sign-off (`signoff/galliwasp_kgu_eco1.toml`) and own checks.
-`make signoff SIGNOFF_FLAGS=--record` also writes both releases' figures to
-`runs/signoff.csv`. It took 112 minutes from an empty build folder on 15 cores (run r18). On
-the same build, `make handoff` writes the hand-off views of release 1.1 into
-`build/eco1/handoff/` and checks them, and `make release` runs sign-off of release 1.1 again
-with the release bars; `make handoff-1.0` and `make release-1.0` do the same for release 1.0,
-into `build/handoff/`. The views are the GDS, the LEF abstract, the netlist, SPEF and Liberty
-at SS and FF, SDC of each mode at each corner, the clock report and its summary, the port
-figures of the Liberty views and the scan chain order; the integration notes, section 8, say
-what each is made from. Every view of both releases is rebuilt from a clean checkout by
+`make signoff` signs off the newest release, 1.2. It builds release 1.0 from synthesis to the
+GDS, builds release 1.1 from it by the ECO (patched copy and its synthesis in `build/eco1/`, the
+ECO stage on release 1.0's repaired database, repair, fill and GDS), and checks that both
+`final.def` files equal those of their release runs byte for byte
+(`runs/release_layouts.sha256`). It then builds release 1.2 by the spare stage on release 1.1's
+repaired database, fill and GDS in `build/spares/`, draws the layout pictures, and runs its
+whole sign-off (`signoff/galliwasp_kgu_spares.toml`) and the project's own checks, the spare
+report among them. `make signoff SIGNOFF_FLAGS=--record` also writes its figures to
+`runs/signoff.csv`. It took 31 minutes from an empty build folder on 15 cores (run r21).
+`make signoff-1.1` and `make signoff-1.0` sign off the older releases on the same build, with
+their own configurations (`signoff/galliwasp_kgu_eco1.toml`, `signoff/galliwasp_kgu.toml`).
+
+On the same build, `make handoff` writes the hand-off views of release 1.2 into
+`build/spares/handoff/` and checks them, and `make release` runs sign-off of release 1.2 again
+with the release bars. `make handoff-1.1` and `make release-1.1` do the same for release 1.1,
+into `build/eco1/handoff/`, and `make handoff-1.0` and `make release-1.0` for release 1.0, into
+`build/handoff/`. The views are the GDS, the LEF abstract, the netlist, SPEF and Liberty at SS
+and FF, SDC of each mode at each corner, the clock report and its summary, the port figures of
+the Liberty views, the scan chain order and, for release 1.2, the spare report; the integration
+notes, section 8, say what each is made from. Every view of every release is rebuilt from a
+clean checkout by
 
     make signoff
     make handoff
+    make handoff-1.1
     make handoff-1.0
 
 `make model` runs the Murphi models (outside CI, with Debian's rumur). Single stages:
 `make synth`, `make layout`, `make cts`, `make route`, `make eco` (repair on extracted wires),
-`make finish`, `make gds`, and for release 1.1 `make eco1-src`, `make eco1-synth` and
-`make eco1-layout`.
+`make finish`, `make gds`, for release 1.1 `make eco1-src`, `make eco1-synth` and
+`make eco1-layout`, and for release 1.2 `make spares-layout` and `make check-spares`.
 
 `make bench-window WINDOW_BYTES=64` runs the eleven testbench runs at another window depth
 (48, 64, 80 or 96) in the simulator, outside CI, with one log per run in
