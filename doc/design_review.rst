@@ -232,9 +232,9 @@ E3   The plan's timing table summed to   low       Section 14.2 now lists the me
      the register's own clock, not as              in bit order
      section 7.2 does
 E4   The specification still gave bit    medium    Section 5 of the specification states     ``test=workload`` and
-     380 as zero, so every release                 bit 380 for each release, and the patched every run of the
-     1.1 request with odd field parity             testbench checks it on every cycle with   patched testbench
-     broke it                                      ``req_valid`` high
+     380 as zero, so every release                 bit 380 for each release, and the         every run of the
+     1.1 request with odd field parity             patched testbench checks it on every      patched testbench
+     broke it                                      cycle with ``req_valid`` high
 E5   A lookup of an unwritten template   low       None in the design: the parity is that    ``test=reuse``, which
      gives an unknown key in four-state            of the bits sent. The testbench checks    counts the request
      simulation, so bit 380 is unknown             the parity wherever ``req_data[379:0]``   cycles it checks
