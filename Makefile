@@ -211,3 +211,4 @@ signoff-1.1: eco1-signoff
 # older releases (eco/eco.mk)
 
 include eco/spares.mk
+include eco/eco2.mk
