@@ -53,3 +53,14 @@ $(ECO2_DIR)/synth/inputs.sha: $(ECO2_DESIGN) FORCE
 $(ECO2_DIR)/synth/$(TOP).v: RTL_FILES := $(ECO2_RTL)
 $(ECO2_DIR)/synth/$(TOP).v: $(ECO2_DIR)/synth/inputs.sha
 	$(call synthesize,$(ECO2_DIR)/synth,constraints/func.sdc)
+
+# ----------------------------------------------------------------------------
+# Sign-off of release 1.3
+# ----------------------------------------------------------------------------
+
+ECO2_CONFIG := signoff/$(TOP)_eco2.toml
+
+# Lock, design description and testbench of the patched copy, in CI
+.PHONY: eco2-function
+eco2-function: $(ECO2_DESIGN)
+	signoff run $(ECO2_CONFIG) --only lock,design,bench --out build/signoff/eco2_function -j $(SIGNOFF_JOBS)
