@@ -177,18 +177,18 @@ SIGNOFF_OUT := build/signoff/$(TOP)
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-1.0 signoff-1.1 release-layouts
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 release-layouts
 
 # The older releases' layouts, rebuilt from their committed sources, must
 # equal those of their release runs byte for byte
 RELEASE_LAYOUTS := runs/release_layouts.sha256
 
-release-layouts: $(LAYOUT_DIR)/final.def $(ECO_LAYOUT)/final.def
+release-layouts: $(LAYOUT_DIR)/final.def $(ECO_LAYOUT)/final.def $(SPARE_LAYOUT)/final.def
 	sha256sum --check --strict $(RELEASE_LAYOUTS)
 
-# Release 1.2, built on the rebuilt layouts of releases 1.1 and 1.0
+# Release 1.3, built on the rebuilt layouts of releases 1.2, 1.1 and 1.0
 signoff: release-layouts
-	@$(MAKE) --no-print-directory spares-signoff
+	@$(MAKE) --no-print-directory eco2-signoff
 
 # Release 1.0 alone. The own checks read the final netlist and database, the
 # clock report with the extracted wires of the hand-off's slow corner.
@@ -201,14 +201,16 @@ signoff-1.0: backend $(HANDOFF_DIR)/$(TOP)_ss.spef
 
 signoff-1.1: eco1-signoff
 
+signoff-1.2: spares-signoff
+
 # ----------------------------------------------------------------------------
 # Release bars and views
 # ----------------------------------------------------------------------------
 
-# make release applies the release bars of release 1.2 to the layout that
-# make signoff built, and make handoff writes its views (eco/spares.mk);
-# release-1.1, release-1.0, handoff-1.1 and handoff-1.0 do the same for the
-# older releases (eco/eco.mk)
+# make release applies the release bars of release 1.3 to the layout that
+# make signoff built, and make handoff writes its views (eco/eco2.mk);
+# release-1.2 and handoff-1.2 (eco/spares.mk), release-1.1, release-1.0,
+# handoff-1.1 and handoff-1.0 (eco/eco.mk) do the same for the older releases
 
 include eco/spares.mk
 include eco/eco2.mk

@@ -73,7 +73,7 @@ SPARE_HANDOFF_DIR := $(SPARE_DIR)/handoff
 SPARE_CHECKS_DIR  := $(SPARE_DIR)/checks
 SPARE_VIEWS        = HANDOFF_LAYOUT=$(SPARE_LAYOUT) HANDOFF_DIR=$(SPARE_HANDOFF_DIR) CHECKS_DIR=$(SPARE_CHECKS_DIR)
 
-.PHONY: spares-signoff spares-checks handoff release
+.PHONY: spares-signoff spares-checks handoff-1.2 release-1.2
 
 # The own checks read release 1.2's final netlist, database and DEF with
 # release 1.1's RTL, chains and the base's floorplan, which both keep
@@ -97,14 +97,13 @@ spares-signoff: $(SPARE_LAYOUT)/final.gds $(ECO_DIR)/synth/$(TOP).v $(ECO_DESIGN
 	$(MAKE) -k spares-checks || status=1; \
 	exit $$status
 
-# make handoff writes the views of release 1.2, with the spare report
-handoff: $(SPARE_LAYOUT)/final.gds $(SPARE_LAYOUT)/scan_chains.txt
+# make handoff-1.2 writes the views of release 1.2, with the spare report
+handoff-1.2: $(SPARE_LAYOUT)/final.gds $(SPARE_LAYOUT)/scan_chains.txt
 	@$(MAKE) --no-print-directory handoff-views $(SPARE_VIEWS)
 	@mkdir -p $(SPARE_CHECKS_DIR)
 	@$(MAKE) --no-print-directory check-spares CHECKS_DIR=$(SPARE_CHECKS_DIR) SPARE_DEF=$(SPARE_LAYOUT)/final.def
 	cp $(SPARE_CHECKS_DIR)/spares.txt $(SPARE_HANDOFF_DIR)/spare_report.txt
 
-# Every check of release 1.2 again, with nothing left open, on the layout
-# that make signoff built
-release:
-	signoff run $(SPARE_CONFIG) --out build/signoff/release -j $(SIGNOFF_JOBS) --release
+# Every check of release 1.2 again, with nothing left open
+release-1.2:
+	signoff run $(SPARE_CONFIG) --out build/signoff/release_1.2 -j $(SIGNOFF_JOBS) --release
