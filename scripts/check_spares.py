@@ -109,32 +109,35 @@ def net_use(words, use):
     return use
 
 
-def keep_net(layout, family, net, header, use, where):
+def keep_net(layout, family, net, header, use, where, wanted):
     """Counts a net, and keeps the connections of one that touches a spare or
-    tie cell, or that is a clock net."""
+    tie cell, a clock net, or one that touches a wanted instance."""
     layout["net_count"] += 1
     if len(use) > 1:
         raise ParseError(f"{where}: net {net} has {len(use)} USE properties")
     spare = any(token.startswith(family[0]) and family[1].match(token) for token in header)
     clock = use == ["CLOCK"]
-    if spare or clock:
+    named = bool(wanted) and any(unescape(token).split("$", 1)[0] in wanted for token in header)
+    if spare or clock or named:
         members = net_members(header, where)
         if spare:
             layout["nets"][net] = members
+        elif named:
+            layout["named_nets"][net] = members
         if clock:
             layout["clock_nets"][net] = members
 
 
 # The file is streamed line by line. Components keep their master and centre
 # unless they are fill, taps or decap, and of the nets only the connection
-# lists of those that touch a spare or tie cell, and of the clock nets, are
-# kept. Routing, special
-# nets and pins are skipped as text, which keeps a full final DEF to seconds.
-def read_layout(path, masters, family):
+# lists of those that touch a spare or tie cell or a wanted instance (named up
+# to its '$'), and of the clock nets, are kept. Routing, special nets and pins
+# are skipped as text, which keeps a full final DEF to seconds.
+def read_layout(path, masters, family, wanted=frozenset()):
     physical = {name for name, master in masters.items()
                 if (master["class"] or "").startswith(PHYSICAL_CLASSES)}
     layout = {"dbu": None, "components": 0, "physical": 0, "cells": {}, "nets": {}, "net_count": 0,
-              "clock_nets": {}}
+              "clock_nets": {}, "named_nets": {}}
     cells = layout["cells"]
     declared = {}
     section = None
@@ -155,7 +158,7 @@ def read_layout(path, masters, family):
                 use = net_use(line.split(), use)
                 if line.rstrip().endswith(";"):
                     in_body = False
-                    keep_net(layout, family, net, header, use, f"{path}:{start}")
+                    keep_net(layout, family, net, header, use, f"{path}:{start}", wanted)
                     net = None
                 continue
 
@@ -198,7 +201,7 @@ def read_layout(path, masters, family):
                 if not ended:
                     continue
                 if not in_body:
-                    keep_net(layout, family, net, header, use, f"{path}:{start}")
+                    keep_net(layout, family, net, header, use, f"{path}:{start}", wanted)
                     net = None
                 continue
 
@@ -317,7 +320,7 @@ def shown(faults):
     return count + ", " + "; ".join(faults[:FAULTS_SHOWN]) + ("; ..." if len(faults) > FAULTS_SHOWN else "")
 
 
-def check_island(report, number, island, layout, masters, settings, pin_net, family):
+def check_island(report, number, island, layout, masters, settings, pin_net, family, used, listed):
     cells = layout["cells"]
     nets = layout["nets"]
     dbu = layout["dbu"]
@@ -369,7 +372,8 @@ def check_island(report, number, island, layout, masters, settings, pin_net, fam
     report.item(f"island {number} ties", not faults,
                 f"{good_ties} tie cells: " + (", ".join(tie_nets) or "none") + (f"; {shown(faults)}" if faults else ""))
 
-    # Inputs on the island's own tie nets, clock pins on leaf nets
+    # Inputs on the island's own tie nets, clock pins on leaf nets. Inputs of
+    # used spares are checked against the patch.
     own_nets = {net for net in tie_drivers.values() if net is not None}
     inputs = set()
     clocks = []
@@ -378,9 +382,12 @@ def check_island(report, number, island, layout, masters, settings, pin_net, fam
         for pin in sorted(masters[spares[name]]["inputs"]):
             net = pin_net.get((name, pin))
             if pin == settings["clock_pin"]:
-                clocks.append((name, pin, net))
+                if (name, pin) not in listed:
+                    clocks.append((name, pin, net))
                 continue
             inputs.add((name, pin))
+            if name in used:
+                continue
             if net is None:
                 faults.append(f"{name}/{pin} on no net")
             elif net not in own_nets:
@@ -390,7 +397,14 @@ def check_island(report, number, island, layout, masters, settings, pin_net, fam
             if member not in inputs and member not in tie_drivers:
                 faults.append(f"tie net {net} reaches {member[0]}/{member[1]}, no spare input of island {number}")
     tied = f"; {shown(faults)}" if faults else " tied low by the island's tie cells"
-    report.item(f"island {number} inputs", not faults, f"{len(inputs)} spare inputs{tied}")
+    in_use = sorted(name for name in spares if name in used)
+    if in_use:
+        unused = len([member for member in inputs if member[0] not in used])
+        report.item(f"island {number} inputs", not faults,
+                    f"{unused} inputs of {len(spares) - len(in_use)} unused spares{tied}, "
+                    f"{len(in_use)} used spare{'s' if len(in_use) != 1 else ''} checked against the patch")
+    else:
+        report.item(f"island {number} inputs", not faults, f"{len(inputs)} spare inputs{tied}")
 
     # A clock pin is on a leaf net that a cell outside the islands drives and
     # that clocks start registers too. A leaf feeds no cell that drives a
@@ -423,6 +437,8 @@ def check_island(report, number, island, layout, masters, settings, pin_net, fam
     outputs = 0
     faults = []
     for name in sorted(spares):
+        if name in used:
+            continue
         for pin in sorted(masters[spares[name]]["outputs"]):
             outputs += 1
             net = pin_net.get((name, pin))
@@ -430,10 +446,292 @@ def check_island(report, number, island, layout, masters, settings, pin_net, fam
             if others:
                 faults.append(f"{name}/{pin} on net {net} with {len(others)} more pins, first "
                               f"{others[0][0]}/{others[0][1]}")
+    kept = " of unused spares" if in_use else ""
     report.item(f"island {number} outputs", not faults,
-                f"{outputs - len(faults)} of {outputs} outputs open" + (f"; {shown(faults)}" if faults else ""))
+                f"{outputs - len(faults)} of {outputs} outputs{kept} open" + (f"; {shown(faults)}" if faults else ""))
     summary["open_outputs"] = outputs - len(faults)
+    if in_use:
+        summary["used"] = in_use
     return summary
+
+
+# ----------------------------------------------------------------------------
+# Gate-level patch
+# ----------------------------------------------------------------------------
+
+def read_patch(path, settings, masters):
+    """Gates of the patch in order, each with its cell, output net, listed
+    inputs and load pins. A source is ("net", NAME) for the output of an
+    earlier gate, or ("pin", INSTANCE, PIN) for a net of the start layout."""
+    mix = [master for master, _, _ in settings["mix"]]
+    gates = []
+    outputs = {}
+    with open(path) as handle:
+        for number, text in enumerate(handle, 1):
+            words = text.split("#", 1)[0].split()
+            if not words:
+                continue
+            where = f"{path}:{number}"
+            if len(words) < 3:
+                raise ParseError(f"{where}: a gate needs a cell, an output net and an input")
+            master, net = words[:2]
+            if master not in mix:
+                raise ParseError(f"{where}: {master} is no spare cell of the mix")
+            if len(masters[master]["outputs"]) != 1:
+                raise ParseError(f"{where}: {master} has {len(masters[master]['outputs'])} outputs, not one")
+            if net in outputs or "/" in net or "=" in net:
+                raise ParseError(f"{where}: output net {net} is named twice or is no plain net name")
+            gate = {"line": number, "index": len(gates) + 1, "master": master, "net": net, "inputs": [],
+                    "loads": []}
+            for word in words[2:]:
+                pin, _, source = word.partition("=")
+                if not source:
+                    raise ParseError(f"{where}: cannot read '{word}', expected PIN=SOURCE")
+                if "/" in source:
+                    instance, _, source_pin = source.rpartition("/")
+                    reference = ("pin", instance, source_pin)
+                elif source in outputs:
+                    reference = ("net", source)
+                else:
+                    raise ParseError(f"{where}: {source} is neither INSTANCE/PIN nor the net of an earlier gate")
+                if pin == "load":
+                    if reference[0] != "pin":
+                        raise ParseError(f"{where}: load {source} is not INSTANCE/PIN")
+                    gate["loads"].append(reference[1:])
+                    continue
+                if pin not in masters[master]["inputs"]:
+                    raise ParseError(f"{where}: {master} has no input {pin}")
+                if pin in [p for p, _ in gate["inputs"]]:
+                    raise ParseError(f"{where}: input {pin} listed twice")
+                gate["inputs"].append((pin, reference))
+            if not gate["inputs"]:
+                raise ParseError(f"{where}: gate {net} lists no input")
+            outputs[net] = gate
+            gates.append(gate)
+    if not gates:
+        raise ParseError(f"{path}: no gate in the patch")
+    return gates
+
+
+def patch_instances(gates):
+    names = set()
+    for gate in gates:
+        names.update(reference[1] for _, reference in gate["inputs"] if reference[0] == "pin")
+        names.update(instance for instance, _ in gate["loads"])
+    return names
+
+
+def find_instance(name, cells, bases):
+    """The one instance of the layout that NAME gives, in full or up to its '$'."""
+    found = [name] if name in cells else bases.get(name, [])
+    if len(found) != 1:
+        return None, f"{name} names {len(found)} instances"
+    return found[0], None
+
+
+def island_tie_nets(island, masters, settings, pin_net):
+    nets = set()
+    for name, master in island["ties"].items():
+        if master == settings["tie_master"]:
+            nets.update(pin_net[(name, pin)] for pin in masters[master]["outputs"] if (name, pin) in pin_net)
+    return nets
+
+
+# A spare is used when its output reaches another pin or is on a net that the
+# patch names, or when an input other than the clock pin is on a net that is
+# not a tie net of its own island. An input on no net leaves it unused, so the
+# island check reports the open input.
+def find_used(islands, layout, masters, settings, pin_net, gates):
+    patch_nets = {gate["net"] for gate in gates}
+    used = {}
+    for number, island in islands.items():
+        ties = island_tie_nets(island, masters, settings, pin_net)
+        for name, master in island["spares"].items():
+            outputs = [pin_net.get((name, pin)) for pin in masters[master]["outputs"]]
+            inputs = [pin_net.get((name, pin)) for pin in masters[master]["inputs"] if pin != settings["clock_pin"]]
+            if (any(net is not None and (net in patch_nets or len(layout["nets"][net]) > 1) for net in outputs)
+                    or any(net is not None and net not in ties for net in inputs)):
+                used[name] = number
+    return used
+
+
+def match_gates(gates, used, cells, masters, pin_net):
+    """The used spare of each gate, found by its output net and cell."""
+    drivers = {}
+    for name in sorted(used):
+        for pin in masters[cells[name][0]]["outputs"]:
+            net = pin_net.get((name, pin))
+            if net is not None:
+                drivers.setdefault(net, []).append(name)
+    matched = {}
+    faults = {}
+    for gate in gates:
+        found = drivers.get(gate["net"], [])
+        right = [name for name in found if cells[name][0] == gate["master"]]
+        faults[gate["index"]] = [f"{name} ({cells[name][0]}) drives {gate['net']}"
+                                 for name in found if name not in right]
+        if len(right) == 1:
+            matched[gate["index"]] = right[0]
+        elif right:
+            faults[gate["index"]].append(f"{len(right)} used spares drive {gate['net']}: {', '.join(right)}")
+        else:
+            faults[gate["index"]].append(f"no used spare of {gate['master']} drives {gate['net']}")
+    return matched, faults
+
+
+def check_patch(report, gates, used, matched, match_faults, islands, layout, start, masters, settings, pin_net,
+                start_pin_net):
+    cells = layout["cells"]
+    nets = layout["nets"]
+    clock_pin = settings["clock_pin"]
+    start_bases = {}
+    for name in start["cells"]:
+        start_bases.setdefault(name.split("$", 1)[0], []).append(name)
+    bases = {}
+    for name in cells:
+        bases.setdefault(name.split("$", 1)[0], []).append(name)
+    tie_nets = {number: island_tie_nets(island, masters, settings, pin_net) for number, island in islands.items()}
+    summary = []
+
+    # Nets that the patch names, from the start layout
+    resolved = {}
+    loads = {}
+    faults = {gate["index"]: list(match_faults[gate["index"]]) for gate in gates}
+    for gate in gates:
+        for pin, reference in gate["inputs"]:
+            if reference[0] == "net":
+                resolved[(gate["index"], pin)] = (reference[1], reference[1])
+                continue
+            label = f"{reference[1]}/{reference[2]}"
+            instance, fault = find_instance(reference[1], start["cells"], start_bases)
+            net = start_pin_net.get((instance, reference[2])) if instance else None
+            if fault:
+                faults[gate["index"]].append(f"{label}: {fault} in the start layout")
+            elif net is None:
+                faults[gate["index"]].append(f"{label} is on no net in the start layout")
+            else:
+                resolved[(gate["index"], pin)] = (net, label)
+        for name, pin in gate["loads"]:
+            instance, fault = find_instance(name, cells, bases)
+            if fault:
+                faults[gate["index"]].append(f"load {name}/{pin}: {fault}")
+            else:
+                loads.setdefault(gate["index"], []).append((instance, pin))
+
+    # Pins that each net must reach
+    expected = {gate["net"]: set() for gate in gates}
+    tapped = {}
+    for gate in gates:
+        spare = matched.get(gate["index"])
+        if spare is not None:
+            expected[gate["net"]].update((spare, pin) for pin in masters[gate["master"]]["outputs"])
+        expected[gate["net"]].update(loads.get(gate["index"], []))
+        for pin, reference in gate["inputs"]:
+            net = resolved.get((gate["index"], pin), (None,))[0]
+            if spare is None or net is None:
+                continue
+            if reference[0] == "net":
+                expected[net].add((spare, pin))
+            else:
+                tapped.setdefault(net, set()).add((spare, pin))
+
+    # Each gate against its used spare
+    for gate in gates:
+        index = gate["index"]
+        spare = matched.get(index)
+        problems = faults[index]
+        if spare is None:
+            report.item(f"patch line {gate['line']} {gate['net']}", False, f"{gate['master']}; {shown(problems)}")
+            summary.append({"line": gate["line"], "net": gate["net"], "master": gate["master"], "spare": None})
+            continue
+        island = used[spare]
+        ties = tie_nets[island]
+        listed = {pin for pin, _ in gate["inputs"]}
+        pins = []
+        for pin, reference in gate["inputs"]:
+            net = pin_net.get((spare, pin))
+            want = resolved.get((index, pin))
+            if net in ties:
+                problems.append(f"listed input {pin} on tie net {net}"
+                                + (f", not on {want[0]} ({want[1]})" if want else ""))
+            elif net is None:
+                problems.append(f"listed input {pin} on no net")
+            elif want and net != want[0]:
+                problems.append(f"listed input {pin} on net {net}, not on {want[0]} ({want[1]})")
+            label = f" ({want[1]})" if want and want[0] == net and want[1] != net else ""
+            pins.append(f"{pin} on {net}{label}")
+        tied = []
+        for pin in sorted(masters[gate["master"]]["inputs"] - listed - {clock_pin}):
+            net = pin_net.get((spare, pin))
+            if net in ties:
+                tied.append(pin)
+            else:
+                problems.append(f"unlisted input {pin} on {f'net {net}' if net else 'no net'}, "
+                                f"not on a tie net of island {island}")
+        if tied:
+            pins.append(f"{' '.join(tied)} tied low")
+
+        members = set(nets.get(gate["net"], []))
+        reached = sorted(members - {(spare, pin) for pin in masters[gate["master"]]["outputs"]})
+        missing = sorted(expected[gate["net"]] - members)
+        extra = sorted(members - expected[gate["net"]])
+        problems += [f"net {gate['net']} lacks {name}/{pin}" for name, pin in missing]
+        problems += [f"net {gate['net']} also reaches {name}/{pin}" for name, pin in extra]
+        output = "/".join(sorted(masters[gate["master"]]["outputs"]))
+        targets = ", ".join(f"{name}/{pin}" for name, pin in reached[:FAULTS_SHOWN])
+        targets += ", ..." if len(reached) > FAULTS_SHOWN else ""
+        pins.append(f"{output} on {gate['net']} to {len(reached)} pin{'s' if len(reached) != 1 else ''}"
+                    + (f" ({targets})" if targets else ""))
+        report.item(f"patch line {gate['line']} {gate['net']}", not problems,
+                    f"{spare} in island {island}, {gate['master']}: " + ", ".join(pins)
+                    + (f"; {shown(problems)}" if problems else ""))
+        summary.append({"line": gate["line"], "net": gate["net"], "master": gate["master"], "spare": spare,
+                        "island": island, "faults": len(problems)})
+
+    # Nets of the start layout that gain spare inputs keep their own pins,
+    # less the loads that the patch moves
+    moved = {load for gate_loads in loads.values() for load in gate_loads}
+    start_nets = dict(start["named_nets"], **start["nets"])
+    problems = []
+    for net in sorted(tapped):
+        members = set(nets.get(net, layout["named_nets"].get(net, [])))
+        want = set(start_nets.get(net, [])) - moved | tapped[net]
+        problems += [f"net {net} lacks {name}/{pin}" for name, pin in sorted(want - members)]
+        problems += [f"net {net} also reaches {name}/{pin}" for name, pin in sorted(members - want)]
+    report.item("patch start nets", not problems,
+                f"{len(tapped)} nets of the start layout feed used spares, {len(moved)} load pin"
+                + ("s" if len(moved) != 1 else "") + " moved"
+                + (f"; {shown(problems)}" if problems else ", no other pin changed"))
+
+    # Used spares that no gate accounts for
+    spares = set(matched.values())
+    strays = [f"{name} in island {used[name]} ({cells[name][0]}) matches no line" for name in sorted(used)
+              if name not in spares]
+    per_island = Counter(used[name] for name in used)
+    report.item("used spares", not strays,
+                f"{len(used)} used spares for {len(gates)} patch lines, islands "
+                + (", ".join(f"{number} ({count})" for number, count in sorted(per_island.items())) or "none")
+                + (f"; {shown(strays)}" if strays else ""))
+    return summary
+
+
+def check_frozen(report, layout, start):
+    """Cells of the layout against the start layout: a metal change adds,
+    removes, moves or resizes none."""
+    cells = layout["cells"]
+    before = start["cells"]
+    added = sorted(set(cells) - set(before))
+    removed = sorted(set(before) - set(cells))
+    changed = sorted(name for name in set(cells) & set(before) if cells[name][:3] != before[name][:3])
+    faults = []
+    for names, what in ((added, "added"), (removed, "removed"), (changed, "moved or resized")):
+        if names:
+            faults.append(f"{len(names)} {what}, first {names[0]}")
+    if layout["physical"] != start["physical"]:
+        faults.append(f"{layout['physical']} fill, taps and decap, {start['physical']} in the start layout")
+    report.item("start cells", not faults,
+                f"{len(cells)} cells and {layout['physical']} fill, taps and decap as in the start layout"
+                if not faults else shown(faults))
 
 
 # ----------------------------------------------------------------------------
@@ -478,17 +776,31 @@ def worst_reach(boxes, spares):
     return worst, worst_name
 
 
-def check_reach(report, layout, masters, settings, islands, family):
+def reach_figure(figures):
+    master = max(figures, key=lambda m: figures[m][0])
+    worst, worst_cell = figures[master]
+    if worst_cell is None:
+        return master, worst, worst_cell, f"no spare of {master} in the layout"
+    return master, worst, worst_cell, f"{worst:.2f} um worst over {len(figures)} masters ({master} from {worst_cell})"
+
+
+# With a patch, the reach is also measured from the unused spares alone. Used
+# spares cannot be given back in metal, so a unit that they leave beyond the
+# reach is listed as a finding for the next change and does not fail the check.
+def check_reach(report, layout, masters, settings, islands, family, used=None):
     cells = layout["cells"]
     dbu = layout["dbu"]
     patterns = [(unit, re.compile(fnmatch.translate(pattern))) for unit, pattern in settings["units"]]
     units = {unit: [] for unit, _ in settings["units"]}
     units.setdefault("top", [])
     spares = {master: [] for master, _, _ in settings["mix"]}
+    unused = {master: [] for master, _, _ in settings["mix"]}
     for name, cell in cells.items():
         if family[1].match(name):
             if cell[0] in spares:
                 spares[cell[0]].append((cell[1] / dbu, cell[2] / dbu))
+                if used is not None and name not in used:
+                    unused[cell[0]].append((cell[1] / dbu, cell[2] / dbu))
             continue
         if (masters[cell[0]]["class"] or "").startswith("BLOCK"):
             continue
@@ -516,13 +828,11 @@ def check_reach(report, layout, masters, settings, islands, family):
             else:
                 figures[master] = (float("inf"), None)
                 print(f"INFO reach {unit} {master}: no spare of this master")
-        master = max(figures, key=lambda m: figures[m][0])
-        worst, worst_cell = figures[master]
+        master, worst, worst_cell, figure = reach_figure(figures)
         over = [m for m, figure in figures.items() if figure[0] > limit]
-        figure = f"{worst:.2f} um worst over {len(figures)} masters ({master} from {worst_cell})"
-        if worst_cell is None:
-            figure = f"no spare of {master} in the layout"
         detail = f"{figure}, {len(points)} standard cells, limit {limit:g} um"
+        if used is not None:
+            detail += ", every spare counted"
         if len(over) == len(figures):
             detail += "; over the limit for every master"
         elif over:
@@ -532,6 +842,34 @@ def check_reach(report, layout, masters, settings, islands, family):
                          "worst_master": master, "worst_cell": worst_cell,
                          "masters": {m: {"worst_um": round(f[0], 3) if f[1] else None, "cell": f[1]}
                                      for m, f in figures.items()}}
+        if used is None:
+            continue
+
+        # Reach of the spares left unused
+        after = dict(figures)
+        for master in [m for m in figures if len(unused[m]) < len(spares[m])]:
+            if unused[master]:
+                after[master] = worst_reach(boxes, unused[master])
+                print(f"INFO reach after use {unit} {master}: {after[master][0]:.2f} um from {after[master][1]}, "
+                      f"{figures[master][0]:.2f} um before use")
+            else:
+                after[master] = (float("inf"), None)
+                print(f"INFO reach after use {unit} {master}: no unused spare of this master")
+        master, worst_after, cell_after, figure = reach_figure(after)
+        outside = [m for m, f in after.items() if f[0] > limit]
+        detail = f"{figure}, {worst:.2f} um before use, limit {limit:g} um"
+        if outside:
+            detail += ("; outside the limit for "
+                       + ", ".join(f"{m} ({after[m][0]:.2f} um)" if after[m][1] else f"{m} (none left)"
+                                   for m in outside)
+                       + ", a finding and not a failure")
+        else:
+            detail += "; within the limit"
+        print(f"NOTE reach after use {unit}: {detail}")
+        summary[unit]["after_use"] = {
+            "worst_um": round(worst_after, 3) if cell_after else None, "worst_master": master,
+            "worst_cell": cell_after, "outside": outside,
+            "masters": {m: {"worst_um": round(f[0], 3) if f[1] else None, "cell": f[1]} for m, f in after.items()}}
     return summary
 
 
@@ -545,7 +883,11 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--settings", default="eco/spare_settings.tcl")
     parser.add_argument("--json", help="summary of the islands and the reach")
+    parser.add_argument("--patch", help="gate-level patch that the layout wires in spares")
+    parser.add_argument("--start-def", help="final DEF before the patch, for the nets that it names")
     args = parser.parse_args()
+    if bool(args.patch) != bool(args.start_def):
+        parser.error("--patch and --start-def go together")
 
     report = Report()
     summary = {"def": args.layout, "settings": args.settings, "islands": [], "units": {}}
@@ -563,10 +905,20 @@ def main():
               f"{sum(n for _, n, _ in settings['mix'])} spares and {settings['ties']} tie cells of "
               f"{settings['tie_master']} per island, reach {settings['reach_um']:g} um")
 
-        layout = read_layout(args.layout, masters, family)
+        gates = read_patch(args.patch, settings, masters) if args.patch else []
+        wanted = patch_instances(gates)
+        if gates:
+            print(f"INFO patch: {args.patch}, {len(gates)} gates naming {len(wanted)} instances, "
+                  f"start layout {args.start_def}")
+
+        layout = read_layout(args.layout, masters, family, wanted)
         cells = layout["cells"]
         print(f"INFO layout: {args.layout}, {layout['components']} components of which {layout['physical']} "
               f"fill, taps and decap, {layout['net_count']} nets, {len(layout['nets'])} of them on spare names")
+        start = None
+        if gates:
+            start = read_layout(args.start_def, masters, family, wanted)
+            check_frozen(report, layout, start)
 
         # Spare names
         islands = group_islands(cells, spare_name, tie_name)
@@ -587,19 +939,50 @@ def main():
         print(f"INFO clock nets: {len(layout['clock_nets'])}, driven by {len(layout['clock_drivers'])} cells")
 
         pin_net = {}
-        for net, members in layout["nets"].items():
+        for net, members in list(layout["named_nets"].items()) + list(layout["nets"].items()):
             for member in members:
                 pin_net[member] = net
-        for number, island in islands.items():
-            summary["islands"].append(check_island(report, number, island, layout, masters, settings, pin_net, family))
 
-        units = check_reach(report, layout, masters, settings, islands, family)
+        # Used spares, matched to the patch by output net and cell
+        used = {}
+        matched = {}
+        listed = set()
+        if gates:
+            used = find_used(islands, layout, masters, settings, pin_net, gates)
+            matched, match_faults = match_gates(gates, used, cells, masters, pin_net)
+            for gate in gates:
+                if gate["index"] in matched:
+                    listed.update((matched[gate["index"]], pin) for pin, _ in gate["inputs"])
+
+        for number, island in islands.items():
+            summary["islands"].append(check_island(report, number, island, layout, masters, settings, pin_net, family,
+                                                   used, listed))
+
+        if gates:
+            start_pin_net = {}
+            for net, members in list(start["named_nets"].items()) + list(start["nets"].items()):
+                for member in members:
+                    start_pin_net[member] = net
+            summary["patch"] = check_patch(report, gates, used, matched, match_faults, islands, layout, start,
+                                           masters, settings, pin_net, start_pin_net)
+
+        units = check_reach(report, layout, masters, settings, islands, family, used if gates else None)
         summary["units"] = units
         reached = [u for u in units if units[u]["worst_um"] is not None]
         if reached and len(reached) == len(units):
             unit = max(reached, key=lambda u: units[u]["worst_um"])
             print(f"INFO worst reach: {units[unit]['worst_um']:.2f} um in unit {unit}, "
                   f"limit {settings['reach_um']:g} um")
+        if gates:
+            outside = [u for u in units if units[u].get("after_use", {}).get("outside")]
+            after = [units[u]["after_use"]["worst_um"] for u in units if "after_use" in units[u]]
+            worst = "none left of a master" if None in after else f"{max(after):.2f} um at worst" if after else "none"
+            if outside:
+                print(f"INFO reach after use: {len(outside)} of {len(units)} units outside "
+                      f"{settings['reach_um']:g} um ({', '.join(outside)}), {worst}, listed as findings that do "
+                      f"not fail the check")
+            else:
+                print(f"INFO reach after use: every unit within {settings['reach_um']:g} um, {worst}")
     except LAYOUT_ERRORS as error:
         report.read_failure(error)
 

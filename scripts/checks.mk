@@ -114,12 +114,18 @@ check-utilization:
 SPARE_DEF      ?= build/spares/layout/final.def
 SPARE_SETTINGS ?= eco/spare_settings.tcl
 
+# A layout with spares wired in metal is checked against its gate-level patch,
+# with the layout before the change for the nets that the patch names
+SPARE_PATCH     ?=
+SPARE_START_DEF ?=
+SPARE_PATCH_ARGS = $(if $(SPARE_PATCH),--patch $(SPARE_PATCH) --start-def $(SPARE_START_DEF))
+
 .PHONY: check-spares check-spares-case
 
 check-spares:
 	@mkdir -p $(CHECKS_DIR)
 	@$(PYTHON) scripts/check_spares.py --def $(SPARE_DEF) --settings $(SPARE_SETTINGS) $(CHECK_LEFS) \
-	    --json $(CHECKS_DIR)/spares.json | tee $(CHECKS_DIR)/spares.txt
+	    $(SPARE_PATCH_ARGS) --json $(CHECKS_DIR)/spares.json | tee $(CHECKS_DIR)/spares.txt
 
 # ============================================================================
 # Faults: each check passes on a clean input and fails on a broken copy
