@@ -218,12 +218,22 @@ fault-utilization:
 
 SPARE_CASE        := tests/cases/spares
 SPARE_CASE_DIR    := $(FAULTS_DIR)/spares
-SPARE_CASE_FAULTS := island_removed input_floating output_driving clock_tied clock_above_leaf
+SPARE_CASE_FAULTS := island_removed input_floating output_driving clock_tied clock_above_leaf used_input_tied \
+                     used_load_left
 SPARE_CASE_CHECK   = $(PYTHON) scripts/check_spares.py --settings $(SPARE_CASE)/settings.tcl $(CHECK_LEFS) --def
+SPARE_USED_CHECK   = $(PYTHON) scripts/check_spares.py --settings $(SPARE_CASE)/settings.tcl $(CHECK_LEFS) \
+                     --patch $(SPARE_CASE)/patch.txt --start-def $(SPARE_CASE)/case.def --def
 
 # $(call spare_fault,NAME,CAUSE): the copy NAME must fail, with CAUSE in a FAIL line
 define spare_fault
 $(call expect_fault,spares/$1,$(SPARE_CASE_CHECK) $(SPARE_CASE)/case.def,$(SPARE_CASE_CHECK) $(SPARE_CASE_DIR)/$1.def)
+@grep -q "^FAIL $2" $(SPARE_CASE_DIR)/$1/fault.txt || { echo "fault spares/$1: failed for another cause"; exit 1; }
+endef
+
+# $(call spare_used_fault,NAME,CAUSE): the same for a copy of the used case,
+# checked against the case's patch
+define spare_used_fault
+$(call expect_fault,spares/$1,$(SPARE_USED_CHECK) $(SPARE_CASE)/case_used.def,$(SPARE_USED_CHECK) $(SPARE_CASE_DIR)/$1.def)
 @grep -q "^FAIL $2" $(SPARE_CASE_DIR)/$1/fault.txt || { echo "fault spares/$1: failed for another cause"; exit 1; }
 endef
 
@@ -232,16 +242,22 @@ endef
 # nothing else.
 check-spares-case:
 	@rm -rf $(SPARE_CASE_DIR) && mkdir -p $(addprefix $(SPARE_CASE_DIR)/,$(SPARE_CASE_FAULTS))
-	@$(PYTHON) $(SPARE_CASE)/make_case.py $(CHECK_LEFS) --out $(SPARE_CASE_DIR)/case.def > /dev/null
-	@cmp -s $(SPARE_CASE)/case.def $(SPARE_CASE_DIR)/case.def \
-	    || { echo "FAIL spares case: $(SPARE_CASE)/case.def is not what make_case.py writes"; exit 1; }
+	@$(PYTHON) $(SPARE_CASE)/make_case.py $(CHECK_LEFS) --out $(SPARE_CASE_DIR)/case.def \
+	    --used-out $(SPARE_CASE_DIR)/case_used.def > /dev/null
+	@for case in case case_used; do cmp -s $(SPARE_CASE)/$$case.def $(SPARE_CASE_DIR)/$$case.def \
+	    || { echo "FAIL spares case: $(SPARE_CASE)/$$case.def is not what make_case.py writes"; exit 1; }; done
 	@$(SPARE_CASE_CHECK) $(SPARE_CASE)/case.def > $(SPARE_CASE_DIR)/clean.txt \
 	    || { grep -h "^FAIL" $(SPARE_CASE_DIR)/clean.txt; echo "FAIL spares case: the clean case fails"; exit 1; }
 	@grep -h "^INFO worst reach\|^check_spares" $(SPARE_CASE_DIR)/clean.txt
-	@$(PYTHON) $(SPARE_CASE)/break_case.py $(SPARE_CASE)/case.def $(SPARE_CASE_DIR)
+	@$(SPARE_USED_CHECK) $(SPARE_CASE)/case_used.def > $(SPARE_CASE_DIR)/clean_used.txt \
+	    || { grep -h "^FAIL" $(SPARE_CASE_DIR)/clean_used.txt; echo "FAIL spares case: the used case fails"; exit 1; }
+	@grep -h "^PASS used spares\|^INFO reach after use:\|^check_spares" $(SPARE_CASE_DIR)/clean_used.txt
+	@$(PYTHON) $(SPARE_CASE)/break_case.py $(SPARE_CASE)/case.def $(SPARE_CASE_DIR) --used $(SPARE_CASE)/case_used.def
 	$(call spare_fault,island_removed,reach .* over the limit)
 	$(call spare_fault,input_floating,island .* inputs: .* on no net)
 	$(call spare_fault,output_driving,island .* outputs: .* more pins)
 	$(call spare_fault,clock_tied,island .* clocks: .* no clock cell outside the islands drives)
 	$(call spare_fault,clock_above_leaf,island .* clocks: .* which is no leaf)
-	@echo "check-spares-case PASS: clean case passes, $(words $(SPARE_CASE_FAULTS)) broken copies fail for their cause"
+	$(call spare_used_fault,used_input_tied,patch line .* listed input .* on tie net)
+	$(call spare_used_fault,used_load_left,patch line .* net .* lacks)
+	@echo "check-spares-case PASS: clean and used cases pass, $(words $(SPARE_CASE_FAULTS)) broken copies fail for their cause"

@@ -14,6 +14,11 @@ FLOATING = ("spare_00_tie_0", "spare_00_00", "A")
 DRIVING = ("spare_00_00", "INVx2_ASAP7_75t_R", "Y")
 TIED_CLOCK = ("spare_00_tie_2", "spare_00_16", "CLK")
 ROOT_CLOCK = ("clknet_0_clk", "spare_02_17", "CLK")
+# The first spare input on this net of the used case goes back to tie cell 0
+# of its island
+USED_TIED = ("u_ring.u_node.frame\\[0\\]", "0")
+# The load pin that the used case moves onto this net goes back to its old net
+USED_LOAD = ("data_next_4", "u_join.spare_data\\[2\\]")
 
 
 def read_case(path):
@@ -128,14 +133,46 @@ def clock_above_leaf(case):
     return dict(case, nets=nets)
 
 
+def used_input_tied(case):
+    """One listed input of a used spare left on its island's tie net."""
+    source, tie = USED_TIED
+    index = find_net(case, source)
+    found = re.search(r"\( (spare_(\d+)_\d+) (\w+) \)", case["nets"][index])
+    if found is None:
+        raise SystemExit(f"no spare input on {source}, the case has no used spare there")
+    member = found.group(0)
+    nets = list(case["nets"])
+    nets[index] = nets[index].replace(" " + member, "", 1)
+    tie_index = find_net(case, f"spare_{found.group(2)}_tie_{tie}")
+    nets[tie_index] = nets[tie_index].replace(" + USE SIGNAL ;", f" {member} + USE SIGNAL ;", 1)
+    return dict(case, nets=nets)
+
+
+def used_load_left(case):
+    """The load pin of a gate left on its old net."""
+    new, old = USED_LOAD
+    index = find_net(case, new)
+    found = re.search(r" (\( (?!spare_)\S+ \w+ \))", case["nets"][index])
+    if found is None:
+        raise SystemExit(f"no load pin on {new}, the case has no load there")
+    member = found.group(1)
+    nets = list(case["nets"])
+    nets[index] = nets[index].replace(" " + member, "", 1)
+    old_index = find_net(case, old)
+    nets[old_index] = nets[old_index].replace(" + USE SIGNAL ;", f" {member} + USE SIGNAL ;", 1)
+    return dict(case, nets=nets)
+
+
 FAULTS = {"island_removed": island_removed, "input_floating": input_floating, "output_driving": output_driving,
           "clock_tied": clock_tied, "clock_above_leaf": clock_above_leaf}
+USED_FAULTS = {"used_input_tied": used_input_tied, "used_load_left": used_load_left}
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case", help="clean case DEF")
     parser.add_argument("out_dir")
+    parser.add_argument("--used", help="clean case DEF with the patch wired in spares")
     args = parser.parse_args()
 
     case = read_case(args.case)
@@ -143,6 +180,11 @@ def main():
     for fault, breaker in FAULTS.items():
         write_case(breaker(case), os.path.join(args.out_dir, f"{fault}.def"), fault)
     print(f"broken copies of {args.case} in {args.out_dir}: {', '.join(FAULTS)}")
+    if args.used:
+        used = read_case(args.used)
+        for fault, breaker in USED_FAULTS.items():
+            write_case(breaker(used), os.path.join(args.out_dir, f"{fault}.def"), fault)
+        print(f"broken copies of {args.used} in {args.out_dir}: {', '.join(USED_FAULTS)}")
     return 0
 
 

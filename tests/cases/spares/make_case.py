@@ -6,12 +6,13 @@
 
 import argparse
 import os
+import re
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "scripts"))
 from check_floorplan import read_lefs  # noqa: E402
-from check_spares import read_settings  # noqa: E402
+from check_spares import read_patch, read_settings  # noqa: E402
 
 # ----------------------------------------------------------------------------
 # Outline, in database units of 1 nm
@@ -173,11 +174,92 @@ def write_net(handle, name, members, use="SIGNAL"):
     handle.write(f"    - {name} " + "\n      ".join(lines) + f" + USE {use} ;\n")
 
 
+def write_def(path, notes, components, nets):
+    with open(path, "w") as handle:
+        for note in notes:
+            handle.write(f"# {note}\n")
+        handle.write("VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"[]\" ;\nDESIGN galliwasp_kgu ;\n")
+        handle.write(f"UNITS DISTANCE MICRONS {DBU} ;\n")
+        handle.write(f"DIEAREA ( {DIE[0]} {DIE[1]} ) ( {DIE[2]} {DIE[3]} ) ;\n")
+        for row in range(ROW_COUNT):
+            handle.write(f"ROW ROW_{row} asap7sc7p5t {CORE_X} {CORE_Y + row * ROW_HEIGHT} {row_orient(row)} "
+                         f"DO {SITE_COUNT} BY 1 STEP {SITE} 0 ;\n")
+        handle.write(f"COMPONENTS {len(components)} ;\n")
+        for name, master, x, y, orient, status in components:
+            handle.write(f"    - {name} {master} + {status} ( {x} {y} ) {orient} ;\n")
+        handle.write("END COMPONENTS\n")
+        handle.write(f"NETS {len(nets)} ;\n")
+        for net in nets:
+            write_net(handle, *net)
+        handle.write("END NETS\nEND DESIGN\n")
+
+
+# ----------------------------------------------------------------------------
+# Patch in spares
+# ----------------------------------------------------------------------------
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+# Each gate takes the free spare of its cell nearest to the mean of its load
+# pins, or of its sources when it has no load. The listed inputs leave the
+# tie net, the output gets the gate's net, and each load pin moves onto it.
+def apply_patch(gates, settings, masters, components, nets):
+    places = {}
+    spares = []
+    spare_name = re.compile(rf"{re.escape(settings['prefix'])}\d+_\d+$")
+    for name, master, x, y, _, _ in components:
+        width, height = masters[master]["size"]
+        places[name] = (x / DBU + width / 2, y / DBU + height / 2)
+        if spare_name.match(name):
+            spares.append((name, master))
+    bases = {unescape(name).split("$", 1)[0]: name for name, *_ in components}
+    nets = [[name, list(members), *rest] for name, members, *rest in nets]
+    pin_net = {member: net for net in nets for member in net[1]}
+    free = list(spares)
+
+    for gate in gates:
+        sources = []
+        for pin, reference in gate["inputs"]:
+            if reference[0] == "net":
+                sources.append((pin, next(net for net in nets if net[0] == reference[1])))
+            else:
+                sources.append((pin, pin_net[(bases[reference[1]], reference[2])]))
+        loads = [(bases[instance], pin) for instance, pin in gate["loads"]]
+        anchors = [places[name] for name, _ in loads]
+        if not anchors:
+            anchors = [places[name] for _, net in sources for name, pin in net[1][:1]]
+        x = sum(a[0] for a in anchors) / len(anchors)
+        y = sum(a[1] for a in anchors) / len(anchors)
+        choices = [(abs(places[name][0] - x) + abs(places[name][1] - y), name)
+                   for name, master in free if master == gate["master"]]
+        if not choices:
+            raise SystemExit(f"no free spare of {gate['master']} for {gate['net']}")
+        spare = min(choices)[1]
+        free = [entry for entry in free if entry[0] != spare]
+
+        for pin, net in sources:
+            pin_net[(spare, pin)][1].remove((spare, pin))
+            net[1].append((spare, pin))
+            pin_net[(spare, pin)] = net
+        output = (spare, sorted(masters[gate["master"]]["outputs"])[0])
+        new_net = [gate["net"], [output] + loads]
+        for load in loads:
+            pin_net[load][1].remove(load)
+            pin_net[load] = new_net
+        pin_net[output] = new_net
+        nets.append(new_net)
+    return nets
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--settings", default=os.path.join(HERE, "settings.tcl"))
     parser.add_argument("--out", default=os.path.join(HERE, "case.def"))
+    parser.add_argument("--patch", default=os.path.join(HERE, "patch.txt"))
+    parser.add_argument("--used-out", default=os.path.join(HERE, "case_used.def"))
     args = parser.parse_args()
 
     masters = read_lefs(args.lef)
@@ -234,24 +316,16 @@ def main():
     nets += [(name, members, "CLOCK") for name, members in clock_nets]
     nets += tie_nets
 
-    with open(args.out, "w") as handle:
-        handle.write("# Generated by tests/cases/spares/make_case.py from its settings.tcl and the kit LEFs\n")
-        handle.write("# Do not edit by hand, run make_case.py again\n")
-        handle.write("VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"[]\" ;\nDESIGN galliwasp_kgu ;\n")
-        handle.write(f"UNITS DISTANCE MICRONS {DBU} ;\n")
-        handle.write(f"DIEAREA ( {DIE[0]} {DIE[1]} ) ( {DIE[2]} {DIE[3]} ) ;\n")
-        for row in range(ROW_COUNT):
-            handle.write(f"ROW ROW_{row} asap7sc7p5t {CORE_X} {CORE_Y + row * ROW_HEIGHT} {row_orient(row)} "
-                         f"DO {SITE_COUNT} BY 1 STEP {SITE} 0 ;\n")
-        handle.write(f"COMPONENTS {len(components)} ;\n")
-        for name, master, x, y, orient, status in components:
-            handle.write(f"    - {name} {master} + {status} ( {x} {y} ) {orient} ;\n")
-        handle.write("END COMPONENTS\n")
-        handle.write(f"NETS {len(nets)} ;\n")
-        for net in nets:
-            write_net(handle, *net)
-        handle.write("END NETS\nEND DESIGN\n")
+    write_def(args.out, ["Generated by tests/cases/spares/make_case.py from its settings.tcl and the kit LEFs",
+                         "Do not edit by hand, run make_case.py again"], components, nets)
     print(f"{args.out}: {len(components)} components, {len(nets)} nets, {len(ISLANDS)} islands")
+
+    # The same layout after a metal change to the patch
+    gates = read_patch(args.patch, settings, masters)
+    used_nets = apply_patch(gates, settings, masters, components, nets)
+    write_def(args.used_out, ["Generated by tests/cases/spares/make_case.py, the case with patch.txt wired in spares",
+                              "Do not edit by hand, run make_case.py again"], components, used_nets)
+    print(f"{args.used_out}: {len(gates)} gates of {args.patch} in spares, {len(used_nets)} nets")
     return 0
 
 
