@@ -64,3 +64,11 @@ ECO2_CONFIG := signoff/$(TOP)_eco2.toml
 .PHONY: eco2-function
 eco2-function: $(ECO2_DESIGN)
 	signoff run $(ECO2_CONFIG) --only lock,design,bench --out build/signoff/eco2_function -j $(SIGNOFF_JOBS)
+
+# ----------------------------------------------------------------------------
+# Reference model of release 1.3
+# ----------------------------------------------------------------------------
+
+.PHONY: eco2-test-model
+eco2-test-model: $(ECO2_DESIGN)
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO2_SRC)/model
