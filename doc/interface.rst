@@ -222,9 +222,9 @@ during the drain. A response may arrive at any edge after its request's transfer
 
 A free-running 15-bit cycle counter gives each slot its issue time, which is the edge at which
 its own request transferred. A slot of the packet at the head of retirement times out when it
-is still PENDING and (now - issue time) mod 2\ :sup:`15` is at least ``TIMEOUT`` cycles. It
-then stops being PENDING, so a later response for it is dropped, and it is counted in
-``TIMEOUT_COUNT``.
+is still PENDING, ``TIMEOUT`` is not 0, and (now - issue time) mod 2\ :sup:`15` is at least
+``TIMEOUT`` cycles. It then stops being PENDING, so a later response for it is dropped, and it
+is counted in ``TIMEOUT_COUNT``.
 
 Timeouts are judged only for the head packet. A slot of a later packet that is already over its
 time is flagged once its packet becomes the head. No slot times out earlier than ``TIMEOUT``
@@ -233,6 +233,29 @@ cycles after its own request transferred, whatever the other slots of its packet
 At most one slot times out in a cycle. When two slots of the head are due in the same cycle,
 they are marked in successive cycles, so ``TIMEOUT_COUNT`` steps by at most one per cycle. At
 most one response arrives per cycle, so ``DROP_COUNT`` also steps by at most one.
+
+The meaning of a ``TIMEOUT`` of 0 depends on the release, as the table below shows. Every other
+value means the same in every release. Only bits 13 : 0 of a write are kept, so a write of
+16,384 (0x4000) also writes 0.
+
+===========  ===================================================================================
+Release      ``TIMEOUT`` = 0
+===========  ===================================================================================
+1.0 to 1.2   Every PENDING slot of the head packet times out at once, one slot per cycle, because
+             an elapsed time is never below 0
+1.3          The timeout is off. No slot times out and ``TIMEOUT_COUNT`` stays still, so every
+             slot waits for its response (section 13.12)
+===========  ===================================================================================
+
+A new ``TIMEOUT`` takes effect in the core at one ``clk`` edge, called W below. For a value
+written over the ring, W is the fourth ``clk`` edge after the ``ring_clk`` edge that takes the
+data word, or the fifth when the handover synchronizer takes the request one edge late, so W
+always comes before the read of ``STATUS`` that returns 0 behind the write (section 10.3). For
+a ring reset, W is the edge at which the reset acts in the core (section 11). The decision
+takes two register stages, so a slot that times out at edge W + 1 or earlier is judged with the
+old value, and one that times out at W + 2 or later with the new value. For a slot that would
+time out at edge k, a matching response taken at edge k - 3 or earlier is written, and one taken
+at edge k - 2 or later is dropped while the slot times out at k.
 
 
 8. Retirement and merged results
@@ -339,7 +362,8 @@ Address          Name                    Access   Reset     Contents
                                                             mask over for that profile. Reads the
                                                             last value written
 0x0006           ``TIMEOUT``             RW       2048      [13:0] timeout in ``clk`` cycles,
-                                                            handed over
+                                                            handed over. From release 1.3, 0
+                                                            turns the timeout off (section 7)
 0x0007           ``DRAIN``               RW       4096      [15:0] drain time in ``clk`` cycles
                                                             after a core reset, handed over
 0x0008           ``DROP_COUNT``          R        0         [15:0] dropped responses, wraps
@@ -464,6 +488,9 @@ Ring reset alone                              Handover lost, packets go on, enab
 Access in the first cycle after a reset       Refused or dropped as stated in section 13.8
 Counter read while counting                   Exact only when the counter is still
 Late response after 16 reuses                 Can be taken by a later occupant (stated limit)
+``TIMEOUT`` write against a due slot          Old value up to edge W + 1, new value from W + 2
+No response while ``TIMEOUT`` is 0            Packets wait until the response, a non-zero
+                                              ``TIMEOUT`` or a reset
 ============================================  ==================================================
 
 13.2 Template rewrite against packets in flight
@@ -497,7 +524,10 @@ retirement is reading.
 
 With ``res_ready`` high, the result of a packet whose slots get no response transfers within
 16 cycles after the later of two edges, its last request's transfer plus ``TIMEOUT``, and the
-transfer of the result ahead.
+transfer of the result ahead. This bound holds only while ``TIMEOUT`` is not 0. When the
+timeout is turned on with a value T at edge W, W + T is a third edge of the bound. Once
+``TIMEOUT`` is 0 (release 1.3), no slot times out after edge W + 1, so no later response loses
+to the timeout, and a packet with a slot that gets no response does not retire (section 13.12).
 
 13.5 Context reuse
 ------------------
@@ -539,6 +569,9 @@ word handed over before the reset is written completely or not at all. Packets i
 with the default ``TIMEOUT`` from the edge at which the reset acts in the core. Headers accepted
 after that see every lookup-enable mask as 0 until it is written again.
 
+With ``TIMEOUT`` at 0, a core reset alone leaves the timeout off, and a ring reset alone turns
+it on with the default of 2,048 cycles (section 13.12).
+
 The first access after each reset has the outcome below.
 
 ============================================  ==============================================
@@ -579,7 +612,74 @@ same way. ``DRAIN`` must therefore cover the controller's longest response time.
 Elapsed times are taken modulo 2\ :sup:`15` cycles (27.3 us). A slot that is still PENDING when
 its packet becomes the head more than 32,768 cycles after its request, which only a long stop
 of ``res_ready`` can cause, has its elapsed time read modulo 2\ :sup:`15`. Its timeout can then
-come up to 32,768 cycles late.
+come up to 32,768 cycles late. From release 1.3 a slot also stays PENDING for any length of time
+while ``TIMEOUT`` is 0, and when the timeout is turned on again its elapsed time is read in the
+same way (section 13.12).
+
+
+13.12 Timeout turned off
+------------------------
+
+From release 1.3 a ``TIMEOUT`` of 0 turns the timeout off (section 7). W is the edge at which
+a new value T takes effect in the core (section 7). A PENDING slot whose request transferred at
+edge I has the elapsed time e = (W - I) mod 2\ :sup:`15` at W. The outcomes below hold for a
+packet that was the head, with all its requests transferred, three edges before W or earlier.
+A packet that becomes the head later is judged with T as in section 7. The outcome of each
+change of ``TIMEOUT`` is given below.
+
+============================================  ==================================================
+Change of ``TIMEOUT`` at edge W               Outcome for PENDING slots of the head
+============================================  ==================================================
+Write of 0                                    One slot that the old value made due, the lowest,
+                                              can still time out at W + 1. No slot times out
+                                              from W + 2, and other due slots stay PENDING
+0 to T, slots with e at least T               Time out at successive edges from W + 2, lowest
+                                              slot first
+0 to T, slot with e below T                   Times out at W + 2 + T - e, up to three edges
+                                              later while lower slots time out
+0 to T, PENDING over 2\ :sup:`15` cycles      Judged by e, so it can wait up to T cycles more
+Any T that is not 0                           Every slot has timed out by edge W + T + 5
+============================================  ==================================================
+
+While ``TIMEOUT`` is 0, a slot whose response never comes stays PENDING, and its packet n stays
+at the head. Retirement is in order, so no later packet retires either, while results of
+earlier packets still leave. Contexts are not freed, so requests stop at the latest at packet
+n + 257 (section 9), the request FIFO fills, and ``hdr_ready`` stays low (section 3). The events
+that end the wait are listed below.
+
+============================================  ==================================================
+Event                                         Effect
+============================================  ==================================================
+Matching response                             Written, packet n retires and traffic goes on
+Write of a non-zero ``TIMEOUT`` (T)           The slot times out by edge W + T + 5, and later
+                                              packets are judged with T
+Ring reset alone                              As a write of 2,048 at the edge at which the reset
+                                              acts in the core
+Core reset alone                              Every packet is lost (section 13.8), and the
+                                              timeout stays off
+============================================  ==================================================
+
+A core reset keeps both copies of ``TIMEOUT``, so the timeout is still off after the reset and
+its drain. The drain time does not depend on ``TIMEOUT``. A response to a request sent before
+the reset that arrives after the drain can be taken by a new packet (section 13.10), and while
+the timeout is off, for example with the search processor stopped, such a response can come at
+any time. Firmware must therefore make sure that every request sent before a core reset has
+been answered or discarded by the controller before the drain ends. It can hold ``rst_n`` low
+until then, since responses that arrive during the reset are dropped, or program ``DRAIN`` (at
+most 65,535 cycles, 54.6 us) longer than the time that such a response can take.
+
+A ring reset sets both copies of ``TIMEOUT`` to 2,048 from the edge at which it acts in the
+core, so the timeout is on again. Firmware must write 0 again to turn it off.
+
+``TIMEOUT`` is one value for all slots. A handover that reaches the core while the head has
+PENDING slots applies to them from edge W + 2, so one packet can carry slots that timed out
+under the old value and slots answered or timed out under the new one. A slot that has timed
+out stays timed out, and a write of 0 never returns it to PENDING. Every timeout judged after a
+read of ``STATUS`` that returns 0 behind the write uses the new value (section 10.3).
+
+While the timeout is off, a slot leaves PENDING only through its response or a core reset. The
+late responses of section 13.10 then come only from slots that timed out before the timeout was
+turned off, or from requests sent before a core reset.
 
 
 14. Views
