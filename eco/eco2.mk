@@ -168,3 +168,11 @@ handoff: $(ECO2_LAYOUT)/final.gds $(ECO2_LAYOUT)/scan_chains.txt
 # that make signoff built
 release:
 	signoff run $(ECO2_CONFIG) --out build/signoff/release -j $(SIGNOFF_JOBS) --release
+
+# ----------------------------------------------------------------------------
+# Reference model of release 1.3
+# ----------------------------------------------------------------------------
+
+.PHONY: eco2-test-model
+eco2-test-model: $(ECO2_DESIGN)
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO2_SRC)/model
