@@ -834,3 +834,136 @@ coupling by a small amount. No repair runs after the islands are placed, so setu
 change only through that coupling and the leaves' small extra load, and stay near release
 1.1's +36.0 ps and +15.7 ps. The budget of cells added is 1,000: the 45 islands' 945 cells and room
 for two more islands if a tile count changes.
+
+
+16. Metal-only ECO 2: a TIMEOUT of 0
+====================================
+
+Release 1.3 is release 1.2 with spare cells wired in metal so that a ``TIMEOUT`` of 0 turns the
+timeout off, as the interface specification states in section 7. The masks of release 1.2
+exist, so no cell is added, moved, removed or resized, fill and tie cells included, and only the
+metal and via layers below M5 change.
+
+16.1 The change at gate level
+-----------------------------
+
+In the RTL, the next state of ``timer_ready2_q``, the last register before the timeout decision,
+is ANDed with ``TIMEOUT`` != 0. While the core's copy of ``TIMEOUT`` is 0 no slot is then due,
+and the compare and its registers are left as they are. The candidates are listed below with
+their setup slack at SS in release 1.2, read by the layout tool on the extracted wires of the
+spare stage.
+
+============================  =====  ===========  ==============================================
+Register gated                Gates  Setup slack  Effect
+============================  =====  ===========  ==============================================
+``expired_q[3:0]``            4      +118.6 ps    An AND on each of the four compare paths
+``timer_ready1_q``            1      +467.4 ps    Acts one cycle later than the stage below
+``timer_ready2_q``            1      +439.9 ps    Acts at the last stage, one AND, chosen
+============================  =====  ===========  ==============================================
+
+The zero detect reads the core's ``TIMEOUT`` register (``u_ring.u_core.timeout[13:0]``), whose
+flip-flops hold the inverted bits on QN. Fourteen inputs need at least 13 two-input gates. The
+island mix holds one AND2, AO21 and OA21 and two NAND2 and NOR2 each, and AO21 with B low, OA21
+with A2 low and AOI22 with B1 and B2 low serve as ANDs and a NAND with the unused pins left on
+the tie net. Bits 0 to 6 and bits 7 to 13 each form a tree of six gates (three ANDs of QN pairs,
+two NANDs and a NOR) that one island holds, an AOI22 joins the two halves into
+``timeout_nonzero``, and an AND2 beside the timer stage gates its next state. That is 14 gates,
+five levels from the registers to the stage. The ``TIMEOUT`` registers lie near the ring node
+(x 149 to 152 um, y 8 to 21 um) and ``timer_ready2_q`` in the join unit (204.6, 49.8 um), so the
+tree is built beside the registers and one net crosses to the join. Taking the 14 bits where
+they reach the compare would route 14 long nets again instead of one. The gate-level patch is a
+committed list of the 14 gates, their cells and their nets, read by the ECO stage.
+
+16.2 Spares used
+----------------
+
+Each gate takes the nearest free spare of its cell to the cells that it joins: the drivers of
+its inputs, gates placed before it included, its loads, and the loads of a later gate that its
+output feeds. The stage picks them by query, and the table lists its picks (run r22).
+
+======  ============  =========  =====================  ==========================================
+Island  Spare         Cell       Output net             Inputs
+======  ============  =========  =====================  ==========================================
+22      spare_22_06   AND2x2     timeout_zero_0_1       ``timeout[0]``, ``timeout[1]`` QN
+22      spare_22_14   AO21x1     timeout_zero_2_3       ``timeout[2]``, ``timeout[3]`` QN, B low
+22      spare_22_15   OA21x2     timeout_zero_4_5       ``timeout[4]``, ``timeout[5]`` QN, A2 low
+22      spare_22_02   NAND2x1    timeout_any_0_3        Two ANDs above
+22      spare_22_03   NAND2x1    timeout_any_4_6        ``timeout_zero_4_5``, ``timeout[6]`` QN
+22      spare_22_05   NOR2x1     timeout_zero_0_6       Two NANDs above
+26      spare_26_06   AND2x2     timeout_zero_7_8       ``timeout[7]``, ``timeout[8]`` QN
+26      spare_26_14   AO21x1     timeout_zero_9_10      ``timeout[9]``, ``timeout[10]`` QN, B low
+26      spare_26_15   OA21x2     timeout_zero_11_12     ``timeout[11]``, ``timeout[12]`` QN, A2 low
+26      spare_26_02   NAND2x1    timeout_any_7_10       Two ANDs above
+26      spare_26_03   NAND2x1    timeout_any_11_13      ``timeout_zero_11_12``, ``timeout[13]`` QN
+26      spare_26_04   NOR2x1     timeout_zero_7_13      Two NANDs above
+26      spare_26_12   AOI22x1    timeout_nonzero        Both halves, B1 and B2 low
+31      spare_31_06   AND2x2     timer_ready2_next      Old next state, ``timeout_nonzero``
+======  ============  =========  =====================  ==========================================
+
+No spare flip-flop is used, so no chain changes and no untested register is added.
+
+16.3 Nets
+---------
+
+The stage cuts 28 inputs from five tie nets (8 and 4 in island 22 on ``spare_22_low_0`` and
+``spare_22_low_1``, 8 and 6 in island 26, 2 in island 31), and each tie net is routed again
+inside its island. The 14 QN nets of ``TIMEOUT`` each gain a pin, the old next-state net of the
+timer stage moves from its D pin to the AND2, and 14 nets are new. The lengths below are
+Manhattan estimates between cell centres, and the routed lengths of run r22.
+
+=====================================  =====  ===========  ===========
+Nets                                   Count  Estimate     Routed
+=====================================  =====  ===========  ===========
+QN nets of ``TIMEOUT``, one new pin    14     13 to 30 um  17 to 59 um
+New nets inside an island              11     under 3 um   1 to 3 um
+``timeout_zero_0_6``, island 22 to 26  1      27 um        74 um
+``timeout_nonzero``, island 26 to 31   1      60 um        88 um
+Old next state, ``timer_ready2_next``  2      14, 19 um    11, 18 um
+Tie nets                               5      6 um         4 to 6 um
+=====================================  =====  ===========  ===========
+
+The routes run longer than the estimates because the held wires of every other net leave M2 to
+M4 only partly free around the ring node. The budget of nets routed again is 40, for 34 used.
+
+16.4 Layers
+-----------
+
+The touched nets are routed on M2 to M4, with pin access on M1, in a scratch session in which
+every other net is held as fixed special wiring, and only their routes are spliced into the
+layout. The layers follow from that.
+
+==================================  ============================================================
+Layers                              State in release 1.3
+==================================  ============================================================
+Cells, fill and taps (base layers)  Unchanged
+M1, V1, M2, V2, M3, V3, M4          Changed on the touched nets only
+M5, M6, M7, M8, M9, V4 to V8        Unchanged, held by the frozen comparison
+==================================  ============================================================
+
+16.5 Timing
+-----------
+
+The new paths start at the ``TIMEOUT`` registers and end at ``timer_ready2_q``, all on ``clk``,
+with no exception. The ECO stage reads them on its own extraction (run r22): setup at SS +275.2
+ps through the tree, against +439.9 ps before the change, and hold at FF +57.1 ps from
+``timer_ready1_q`` through the new AND2 and +120.4 ps from a ``TIMEOUT`` register. The other
+paths keep their wires, so the worst slack of the block does not move. The long nets slow their
+edges to about 170 ps at SS, which the slew limits must pass in sign-off.
+
+16.6 Reach of the spares left
+-----------------------------
+
+Islands 22 and 26 give up their NAND2, AND2, AO21 and OA21 and island 26 its AOI22, so cells
+around them reach those cells only in the next islands (17, 23, 27 and 30). The spare report
+measures the reach of the unused spares at up to 62.2 um against the 40 um of section 15.3, in
+every unit but the context store. This is listed as a finding, because a spare used in metal
+cannot come back without a change of the base layers. A later metal change near the ring node
+can also take an AND from the AO21 and OA21 of other islands.
+
+16.7 What stays frozen
+----------------------
+
+Pins, pin order, outline, placement, the clock tree and the base layers stay as release 1.2
+signed them off, and so do the wires and vias on M5 to M9. The sign-off configuration of release
+1.3 holds these in its frozen comparison and sets goals of no cell added, moved, removed or
+resized, nets routed again within the budget, and hold at FF of at least +10 ps in both modes.
