@@ -1,0 +1,327 @@
+--- a/tb/galliwasp_kgu_tb.sv
++++ b/tb/galliwasp_kgu_tb.sv
+@@ -40,6 +40,12 @@
+   localparam int RELEASE_EDGES = 3;
+   // Core cycles by which a packet that can retire shows its result
+   localparam int RETIRE_BOUND = 40;
++  // Core cycles from the later of a timeout and the result ahead to the result
++  localparam int TIMEOUT_RESULT_BOUND = 16;
++  // The model takes a TIMEOUT of 0, which turns the timeout off, as this many cycles
++  localparam int TIMEOUT_OFF_CYCLES = 32'h4000_0000;
++  // Period of the 15-bit cycle counter that gives the issue times
++  localparam int TIME_WRAP = 32768;
+ 
+   localparam int SLOT_NONE      = 0;
+   localparam int SLOT_WAITING   = 1;
+@@ -593,16 +599,26 @@
+     timeout_settle        = e + HANDOVER_CYCLES;
+   endfunction
+ 
++  function automatic int timeout_cycles(input int value);
++    return (value == 0) ? TIMEOUT_OFF_CYCLES : value;
++  endfunction
++
++  function automatic string timeout_text(input int cycles);
++    if (cycles == TIMEOUT_OFF_CYCLES)
++      return "0 (off)";
++    return $sformatf("%0d", cycles);
++  endfunction
++
+   function automatic int timeout_low(input longint e);
+-    if (e <= timeout_settle && core_timeout_previous < core_timeout)
+-      return core_timeout_previous;
+-    return core_timeout;
++    if (e <= timeout_settle && timeout_cycles(core_timeout_previous) < timeout_cycles(core_timeout))
++      return timeout_cycles(core_timeout_previous);
++    return timeout_cycles(core_timeout);
+   endfunction
+ 
+   function automatic int timeout_high(input longint e);
+-    if (e <= timeout_settle && core_timeout_previous > core_timeout)
+-      return core_timeout_previous;
+-    return core_timeout;
++    if (e <= timeout_settle && timeout_cycles(core_timeout_previous) > timeout_cycles(core_timeout))
++      return timeout_cycles(core_timeout_previous);
++    return timeout_cycles(core_timeout);
+   endfunction
+ 
+   // ==========================================================================
+@@ -1038,8 +1054,8 @@
+       end
+       if (slot_state[index][s] == SLOT_PENDING) begin
+         if (e - slot_issue_edge[index][s] <= timeout_low(e))
+-          fail($sformatf("packet %0d retired %0d edges after its slot %0d request, before the timeout of %0d",
+-                         number, e - slot_issue_edge[index][s], s, timeout_low(e)));
++          fail($sformatf("packet %0d retired %0d edges after its slot %0d request, before the timeout of %s",
++                         number, e - slot_issue_edge[index][s], s, timeout_text(timeout_low(e))));
+         resolve_timed_out(number, s, e);
+       end
+       answer_code = outcome_of(slot_status[index][s]);
+@@ -1089,9 +1105,13 @@
+     for (int s = 0; s < 4; s++) begin
+       case (slot_state[index][s])
+         SLOT_WAITING: return NEVER;
+-        SLOT_PENDING:
++        SLOT_PENDING: begin
+           if (slot_issue_edge[index][s] + timeout_high(e) > due)
+             due = slot_issue_edge[index][s] + timeout_high(e);
++          // A slot already over a new TIMEOUT is judged once the value has reached the core
++          if (timeout_settle > due)
++            due = timeout_settle;
++        end
+         SLOT_NONE: ;
+         default:
+           if (slot_answer_edge[index][s] > due)
+@@ -2438,6 +2458,224 @@
+     check_counters();
+   endtask
+ 
++  // TIMEOUT of 0 and its neighbours
++  task automatic withhold(input int unsigned number, input logic [3:0] slots);
++    for (int s = 0; s < 4; s++)
++      if (slots[s])
++        plan(number, s, -1);
++  endtask
++
++  // The withheld response, at last, as a hit with a non-zero word
++  function automatic void release_response(input int unsigned number, input int slot);
++    schedule_response(edge_number + 1, {generation_of(number), 2'(slot), 8'(number % CONTEXTS),
++                                        2'b01, random64() | 64'h1});
++  endfunction
++
++  // Withheld slots must have timed out. The result must come within the bound after the last
++  // of the slot timeouts, the edge by which TIMEOUT has reached the core, the answers and the
++  // result ahead. The lower limit is checked at retirement.
++  function automatic void check_timed_out(input int unsigned number, input logic [3:0] withheld,
++                                          input int timeout, input longint in_effect);
++    int     index;
++    longint bound;
++    index = int'(number % RECORDS);
++    if (packet_result_edge[index] < 0) begin
++      fail($sformatf("packet %0d has not retired", number));
++      return;
++    end
++    bound = in_effect;
++    for (int s = 0; s < 4; s++) begin
++      if (withheld[s]) begin
++        if (slot_state[index][s] != SLOT_TIMED_OUT)
++          fail($sformatf("packet %0d slot %0d withheld but not timed out (state %0d)", number, s,
++                         slot_state[index][s]));
++        if (slot_issue_edge[index][s] + timeout > bound)
++          bound = slot_issue_edge[index][s] + timeout;
++      end else if (slot_answer_edge[index][s] > bound) begin
++        bound = slot_answer_edge[index][s];
++      end
++    end
++    if (number > 0 && packet_result_edge[int'((number - 1) % RECORDS)] > bound)
++      bound = packet_result_edge[int'((number - 1) % RECORDS)];
++    bound = bound + TIMEOUT_RESULT_BOUND;
++    if (verbose)
++      note($sformatf("packet %0d with TIMEOUT %0d retired at edge %0d, bound %0d", number, timeout,
++                     packet_result_edge[index], bound));
++    if (packet_result_edge[index] > bound)
++      fail($sformatf("packet %0d with TIMEOUT %0d retired at edge %0d, bound %0d", number,
++                     timeout, packet_result_edge[index], bound));
++  endfunction
++
++  task automatic test_timeout_off();
++    logic [31:0] values [$];
++    int unsigned number;
++    int unsigned first;
++    int          index;
++    int          timed_out;
++    int          expected;
++    int          counted;
++    int          accepted;
++    int          retired;
++    int          still;
++    int          waited;
++    longint      issue;
++    longint      released;
++    longint      in_effect;
++    int          timeout;
++    logic [3:0]  withheld [6];
++    start_run(2, 4'hf);
++    latency_min = 100;
++    latency_max = 100;
++
++    // Default TIMEOUT from reset
++    number = packets_made;
++    withhold(number, 4'b1010);
++    send_lone_packet(0, 1);
++    wait_quiet(5000);
++    check_timed_out(number, 4'b1010, TIMEOUT_DEFAULT, 0);
++    check_counters();
++
++    // TIMEOUT of 1, every slot withheld, then responses around the limit
++    set_timeout(1);
++    number = packets_made;
++    withhold(number, 4'b1111);
++    send_lone_packet(1, 2);
++    wait_quiet(2000);
++    check_timed_out(number, 4'b1111, 1, 0);
++    latency_min = 1;
++    latency_max = 40;
++    for (int i = 0; i < 24; i++)
++      push_header(i % 2, random64(), 1 + i % 3, 0);
++    wait_quiet(5000);
++    check_counters();
++
++    // TIMEOUT set to 0 while a slot waits, which it then does across a wrap of the
++    // issue-time counter, until its response comes
++    set_timeout(TIMEOUT_DEFAULT);
++    latency_min = 100;
++    latency_max = 100;
++    number = packets_made;
++    index  = int'(number % RECORDS);
++    withhold(number, 4'b0010);
++    send_lone_packet(0, 3);
++    wait_cycles(300);
++    set_timeout(0);
++    ring_read(REG_TIMEOUT, 1, values);
++    check_counters();
++    counted = timeout_count;
++    issue   = slot_issue_edge[index][1];
++    wait_past_edge(issue + TIME_WRAP + 600);
++    if (packets_retired != number)
++      fail($sformatf("packet %0d retired while its slot 1 waits with TIMEOUT 0", number));
++    check_counters();
++    if (timeout_count != counted)
++      fail($sformatf("TIMEOUT_COUNT moved from %0d to %0d with TIMEOUT 0", counted, timeout_count));
++    note($sformatf("packet %0d slot 1 answered %0d cycles after its request", number,
++                   edge_number + 1 - issue));
++    release_response(number, 1);
++    wait_quiet(2000);
++    if (slot_state[index][1] != SLOT_ANSWERED)
++      fail($sformatf("packet %0d slot 1 not retired with its response (state %0d)", number,
++                     slot_state[index][1]));
++    check_counters();
++
++    // Contexts fill behind a withheld response until intake stops
++    latency_min = 20;
++    latency_max = 200;
++    first = packets_made;
++    index = int'(first % RECORDS);
++    withhold(first, 4'b0100);
++    for (int i = 0; i < CONTEXTS + 44; i++)
++      push_header(i % 2, random64(), 1 + i % 2, 0);
++    still    = 0;
++    waited   = 0;
++    accepted = beats_accepted;
++    while (still < 200 && waited < 8000) begin
++      @(core_sampled);
++      waited = waited + 1;
++      if (beats_accepted == accepted && beat_presented)
++        still = still + 1;
++      else
++        still = 0;
++      accepted = beats_accepted;
++    end
++    if (still < 200)
++      fail($sformatf("intake never stopped behind packet %0d: %0d of %0d packets retired",
++                     first, packets_retired, packets_made));
++    if (packets_made - packets_retired < CONTEXTS)
++      fail($sformatf("intake stopped with %0d packets in flight, fewer than the contexts",
++                     packets_made - packets_retired));
++    note($sformatf("intake stopped with %0d packets in flight", packets_made - packets_retired));
++
++    // Held beyond the default TIMEOUT
++    accepted = beats_accepted;
++    retired  = packets_retired;
++    wait_cycles(3000);
++    if (beats_accepted != accepted || packets_retired != retired)
++      fail($sformatf("while packet %0d waits: %0d beats taken and %0d packets retired", first,
++                     beats_accepted - accepted, packets_retired - retired));
++
++    // Response, then every packet retires in order and intake resumes
++    released = edge_number + 1;
++    release_response(first, 2);
++    while (beats_accepted == accepted && edge_number < released + 4000)
++      @(core_sampled);
++    if (beats_accepted == accepted)
++      fail("intake did not resume after the withheld response");
++    else
++      note($sformatf("intake resumed %0d cycles after the withheld response",
++                     edge_number - released));
++    wait_quiet(20000);
++    if (slot_state[index][2] != SLOT_ANSWERED)
++      fail($sformatf("packet %0d slot 2 not retired with its response (state %0d)", first,
++                     slot_state[index][2]));
++    send_lone_packet(1, 1);
++    wait_quiet(2000);
++    check_counters();
++
++    // TIMEOUT from 0 to 300 with slots pending: packets first and first + 1 are over it when
++    // the value arrives, first + 3 and first + 4 are not, first + 5 is sent after it
++    timeout  = 300;
++    withheld = '{4'b0101, 4'b1111, 4'b0000, 4'b1000, 4'b0010, 4'b0001};
++    latency_min = 20;
++    latency_max = 20;
++    timed_out = slots_timed_out;
++    first = packets_made;
++    for (int k = 0; k < 6; k++)
++      withhold(first + k, withheld[k]);
++    push_header(0, random64(), 1, 0);
++    push_header(1, random64(), 2, 0);
++    push_header(0, random64(), 1, 0);
++    wait_cycles(2 * timeout);
++    if (packets_retired != first)
++      fail($sformatf("packet %0d retired with TIMEOUT 0", packets_retired));
++    push_header(1, random64(), 3, 0);
++    push_header(0, random64(), 1, 0);
++    while (request_queue.size() > 0 || beat_queue.size() > 0)
++      @(core_sampled);
++    set_timeout(timeout);
++    in_effect = timeout_settle;
++    push_header(1, random64(), 1, 0);
++    wait_quiet(5000);
++    expected = 0;
++    for (int k = 0; k < 6; k++) begin
++      check_timed_out(first + k, withheld[k], timeout, in_effect);
++      expected = expected + $countones(withheld[k]);
++    end
++    note($sformatf("TIMEOUT %0d handed over at edge %0d: results of packets %0d to %0d at edges %0d %0d %0d %0d %0d %0d",
++                   timeout, last_handover_core_edge, first, first + 5,
++                   packet_result_edge[int'(first % RECORDS)],
++                   packet_result_edge[int'((first + 1) % RECORDS)],
++                   packet_result_edge[int'((first + 2) % RECORDS)],
++                   packet_result_edge[int'((first + 3) % RECORDS)],
++                   packet_result_edge[int'((first + 4) % RECORDS)],
++                   packet_result_edge[int'((first + 5) % RECORDS)]));
++    if (slots_timed_out - timed_out != expected)
++      fail($sformatf("%0d slots timed out after TIMEOUT left 0, expected %0d",
++                     slots_timed_out - timed_out, expected));
++    check_counters();
++  endtask
++
+   task automatic test_ring();
+     logic [31:0]  values [$];
+     logic [31:0]  words [$];
+@@ -2798,6 +3036,9 @@
+     limit_us = 40.0;
+     if (test_name == "edges" && WINDOW_BYTES > 48)
+       limit_us = limit_us + real'((WINDOW_BYTES - 48) * TEMPLATE_WORDS * 6) * ring_period_ns / 1000.0;
++    // test=timeout_off waits across a wrap of the issue-time counter, 27.3 us at 1.2 GHz
++    if (test_name == "timeout_off")
++      limit_us = 80.0;
+     void'($value$plusargs("limit_us=%f", limit_us));
+ 
+     error_count     = 0;
+@@ -2987,6 +3228,7 @@
+       "streams":      test_streams();
+       "backpressure": test_backpressure();
+       "timeouts":     test_timeouts();
++      "timeout_off":  test_timeout_off();
+       "ring":         test_ring();
+       "core_reset":   test_core_reset();
+       "ring_reset":   test_ring_reset();
+--- a/design.json
++++ b/design.json
+@@ -56,6 +56,7 @@
+       "+test=streams",
+       "+test=backpressure",
+       "+test=timeouts",
++      "+test=timeout_off",
+       "+test=ring",
+       "+test=core_reset",
+       "+test=ring_reset",
