@@ -1,6 +1,6 @@
 --- a/tb/galliwasp_kgu_tb.sv
 +++ b/tb/galliwasp_kgu_tb.sv
-@@ -40,6 +40,12 @@
+@@ -40,6 +40,15 @@
    localparam int RELEASE_EDGES = 3;
    // Core cycles by which a packet that can retire shows its result
    localparam int RETIRE_BOUND = 40;
@@ -8,12 +8,15 @@
 +  localparam int TIMEOUT_RESULT_BOUND = 16;
 +  // The model takes a TIMEOUT of 0, which turns the timeout off, as this many cycles
 +  localparam int TIMEOUT_OFF_CYCLES = 32'h4000_0000;
++  // A TIMEOUT data word takes effect in the core at the fifth core edge after its ring edge
++  // at the latest, and judges slots from two edges later
++  localparam int TIMEOUT_EFFECT_EDGES = 5 + 2;
 +  // Period of the 15-bit cycle counter that gives the issue times
 +  localparam int TIME_WRAP = 32768;
  
    localparam int SLOT_NONE      = 0;
    localparam int SLOT_WAITING   = 1;
-@@ -593,16 +599,26 @@
+@@ -593,16 +602,26 @@
      timeout_settle        = e + HANDOVER_CYCLES;
    endfunction
  
@@ -46,7 +49,7 @@
    endfunction
  
    // ==========================================================================
-@@ -1038,8 +1054,8 @@
+@@ -1038,8 +1057,8 @@
        end
        if (slot_state[index][s] == SLOT_PENDING) begin
          if (e - slot_issue_edge[index][s] <= timeout_low(e))
@@ -57,7 +60,7 @@
          resolve_timed_out(number, s, e);
        end
        answer_code = outcome_of(slot_status[index][s]);
-@@ -1089,9 +1105,13 @@
+@@ -1089,9 +1108,13 @@
      for (int s = 0; s < 4; s++) begin
        case (slot_state[index][s])
          SLOT_WAITING: return NEVER;
@@ -72,7 +75,7 @@
          SLOT_NONE: ;
          default:
            if (slot_answer_edge[index][s] > due)
-@@ -2438,6 +2458,224 @@
+@@ -2438,6 +2461,230 @@
      check_counters();
    endtask
  
@@ -272,7 +275,13 @@
 +    while (request_queue.size() > 0 || beat_queue.size() > 0)
 +      @(core_sampled);
 +    set_timeout(timeout);
-+    in_effect = timeout_settle;
++    in_effect = last_handover_core_edge + TIMEOUT_EFFECT_EDGES;
++    for (int k = 0; k < 5; k++)
++      for (int s = 0; s < 4; s++)
++        if (withheld[k][s] &&
++            ((last_handover_core_edge - slot_issue_edge[int'((first + k) % RECORDS)][s] >= timeout) != (k < 2)))
++          fail($sformatf("bench: packet %0d slot %0d is on the wrong side of TIMEOUT when it arrives",
++                         first + k, s));
 +    push_header(1, random64(), 1, 0);
 +    wait_quiet(5000);
 +    expected = 0;
@@ -297,7 +306,7 @@
    task automatic test_ring();
      logic [31:0]  values [$];
      logic [31:0]  words [$];
-@@ -2798,6 +3036,9 @@
+@@ -2798,6 +3045,9 @@
      limit_us = 40.0;
      if (test_name == "edges" && WINDOW_BYTES > 48)
        limit_us = limit_us + real'((WINDOW_BYTES - 48) * TEMPLATE_WORDS * 6) * ring_period_ns / 1000.0;
@@ -307,7 +316,7 @@
      void'($value$plusargs("limit_us=%f", limit_us));
  
      error_count     = 0;
-@@ -2987,6 +3228,7 @@
+@@ -2987,6 +3237,7 @@
        "streams":      test_streams();
        "backpressure": test_backpressure();
        "timeouts":     test_timeouts();
