@@ -176,3 +176,17 @@ release:
 .PHONY: eco2-test-model
 eco2-test-model: $(ECO2_DESIGN)
 	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO2_SRC)/model
+
+# ----------------------------------------------------------------------------
+# DRC windows of the change
+# ----------------------------------------------------------------------------
+
+# The windows that hold a wire of a touched net, before or after the change,
+# against the windows of sign-off's DRC draws so far: make signoff's own and
+# those of the --seed runs under build/signoff
+DRC_DRAWS ?= $(wildcard $(ECO2_SIGNOFF_OUT)/drc build/signoff/drc_seed*/drc)
+
+.PHONY: drc-windows
+drc-windows: $(ECO2_LAYOUT)/final.def
+	$(KLAYOUT_PY) scripts/drc_windows.py --start $(SPARE_LAYOUT)/final.def --final $< \
+	    --touched $(ECO2_LAYOUT)/touched_nets.txt $(addprefix --draw ,$(DRC_DRAWS))
