@@ -849,7 +849,7 @@ metal and via layers below M5 change.
 
 In the RTL, the next state of ``timer_ready2_q``, the last register before the timeout decision,
 is ANDed with ``TIMEOUT`` != 0. While the core's copy of ``TIMEOUT`` is 0 no slot is then due,
-and the compare and its registers are left as they are. The candidates are listed below with
+and the compare and its registers keep their logic. The candidates are listed below with
 their setup slack at SS in release 1.2, read by the layout tool on the extracted wires of the
 spare stage.
 
@@ -946,19 +946,30 @@ M5, M6, M7, M8, M9, V4 to V8        Unchanged, held by the frozen comparison
 The new paths start at the ``TIMEOUT`` registers and end at ``timer_ready2_q``, all on ``clk``,
 with no exception. The ECO stage reads them on its own extraction (run r22): setup at SS +275.2
 ps through the tree, against +439.9 ps before the change, and hold at FF +57.1 ps from
-``timer_ready1_q`` through the new AND2 and +120.4 ps from a ``TIMEOUT`` register. The other
-paths keep their wires, so the worst slack of the block does not move. The long nets slow their
-edges to about 170 ps at SS, which the slew limits must pass in sign-off.
+``timer_ready1_q`` through the new AND2 and +120.4 ps from a ``TIMEOUT`` register. The long
+nets slow their edges to about 170 ps at SS, under the 320 ps limit of the cells' Liberty.
+
+The QN nets of ``TIMEOUT`` also start the compare paths into ``expired_q``. Each gains a branch
+of 16 to 59 um to its island and about 5 fF, and its edge slows from 38 to 62 ps to 86 to 173
+ps at SS, so the compare paths lose 55 to 95 ps of setup slack. The worst of them, from
+``timeout[2]`` to ``expired_q[1]``, keeps +49.3 ps on the stage's extraction (+118.6 ps in
+release 1.2), and hold at FF on them keeps +99.6 ps. The ECO stage reports both. Every other
+path keeps its wires, so the block's worst slack does not move. Keeping the old wire of each QN
+net and routing only the branch was tried and gave the same added length, because the branch is
+most of the new load, and the router's own check then found 17 faults at the joins, so every
+touched net is routed again whole.
 
 16.6 Reach of the spares left
 -----------------------------
 
-Islands 22 and 26 give up their NAND2, AND2, AO21 and OA21 and island 26 its AOI22, so cells
-around them reach those cells only in the next islands (17, 23, 27 and 30). The spare report
-measures the reach of the unused spares at up to 62.2 um against the 40 um of section 15.3, in
-every unit but the context store. This is listed as a finding, because a spare used in metal
-cannot come back without a change of the base layers. A later metal change near the ring node
-can also take an AND from the AO21 and OA21 of other islands.
+Islands 22 and 26 give up their NAND2, AND2, AO21 and OA21, island 26 its AOI22 and island 31,
+in the join unit, its AND2. Cells around islands 22 and 26 then reach those cells only in the
+next islands (17, 23, 27 and 30), and cells of the join unit around island 31 reach an AND2 in a
+neighbouring island. The spare report measures the reach of the unused spares at up to 62.2
+um against the 40 um of section 15.3, and 47.1 um for an AND2 in the join unit, in every unit
+but the context store. This is listed as a finding, because a spare used in metal cannot come
+back without a change of the base layers. A later metal change can also take an AND from the
+AO21 and OA21 of a nearer island, with their third input left on the tie net.
 
 16.7 What stays frozen
 ----------------------

@@ -70,3 +70,8 @@ report_checks -through [get_nets timeout_nonzero] -path_delay min -corner ff -di
 report_checks -to $gated_stage -path_delay max -corner ss -digits 1
 report_checks -to $gated_stage -path_delay min -corner ff -digits 1
 report_net -digits 1 timeout_nonzero
+
+# The compare paths from the TIMEOUT registers, whose QN nets gained a pin
+set compare_ends [get_pins u_join.expired_q*/D]
+report_checks -from [get_cells u_ring.u_core.timeout*] -to $compare_ends -path_delay max -corner ss -digits 1
+report_checks -from [get_cells u_ring.u_core.timeout*] -to $compare_ends -path_delay min -corner ff -digits 1
