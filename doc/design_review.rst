@@ -328,3 +328,59 @@ S6   The spare stage took any net that   medium    The stage takes a net as a le
 S6 is medium: the skew stayed inside the specification's 80 ps, and sign-off passed, but the
 spares did not sit where the plan put them, and a later fix would have had less hold margin than
 the plan assumes.
+
+
+7. Review of metal-only ECO 2
+=============================
+
+The change of a ``TIMEOUT`` of 0 in release 1.3 (interface specification, sections 7 and 13;
+plan, section 16) was reviewed from the requirements, the specification and the plan, with the
+patched RTL, the gate-level patch and the first layout of run r22 for its figures. The cases
+worked were ``TIMEOUT`` from 0 to a small value with a slot pending across a wrap of the
+issue-time counter, writes of ``TIMEOUT`` in the cycle in which a slot is due, each reset alone
+in mid-traffic with ``TIMEOUT`` = 0, the ring handover of ``TIMEOUT`` in mid-packet, hold at FF
+and setup at SS on the new paths, scan shift with the patch, equivalence of the spare logic with
+the patched RTL, and the plan's counts. The table below gives each fault with the test or run
+that covers it.
+
+===  ==================================  ========  ========================================  ======================
+No.  Failing case                        Severity  Fix, or reason for none                   Covered by
+===  ==================================  ========  ========================================  ======================
+T1   Three packets of one lookup,        medium    Sections 7, 13.4, 13.11 and 13.12 state   Specification,
+     requests at edges 10, 110 and                 that a slot pending 2^15 cycles or more   sections 7 and 13; the
+     210, wait behind a head that                  is judged by its elapsed time modulo      reference model's tests
+     ``TIMEOUT`` = 0 holds. At edge                2^15 and can wait up to ``TIMEOUT``
+     32,778 ``TIMEOUT`` goes to                    cycles after its packet becomes the
+     2,048. Packet 1 becomes the head              head, that a ``TIMEOUT`` stall causes
+     at 34,829, over its time, but its             this as well as ``res_ready``, and how
+     elapsed time modulo 2^15 is 1,951,            firmware clears the queue by writing 1
+     so it times out 84 edges after                first
+     the bound of section 13.4, and
+     each later packet up to 2,024
+     edges after it
+T2   The 14 QN nets of ``TIMEOUT``       medium    Section 16.5 states the loss, 55 to 95    The ECO stage's report
+     also start the compare paths into             ps, with +49.3 ps left at SS on the       of the compare paths
+     ``expired_q``. Each gained 16 to              worst compare path, and the ECO stage     at SS and FF; sign-off's
+     59 um of branch, its edge slowed              reports those paths at SS and FF. A       slack check
+     from 38 to 62 ps to 86 to 173 ps,             layout that kept each QN net's old wire
+     and ``expired_q[1]`` fell from                and routed only the branch was tried.
+     +118.6 to +49.3 ps at SS, while               The branch is most of the load, and the
+     the plan said that the compare's              router's check found 17 faults at the
+     paths stay as they were                       joins, so it was not taken
+T3   Section 16.6 left out island 31's   low       Section 16.6 names it and the join        Plan, section 16.6;
+     only AND2, which now drives the               unit's reach to an AND2 after its use,    the spare report's
+     timer stage                                   47.1 um                                   reach after use
+===  ==================================  ========  ========================================  ======================
+
+T1 and T2 are medium. T1 would have let a later packet retire up to ``TIMEOUT`` cycles later
+than the specification allowed after a long stall with the timeout off, and T2 took slack from
+paths that the plan said were untouched, though every path still meets timing. T3 concerns
+wording. The cases that held at review were a head slot turned on at ``TIMEOUT`` = 5 across the
+counter wrap (timed out at W + 7, inside the bound), a write of 0 with four slots due (only the
+lowest due slot still marked at W + 1), writes of 0 to 100 and 0 to 101 at the due edge, a
+response two and three edges before its slot's timeout, each reset alone (a core reset keeps the
+timeout off, a ring reset sets 2,048 at the fourth ``clk`` edge, and requests stop at packet n +
+257 when no response comes), the handover edge W and a second write in one frame, the new paths
+at SS and FF with the AOI22's output slew at 176.5 ps against 320 ps, the scan links of the
+``TIMEOUT`` registers, whose hold at FF rose, the cell functions with their tied pins and the
+polarity of QN, and the counts of gates, tie inputs, nets and layers.

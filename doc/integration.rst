@@ -11,20 +11,23 @@ parser and the look-aside controller. It is delivered as a flat hard block in AS
 SRAM macros. Its ports and registers are specified in the Galliwasp-KGU interface
 specification, and its floorplan and clocking in the Galliwasp-KGU plan.
 
-These notes cover release 1.2, the block as it goes to masks: release 1.1, which adds the
-parity of each request in ``req_data[380]`` by an ECO on the layout of release 1.0, with 45
-islands of spare cells added for fixes in metal alone (section 9). The figures come from
-release run r21, which rebuilt releases 1.0 and 1.1 from an empty build folder, built and signed
-off release 1.2 and wrote the hand-off views of section 8, unless another run is named. Figures
-of release 1.1 alone come from run r18, and of release 1.0 alone from run r16.
+These notes cover release 1.3: release 1.2, the block as it went to masks, changed in metal
+alone so that a ``TIMEOUT`` of 0 turns the slot timeout off (section 3.3). Release 1.2 is
+release 1.1, which adds the parity of each request in ``req_data[380]`` by an ECO on the layout
+of release 1.0, with 45 islands of spare cells added for fixes in metal alone (section 9). The
+figures come from release run r23, which rebuilt releases 1.0 to 1.2 from an empty build folder,
+built and signed off release 1.3 and wrote the hand-off views of section 8, unless another run
+is named. Figures of release 1.2 alone come from run r21, of release 1.1 alone from run r18, and
+of release 1.0 alone from run r16.
 
 1.1 Releases
 ------------
 
 The releases are listed below. Release 1.1 keeps the outline, pins, pin order, placement and
 clock tree of release 1.0, and adds 472 cells on free sites. Release 1.2 keeps those of release
-1.1 in the same way and adds 945 spare and tie cells, so a chip that has floorplanned release 1.0
-takes either later release without a change of its own floorplan.
+1.1 in the same way and adds 945 spare and tie cells. Release 1.3 keeps every cell of release
+1.2 in its place and changes only wires, so a chip that has floorplanned release 1.0 takes any
+later release without a change of its own floorplan.
 
 =======  ========  ============================================  ===============================
 Release  Commit    Change at the ports                           Views
@@ -35,8 +38,11 @@ Release  Commit    Change at the ports                           Views
                    ``req_data[379:0]`` while ``req_valid`` is    ``build/eco1/handoff/``
                    high. No other port, latency or throughput
                    changes
-1.2      707fd51   None. Spare cells for metal fixes, with       ``make handoff``, in
+1.2      707fd51   None. Spare cells for metal fixes, with       ``make handoff-1.2``, in
                    their inputs tied and outputs open            ``build/spares/handoff/``
+1.3      COMMIT13  None. A ``TIMEOUT`` of 0 turns the slot       ``make handoff``, in
+                   timeout off, where release 1.2 timed every    ``build/eco2/handoff/``
+                   pending slot of the head packet out at once
 =======  ========  ============================================  ===============================
 
 In release 1.1 the nine new registers join scan chains 3, 5, 6 and 7 (section 6), so the chain
@@ -46,6 +52,17 @@ lists of releases 1.0 and 1.1 differ, and their timing views differ only in the 
 1.1's in the spare and tie cells of the netlist, GDS and SPEF, in the routes of the tie nets,
 of the 50 leaf nets that clock the spare flip-flops and of the nets that the router moved
 (273 nets routed again in all), and in the new spare report.
+
+Release 1.3 keeps release 1.2's cells, fill, pins, chain list and clock tree. Fourteen spare
+gates in islands 22, 26 and 31 are wired into the logic: 14 nets are new, the 14 QN nets of the
+``TIMEOUT`` register and the old next-state net of the timer stage gain or move a pin, and five
+tie nets lose the inputs that were cut. Its views differ from release 1.2's in those 34 nets of
+the netlist, DEF, GDS and SPEF, and in the timing views' figures. The LEF abstract holds the
+same 1,216 pins, shapes and obstructions as release 1.2's, and only the two supply pins stand
+at another place in the file, because the final database is read back from the DEF. Of the
+masks, only M1, V1, M2, V2, M3, V3 and M4 change, on the wires of the 34 nets. The base layers
+and M5 to M9 with V4 to V8 are those of release 1.2, as the frozen comparison of release 1.3's
+sign-off found.
 
 1.2 Outline
 -----------
@@ -210,6 +227,21 @@ A profile in service is changed in the sequence below.
 
 Packets of the profile accepted between steps 1 and 5 retire with no lookups. Each template word
 written costs the header path at most one packet slot of four cycles.
+
+3.3 Timeout off
+---------------
+
+From release 1.3 a ``TIMEOUT`` of 0 turns the slot timeout off, for example while the search
+processor is stepped or debugged. Every slot then waits for its response. A response that never
+comes holds its packet at the head of retirement, and once the contexts and the request FIFO
+fill, ``hdr_ready`` stays low. The response, a write of a non-zero ``TIMEOUT``, a ring reset
+(which sets the default of 2,048) or a core reset ends the wait. A core reset keeps
+``TIMEOUT`` at 0, and a ring reset turns the timeout back on, so firmware must write 0 again
+after it. To turn the timeout back on after a long stop, write 1 first and then the working
+value, because a packet that has waited 2^15 cycles or more is judged by its elapsed time modulo
+2^15 and can otherwise wait up to ``TIMEOUT`` cycles more at the head (interface
+specification, sections 7 and 13.12). In releases 1.0 to 1.2 a ``TIMEOUT`` of 0 times out every
+pending slot of the head packet at once, and must not be written.
 
 
 4. Clocking
@@ -394,18 +426,22 @@ reuses of its context late can be taken by the context's later occupant. At full
 at least 16,384 cycles (13.6 us), longer than the largest ``TIMEOUT``, so such a response is
 always one that the block has already given up on. At lower packet rates it takes longer. A
 response to a request sent before a core reset that arrives after the drain can be taken in the
-same way. The controller's longest response time must therefore stay below both.
+same way. The controller's longest response time must therefore stay below both. With the
+timeout off (section 3.3) no response is given up on, but a stopped search processor has no
+longest response time, so before a core reset firmware must see that every request sent has
+been answered or discarded by the controller, or hold the reset until then.
 
 
 8. Hand-off views
 =================
 
-``make handoff`` builds the views of release 1.2 below into ``build/spares/handoff/`` from the
-spare stage's final database, ``make handoff-1.1`` those of release 1.1 into
-``build/eco1/handoff/`` from the ECO's, and ``make handoff-1.0`` those of release 1.0 into
-``build/handoff/`` from the base's. Each final database is its stage's output after fill, and
-every release uses the signed-off constraints. Each view is listed with the stage and files
-that it is made from; the spare report is release 1.2's alone.
+``make handoff`` builds the views of release 1.3 below into ``build/eco2/handoff/`` from the
+final database of ECO 2, ``make handoff-1.2`` those of release 1.2 into ``build/spares/handoff/``
+from the spare stage's, ``make handoff-1.1`` those of release 1.1 into ``build/eco1/handoff/``
+from the ECO's, and ``make handoff-1.0`` those of release 1.0 into ``build/handoff/`` from the
+base's. Each final database is its stage's output after fill (release 1.3's is read back from
+its final DEF), and every release uses the signed-off constraints. Each view is listed with the
+stage and files that it is made from; the spare report comes with releases 1.2 and 1.3.
 
 ==============  ================================  ============================  ==================================
 View            File                              Made from                     Note
