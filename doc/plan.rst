@@ -559,6 +559,11 @@ Run                     Covers
                         is not reused, a tag from before a core reset after the drain, a tag of the
                         next generation, lookup enables of all 64 profiles
 ``test=random``         Two seeds of mixed traffic with ring writes
+``test=timeout_off``    From release 1.3: ``TIMEOUT`` of 1, the default and 0, a response withheld
+                        across the counter wrap, contexts filling with the timeout off and
+                        recovery, 0 to 300 with slots pending, a write of 0 on due slots, a core
+                        reset and a ring reset with ``TIMEOUT`` at 0, and 0 to 1,000 on a slot that
+                        waited past the wrap
 ======================  ==========================================================================
 
 The project's own scripts add a scan shift simulation through every chain, a four-state reset
