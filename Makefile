@@ -98,6 +98,8 @@ $(EQUIV_DIR)/placed/pass: $(EQUIV_DIR)/placed.sha
 include scripts/checks.mk
 -include flow/handoff.mk
 include eco/eco.mk
+include eco/spares.mk
+include eco/eco2.mk
 
 # ----------------------------------------------------------------------------
 # Protocol models and the reference model
@@ -211,6 +213,3 @@ signoff-1.2: spares-signoff
 # make signoff built, and make handoff writes its views (eco/eco2.mk);
 # release-1.2 and handoff-1.2 (eco/spares.mk), release-1.1, release-1.0,
 # handoff-1.1 and handoff-1.0 (eco/eco.mk) do the same for the older releases
-
-include eco/spares.mk
-include eco/eco2.mk
