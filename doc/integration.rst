@@ -572,6 +572,16 @@ A metal change uses a spare as follows:
 The base layers stay as they are, since the spares and their tie cells are already placed
 among the fill cells.
 
+Release 1.3 made the first such change. It uses 14 spares, six and seven in islands 22 and 26
+beside the ring node and the AND2 of island 31 in the join unit (plan, section 16.2), with 28
+inputs cut from five tie nets. Its spare report checks each used spare against the gate-level
+patch (``eco/eco2_gates.txt``), the unused ones as before, and the reach of the unused spares.
+Islands 22 and 26 have no NAND2, AND2, AO21 or OA21 left, and island 31 no AND2, so cells
+around them now reach those cells in the neighbouring islands, up to 62.2 um away against the
+40 um that the islands were placed for, in every unit but the context store. A later fix near
+the ring node or the timer stage must take those cells from further away, or an AND from the
+AO21 or OA21 of a nearer island with the third input left tied.
+
 
 10. What was not judged
 =======================
