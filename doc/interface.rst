@@ -226,9 +226,12 @@ is still PENDING, ``TIMEOUT`` is not 0, and (now - issue time) mod 2\ :sup:`15` 
 ``TIMEOUT`` cycles. It then stops being PENDING, so a later response for it is dropped, and it
 is counted in ``TIMEOUT_COUNT``.
 
-Timeouts are judged only for the head packet. A slot of a later packet that is already over its
-time is flagged once its packet becomes the head. No slot times out earlier than ``TIMEOUT``
-cycles after its own request transferred, whatever the other slots of its packet do.
+Timeouts are judged only for the head packet. A slot of a later packet whose elapsed time is
+already at least ``TIMEOUT`` is flagged once its packet becomes the head. The elapsed time is
+taken modulo 2\ :sup:`15` here too, so a slot that has been PENDING for 2\ :sup:`15` cycles or
+more can read below ``TIMEOUT`` and then waits at the head until it reaches ``TIMEOUT``
+(section 13.11). No slot times out earlier than ``TIMEOUT`` cycles after its own request
+transferred, whatever the other slots of its packet do.
 
 At most one slot times out in a cycle. When two slots of the head are due in the same cycle,
 they are marked in successive cycles, so ``TIMEOUT_COUNT`` steps by at most one per cycle. At
@@ -524,10 +527,25 @@ retirement is reading.
 
 With ``res_ready`` high, the result of a packet whose slots get no response transfers within
 16 cycles after the later of two edges, its last request's transfer plus ``TIMEOUT``, and the
-transfer of the result ahead. This bound holds only while ``TIMEOUT`` is not 0. When the
-timeout is turned on with a value T at edge W, W + T is a third edge of the bound. Once
-``TIMEOUT`` is 0 (release 1.3), no slot times out after edge W + 1, so no later response loses
-to the timeout, and a packet with a slot that gets no response does not retire (section 13.12).
+transfer of the result ahead. This bound holds while ``TIMEOUT`` is not 0 and every slot of
+the packet transferred less than 2\ :sup:`15` cycles before the packet becomes the head. When
+the timeout is turned on with a value T at edge W, W + T is a third edge of the bound for the
+packet that is the head at W.
+
+A slot that is still PENDING 2\ :sup:`15` cycles or more after its request when its packet
+becomes the head is judged by its elapsed time modulo 2\ :sup:`15` (section 13.11). Let I be
+the edge at which its request transferred and X the edge at which the result ahead transfers,
+with ``res_ready`` high. The slot times out at the first edge k from X + 4 on at which
+(k - 2 - I) mod 2\ :sup:`15` is at least T, which for T of 3 or more is edge X + T + 4 at the
+latest. The packet's result then transfers by edge X + T + 6 in place of X + 16. The latest
+case is reached when the slot has waited an exact multiple of 2\ :sup:`15` cycles at edge
+X + 4. Every packet of a queue that waited that long can take T + 6 cycles, so after a long stop
+256 packets can take up to 256 (T + 6) cycles to retire, 525,824 cycles (438 us) at the reset
+value of 2,048. Section 13.12 gives the procedure that avoids this.
+
+Once ``TIMEOUT`` is 0 (release 1.3), no slot times out after edge W + 1, so no later response
+loses to the timeout, and a packet with a slot that gets no response does not retire
+(section 13.12).
 
 13.5 Context reuse
 ------------------
@@ -609,12 +627,13 @@ same way. ``DRAIN`` must therefore cover the controller's longest response time.
 13.11 Cycle counter wrap
 ------------------------
 
-Elapsed times are taken modulo 2\ :sup:`15` cycles (27.3 us). A slot that is still PENDING when
-its packet becomes the head more than 32,768 cycles after its request, which only a long stop
-of ``res_ready`` can cause, has its elapsed time read modulo 2\ :sup:`15`. Its timeout can then
-come up to 32,768 cycles late. From release 1.3 a slot also stays PENDING for any length of time
-while ``TIMEOUT`` is 0, and when the timeout is turned on again its elapsed time is read in the
-same way (section 13.12).
+Elapsed times are taken modulo 2\ :sup:`15` cycles (27.3 us). A slot can still be PENDING when
+its packet becomes the head 2\ :sup:`15` cycles or more after its request, either after a long
+stop of ``res_ready`` or, from release 1.3, after any stop with ``TIMEOUT`` at 0, during which
+slots stay PENDING for any length of time. Its elapsed time is then read modulo 2\ :sup:`15`.
+When the value read is below ``TIMEOUT``, the slot times out only once it reaches ``TIMEOUT``,
+up to ``TIMEOUT`` cycles after its packet becomes the head, in place of at once (section 13.4).
+The value read is 0 only when the slot has waited an exact multiple of 2\ :sup:`15` cycles.
 
 
 13.12 Timeout turned off
@@ -624,8 +643,9 @@ From release 1.3 a ``TIMEOUT`` of 0 turns the timeout off (section 7). W is the 
 a new value T takes effect in the core (section 7). A PENDING slot whose request transferred at
 edge I has the elapsed time e = (W - I) mod 2\ :sup:`15` at W. The outcomes below hold for a
 packet that was the head, with all its requests transferred, three edges before W or earlier.
-A packet that becomes the head later is judged with T as in section 7. The outcome of each
-change of ``TIMEOUT`` is given below.
+A packet that becomes the head later is judged with T as in section 7, and a slot of it that
+has been PENDING for 2\ :sup:`15` cycles or more can hold it at the head for up to T + 6 cycles
+(section 13.4). The outcome of each change of ``TIMEOUT`` is given below.
 
 ============================================  ==================================================
 Change of ``TIMEOUT`` at edge W               Outcome for PENDING slots of the head
@@ -651,13 +671,37 @@ that end the wait are listed below.
 Event                                         Effect
 ============================================  ==================================================
 Matching response                             Written, packet n retires and traffic goes on
-Write of a non-zero ``TIMEOUT`` (T)           The slot times out by edge W + T + 5, and later
-                                              packets are judged with T
+Write of a non-zero ``TIMEOUT`` (T)           The slot times out by edge W + T + 5. Later
+                                              packets are judged with T, each for up to
+                                              T + 6 cycles at the head (section 13.4)
 Ring reset alone                              As a write of 2,048 at the edge at which the reset
                                               acts in the core
 Core reset alone                              Every packet is lost (section 13.8), and the
                                               timeout stays off
 ============================================  ==================================================
+
+A stop with ``TIMEOUT`` at 0 that lasts 2\ :sup:`15` cycles or more leaves a queue of packets
+whose slots read as any elapsed time, so a direct write of the working value T can hold each of
+them for up to T + 6 cycles. To avoid this, firmware must turn the timeout on in two writes,
+first 1 and then the working value. With ``TIMEOUT`` at 1, every PENDING slot is due as soon as
+its packet is the head, except one that has waited an exact multiple of 2\ :sup:`15` cycles,
+which is due one edge later. That edge costs time only when it is the packet's one PENDING
+slot. The clearing rates are given below, for k PENDING slots in a packet and ``res_ready``
+high.
+
+============================================  ==================================================
+Packet at the head                            Result transfer after the result ahead
+============================================  ==================================================
+k slots PENDING                               5 + k cycles
+One slot, waited a multiple of 32,768         7 cycles
+Any packet                                    9 cycles at most
+============================================  ==================================================
+
+The 256 contexts are therefore cleared within 2,304 cycles (1.92 us) of the edge W at which the
+value 1 takes effect. Firmware writes 1, reads ``STATUS`` until it returns 0, waits at least
+1.92 us (192 ``ring_clk`` cycles) and then writes the working value. Note that every packet
+that is the head while ``TIMEOUT`` is 1 has its unanswered slots timed out, including packets
+admitted behind the queue, unless the header input is held upstream during the procedure.
 
 A core reset keeps both copies of ``TIMEOUT``, so the timeout is still off after the reset and
 its drain. The drain time does not depend on ``TIMEOUT``. A response to a request sent before
