@@ -24,7 +24,7 @@
          self.advance(time)
 --- a/model/test_kgu_model.py
 +++ b/model/test_kgu_model.py
-@@ -191,6 +191,74 @@
+@@ -191,6 +191,130 @@
      assert join.drop_count == 1
  
  
@@ -96,10 +96,66 @@
 +    assert join.retired == [(8 | 0x81 << 128, 0b11_01)]
 +
 +
++def test_queue_after_long_stop_judged_modulo_counter():
++    join = kgu.Join(timeout=0)
++    packets = [join.add_packet(meta=number, mask=0b0001) for number in range(3)]
++    for number, packet in enumerate(packets):
++        join.issue(packet, 0, 10 + 100 * number)
++
++    # Packet 0 has waited exactly 2^15 cycles when the timeout is turned on
++    write = (1 << kgu.TIME_BITS) + 10
++    for time in range(0, write, 1000):
++        join.advance(time)
++    join.set_timeout(write, 2048)
++    join.advance(write + 2048)
++    assert join.retired == []
++    join.advance(write + 2049)
++    assert len(join.retired) == 1
++
++    # The packets behind it waited longer than TIMEOUT but read below it
++    join.advance(write + 2148)
++    assert len(join.retired) == 1
++    join.advance(write + 2149)
++    assert len(join.retired) == 2
++    join.advance(write + 2248)
++    assert len(join.retired) == 2
++    join.advance(write + 2249)
++    assert join.timeout_count == 3 and len(join.retired) == 3
++
++
++def test_timeout_of_one_clears_queue_after_long_stop():
++    join = kgu.Join(timeout=0)
++    packets = [join.add_packet(meta=number, mask=0b1111) for number in range(kgu.CONTEXTS)]
++    for number, packet in enumerate(packets):
++        for slot in range(kgu.SLOTS):
++            join.issue(packet, slot, 10 + 4 * number + slot)
++
++    # Slot 2 of packet 100 (issued at 412) has waited exactly 2^16 cycles at the first judge
++    write = 412 + (2 << kgu.TIME_BITS)
++    for time in range(0, write, 1000):
++        join.advance(time)
++    join.set_timeout(write, 1)
++    join.advance(write + 1)
++    assert len(join.retired) == 100
++    assert set(packets[100].outcomes) == {0, 1, 3}
++    join.advance(write + 2)
++    assert len(join.retired) == kgu.CONTEXTS
++    assert join.timeout_count == kgu.CONTEXTS * kgu.SLOTS
++
++    # Working value after the queue has cleared
++    join.set_timeout(write + 10, kgu.TIMEOUT_DEFAULT)
++    late = join.add_packet(meta=7, mask=0b0001)
++    join.issue(late, 0, write + 20)
++    join.advance(write + 20 + kgu.TIMEOUT_DEFAULT)
++    assert late.outcomes == {}
++    join.advance(write + 21 + kgu.TIMEOUT_DEFAULT)
++    assert late.outcomes == {0: kgu.OUTCOME_FAILED}
++
++
  def test_slot_reused_only_after_capture():
      join = kgu.Join(timeout=10000)
      head = join.add_packet(meta=0, mask=0b0001)
-@@ -300,7 +368,7 @@
+@@ -300,7 +424,7 @@
      assert node.timeout == 300 and node.drain == 4096
  
  
