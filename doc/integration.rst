@@ -237,10 +237,13 @@ comes holds its packet at the head of retirement, and once the contexts and the 
 fill, ``hdr_ready`` stays low. The response, a write of a non-zero ``TIMEOUT``, a ring reset
 (which sets the default of 2,048) or a core reset ends the wait. A core reset keeps
 ``TIMEOUT`` at 0, and a ring reset turns the timeout back on, so firmware must write 0 again
-after it. To turn the timeout back on after a long stop, write 1 first and then the working
-value, because a packet that has waited 2^15 cycles or more is judged by its elapsed time modulo
-2^15 and can otherwise wait up to ``TIMEOUT`` cycles more at the head (interface
-specification, sections 7 and 13.12). In releases 1.0 to 1.2 a ``TIMEOUT`` of 0 times out every
+after it. To turn the timeout back on after a long stop, write 1, read ``STATUS`` until bit 0 is 0,
+wait at least 1.92 us (192 ``ring_clk`` cycles) and then write the working value. A packet that
+has waited 2^15 cycles or more is judged by its elapsed time modulo 2^15 and could otherwise
+wait up to ``TIMEOUT`` cycles more at the head, for each packet of a full queue (interface
+specification, sections 7, 13.4 and 13.12). While ``TIMEOUT`` is 1, every packet that reaches
+the head has its unanswered slots timed out, so headers should be held upstream until the
+working value is written. In releases 1.0 to 1.2 a ``TIMEOUT`` of 0 times out every
 pending slot of the head packet at once, and must not be written.
 
 
