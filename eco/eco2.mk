@@ -121,10 +121,11 @@ $(ECO2_LAYOUT)/scan_chains.txt: $(SPARE_LAYOUT)/scan_chains.txt $(ECO2_LAYOUT)/f
 
 ECO2_CONFIG := signoff/$(TOP)_eco2.toml
 
-# Lock, design description and testbench of the patched copy, in CI
+# Lock, design description, testbench and fault of the patched copy, in CI;
+# the fault patch is written against the patched copy, so CI sees it apply
 .PHONY: eco2-function
 eco2-function: $(ECO2_DESIGN)
-	signoff run $(ECO2_CONFIG) --only lock,design,bench --out build/signoff/eco2_function -j $(SIGNOFF_JOBS)
+	signoff run $(ECO2_CONFIG) --only lock,design,bench,faults --out build/signoff/eco2_function -j $(SIGNOFF_JOBS)
 
 ECO2_SIGNOFF_OUT := build/signoff/$(TOP)_eco2
 ECO2_HANDOFF_DIR := $(ECO2_DIR)/handoff

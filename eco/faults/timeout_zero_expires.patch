@@ -6,7 +6,7 @@ unit, so that a TIMEOUT of 0 again times out every pending slot of the head at o
 @@ -487,7 +487,7 @@
        timer_ready1_q <= words_valid_q & ~moving;
        // A TIMEOUT of 0 turns the timeout off. Only the last stage before the
-       // decision is gated, so the compare and its paths stay as they were.
+       // decision is gated, so the compare keeps its logic.
 -      timer_ready2_q <= timer_ready1_q & words_valid_q & ~moving & (timeout != '0);
 +      timer_ready2_q <= timer_ready1_q & words_valid_q & ~moving;
        for (int s = 0; s < SLOTS; s++) begin
