@@ -27,6 +27,13 @@ set block [ord::get_db_block]
 source $::env(ROUTE_CHECKS)
 check_placement -verbose
 
+# The database read back from the DEF takes the LEF's layer resistance, so
+# the layer settings of the earlier stages are set before it is written, as
+# the hand-off extraction reads them from it
+source $rc_file
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+
 # Wire length of each net routed again
 set dbu [$block getDbUnitsPerMicron]
 set touched_file [open $layout_dir/touched_nets.txt]
@@ -46,9 +53,6 @@ write_verilog -remove_cells [concat $tap_master $filler_cells] $layout_dir/final
 
 set ::clock_tree_built 1
 read_sdc $sdc_file
-source $rc_file
-set_layer_rc -layer M8 -resistance $m8_resistance
-set_layer_rc -layer M9 -resistance $m9_resistance
 
 set rules_file $platform_dir/rcx_patterns.rules
 define_process_corner -ext_model_index 0 $rules_file
