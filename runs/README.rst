@@ -34,6 +34,9 @@ r18    ca81fe6   Release 1.1          +36.0       0          +15.7     0        
 r19    1707cb6   Spare trials         +35.9       0          +15.7     0         0      11,141
 r20    06f3ee6   Release 1.2 (cand.)  +35.9       0          +15.7     0         0      11,141
 r21    707fd51   Release 1.2          +35.9       0          +15.7     0         0      11,141
+r22    1540476   ECO 2 trials         +35.9       0          +15.7     0         0      11,141
+r23    b2532fd   Release 1.3 (cand.)  +35.9       0          +15.7     0         0      11,141
+r25    1c66d31   Release 1.3          R25_WNS       0          R25_HOLD     0         0      11,141
 =====  ========  ===================  ==========  =========  ========  ========  =====  ===========
 
 Runs r04 and r05 ran on a layout whose netlist predates the RTL freeze, with the flow of
@@ -86,6 +89,17 @@ SIGNOFF_FLAGS=--record``, which rebuilds releases 1.0 and 1.1 byte for byte and 
 off release 1.2, ``make handoff``, ``make release`` and two more DRC draws on one clean clone of
 commit 707fd51. Its figures stand in ``runs/signoff.csv`` under ``galliwasp_kgu_spares``.
 
+Run r22 is the series of ECO 2 layouts and the first whole sign-off of release 1.3 on the main
+checkout; its row gives that sign-off, which failed only the fault check, on a testbench without
+the run that writes a ``TIMEOUT`` of 0, and the record check. Run r23 is the first release run
+of release 1.3 on one clean clone of commit b2532fd. Its sign-off failed on the fault patch,
+whose context no longer matched, and its clock report showed a hand-off extraction with the
+LEF's layer resistance; release 1.3 was not taken from it, and run r24, a second candidate, was
+stopped in its sign-off. Run r25 is release 1.3: ``make signoff SIGNOFF_FLAGS=--record``, which
+rebuilds releases 1.0 to 1.2 byte for byte and builds and signs off release 1.3, ``make
+handoff``, ``make release`` and further DRC draws on one clean clone of commit 1c66d31. Its
+figures stand in ``runs/signoff.csv`` under ``galliwasp_kgu_eco2``.
+
 2. Records
 ==========
 
@@ -116,4 +130,11 @@ commit 707fd51. Its figures stand in ``runs/signoff.csv`` under ``galliwasp_kgu_
   above the clock gates that its clock report showed.
 - ``r21_release_1_2.rst``: release 1.2 on one clean checkout with the rebuilt older releases,
   the frozen figures, the islands and their reach, the DRC draws, the hand-off views and the
+  release bars.
+- ``r22_eco2_trials.rst``: the gate trees of ECO 2, the spare picks, the routes with every other
+  wire held, and the first sign-off of release 1.3.
+- ``r23_release_1_3_candidates.rst``: the first release candidates of release 1.3, the fault
+  patch that no longer applied, and the layer resistance of the database read back from DEF.
+- ``r25_release_1_3.rst``: release 1.3 on one clean checkout with the rebuilt older releases,
+  the frozen figures, the used spares, the DRC windows of the change, the hand-off views and the
   release bars.
