@@ -15,7 +15,7 @@ These notes cover release 1.3: release 1.2, the block as it went to masks, chang
 alone so that a ``TIMEOUT`` of 0 turns the slot timeout off (section 3.3). Release 1.2 is
 release 1.1, which adds the parity of each request in ``req_data[380]`` by an ECO on the layout
 of release 1.0, with 45 islands of spare cells added for fixes in metal alone (section 9). The
-figures come from release run r23, which rebuilt releases 1.0 to 1.2 from an empty build folder,
+figures come from release run r25, which rebuilt releases 1.0 to 1.2 from an empty build folder,
 built and signed off release 1.3 and wrote the hand-off views of section 8, unless another run
 is named. Figures of release 1.2 alone come from run r21, of release 1.1 alone from run r18, and
 of release 1.0 alone from run r16.
@@ -40,7 +40,7 @@ Release  Commit    Change at the ports                           Views
                    changes
 1.2      707fd51   None. Spare cells for metal fixes, with       ``make handoff-1.2``, in
                    their inputs tied and outputs open            ``build/spares/handoff/``
-1.3      COMMIT13  None. A ``TIMEOUT`` of 0 turns the slot       ``make handoff``, in
+1.3      1c66d31   None. A ``TIMEOUT`` of 0 turns the slot       ``make handoff``, in
                    timeout off, where release 1.2 timed every    ``build/eco2/handoff/``
                    pending slot of the head packet out at once
 =======  ========  ============================================  ===============================

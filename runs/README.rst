@@ -36,7 +36,7 @@ r20    06f3ee6   Release 1.2 (cand.)  +35.9       0          +15.7     0        
 r21    707fd51   Release 1.2          +35.9       0          +15.7     0         0      11,141
 r22    1540476   ECO 2 trials         +35.9       0          +15.7     0         0      11,141
 r23    b2532fd   Release 1.3 (cand.)  +35.9       0          +15.7     0         0      11,141
-r25    1c66d31   Release 1.3          R25_WNS       0          R25_HOLD     0         0      11,141
+r25    1c66d31   Release 1.3          +35.9       0          +15.7     0         0      11,141
 =====  ========  ===================  ==========  =========  ========  ========  =====  ===========
 
 Runs r04 and r05 ran on a layout whose netlist predates the RTL freeze, with the flow of

@@ -33,6 +33,23 @@ galliwasp_kgu_eco1,setup_slack_ns,0.035981
 galliwasp_kgu_eco1,synth_cells,50383
 galliwasp_kgu_eco1,timed_endpoints,68928
 galliwasp_kgu_eco1,wire_length_um,587116
+galliwasp_kgu_eco2,bench_cycles_per_packet,4
+galliwasp_kgu_eco2,bench_latency_cycles,7
+galliwasp_kgu_eco2,bench_workload_end_ns,7850.6
+galliwasp_kgu_eco2,bench_workload_start_ns,4438.6
+galliwasp_kgu_eco2,cell_area_um2,11141
+galliwasp_kgu_eco2,core_area_um2,41262.6
+galliwasp_kgu_eco2,die_area_um2,43147.5
+galliwasp_kgu_eco2,excepted_endpoints,364
+galliwasp_kgu_eco2,exceptions,18
+galliwasp_kgu_eco2,hold_slack_ns,0.015672
+galliwasp_kgu_eco2,max_delays_ns,0.833
+galliwasp_kgu_eco2,period_ns,0.833
+galliwasp_kgu_eco2,power_mw,162.533
+galliwasp_kgu_eco2,setup_slack_ns,0.035913
+galliwasp_kgu_eco2,synth_cells,50384
+galliwasp_kgu_eco2,timed_endpoints,68928
+galliwasp_kgu_eco2,wire_length_um,588605
 galliwasp_kgu_spares,bench_cycles_per_packet,4
 galliwasp_kgu_spares,bench_latency_cycles,7
 galliwasp_kgu_spares,bench_workload_end_ns,7850.6
