@@ -353,7 +353,7 @@ fed over the full length of every M9 strap, is listed below with the share left 
 grid up to the straps.
 
 ======  ================  ================  ================
-Rail    Block (r21)       Limit             Left to the chip
+Rail    Block (r25)       Limit             Left to the chip
 ======  ================  ================  ================
 VDD     1.41%, 8.9 mV     3%, 18.9 mV       1.59%, 10.0 mV
 VSS     1.29%, 8.1 mV     3%, 18.9 mV       1.71%, 10.8 mV
@@ -397,11 +397,12 @@ Full scan uses eight chains from ``scan_in[i]`` to ``scan_out[i]``, stitched by 
 the first global placement. Every register of the block's function is on a chain. In release
 1.1 each of the nine parity registers sits directly behind a nearby ``clk`` flip-flop, in a
 chain chosen so that the chains stay within two flip-flops of each other. Release 1.2 keeps
-release 1.1's chains; its 90 spare flip-flops are on no chain (section 9). The chain lengths are
+release 1.1's chains; its 90 spare flip-flops are on no chain (section 9). Release 1.3 keeps
+them too, and uses no spare flip-flop. The chain lengths are
 listed below, and ``scan_chains.txt`` gives each chain's order.
 
 =====================  ============================  ============  ===================
-Chain                  Ends                          Release 1.0   Releases 1.1, 1.2
+Chain                  Ends                          Release 1.0   Releases 1.1 to 1.3
 =====================  ============================  ============  ===================
 0 to 2, 4              ``clk`` flip-flops            1,889 each    1,889 each
 3                      ``clk`` flip-flops            1,889         1,890
@@ -415,9 +416,10 @@ have only an inverting output, so a bit that passes an odd number of flip-flops 
 inverted. In shift mode ``scan_en`` is 1, every clock gate is open and both clock pins take one
 100 MHz tester clock. The scan ports have 2 ns each way of the 10 ns cycle, and the block's
 shift paths meet setup with several nanoseconds to spare and hold with the margin of section
-4.3. A shift of 1,891 cycles takes 18.9 us in releases 1.1 and 1.2. The project's scan shift
-simulation passed a pattern through every chain of the final netlist of release 1.2 in run r21,
-and of releases 1.0 and 1.1 in run r18. No test patterns were generated.
+4.3. A shift of 1,891 cycles takes 18.9 us in releases 1.1 to 1.3. The project's scan shift
+simulation passed a pattern through every chain of the final netlist of release 1.3 in run r25,
+of release 1.2 in run r21, and of releases 1.0 and 1.1 in run r18. The spare gates of release
+1.3 are driven by registers on the chains and drive one, so a pattern set could test them. No test patterns were generated.
 
 
 7. Limits
@@ -499,7 +501,7 @@ Clock         Corner  Early     Late      Mean, all
 ``make handoff`` reads each file back at its corner and compares the worst port slacks with
 those of the constraints that it came from (``sdc_figures.txt``). Inputs and the feed-through
 keep their slack to 0.05 ps. Paths from a register to an output lose the reconvergence credit
-of the clock path that they share with the reference register, 6.5 to 33.0 ps in run r21, and
+of the clock path that they share with the reference register, 6.5 to 33.0 ps in runs r21 and r25, and
 still meet their budgets. The files keep no comments, so the reasons for the exceptions stand in
 ``constraints/``.
 
