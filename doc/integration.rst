@@ -599,12 +599,15 @@ The figures above stand on the inputs below, which were not judged, or only in p
   of power and the IR drop. The chip must place real memories of the same size and pins, and
   time the block again with their views.
 - The DRC deck of the kit was run on a sample of the die's 450 windows in each sign-off run,
-  90 windows in each. Release 1.2's GDS was checked in three draws of run r21, which cover
-  184 of the 450 windows; the other windows were not checked. Markers of the rules that
-  stock blocks of the kit also break are not judged.
+  90 windows in each. Release 1.3's GDS was checked in eight draws of run r25, which cover 248
+  of the 450 windows and 15 of the 24 windows that hold a wire that release 1.3 changed; the
+  other nine changed windows, along the zero detect and ``timeout_nonzero``, passed the
+  router's check and sign-off's routing check of the technology LEF's rules but not the kit's
+  deck, and the other windows were not checked. Release 1.2's GDS was checked in three draws of
+  run r21. Markers of the rules that stock blocks of the kit also break are not judged.
 - The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and
   extracted no device.
 - The kit has no antenna rules, so no antenna check was made.
 - The SPEF files come from the kit's one RC model. No corner of interconnect was judged.
-- No scan test patterns were generated, and no fault coverage is known. The spare flip-flops are
-  on no chain.
+- No scan test patterns were generated, and no fault coverage is known, that of release 1.3's
+  spare gates included. The spare flip-flops are on no chain.

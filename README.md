@@ -33,7 +33,7 @@ to M4 and V1 to V3 change. Release run r25 ran `make signoff SIGNOFF_FLAGS=--rec
 empty build folder. The whole sign-off of release 1.3 ended in **SIGNOFF PASS** (30 checks passed, 4 not applicable),
 with every goal passed and every one of the project's own checks passed on its database, the
 spare report among them. The release bars on the same build also ended in **SIGNOFF PASS**
-(R25_RELEASE), with nothing open: `signoff/pending` is empty. Later commits change documents and
+(31 passed, 3 not applicable), with nothing open: `signoff/pending` is empty. Later commits change documents and
 run records only.
 
 **Release 1.2** is commit 707fd51 (release run r21), which adds 45 islands of spare cells to
@@ -98,9 +98,13 @@ What the figures rest on, and what was not judged:
   the specification assumes 33 mW, and the drop figure is on the high side.
 - ASAP7 has no LVS deck: sign-off traced the GDS's metal and vias to the cells' pins and
   extracted no device. Its DRC deck runs on 90 of the die's 450 windows in each run. Release
-  1.3's GDS was checked in R25_DRAWS draws of run r25, which cover R25_UNION of the 450 windows and
-  R25_CHANGED of the 24 windows that hold a changed wire (`make drc-windows`); R25_MISSING The
-  other windows were not checked. Markers in the 14 rules that stock blocks also break are not
+  1.3's GDS was checked in eight draws of run r25 (sign-off's and seeds 2 to 8), all passing,
+  which cover 248 of the 450 windows and 15 of the 24 windows that hold a wire of a touched net
+  (`make drc-windows`). Nine changed windows were in no draw: x 127 to 137 um at y 10 to 20 um,
+  x 147 to 166 um at y 0 to 29 um (three windows), and x 176 to 186 um at y 20 to 69 um (five
+  windows, along `timeout_nonzero`). Their wires passed the router's own check and sign-off's
+  routing check of the technology LEF's rules, but not the kit's deck. The other windows were not
+  checked. Markers in the rules that stock blocks also break are not
   judged. The kit has no antenna rules.
 - Verilator honours the window-depth check only where its warnings stop the build, which the
   sign-off bench build does not; that build never changes the depth.
@@ -131,7 +135,8 @@ Open items, none of them a target of the specification:
   path that they share with the reference register, so they read those paths 6.5 to 33.0 ps
   worse than the block's own constraints (integration notes, section 8.1).
 - The duplicates report pairs the spare settings with the spare report's case settings, which
-  mirror the mix on purpose.
+  mirror the mix on purpose, ECO 2's final stage with the library reading of the layout stages,
+  and ECO 2's patched-copy rules with ECO 1's, which stay as they are for the older releases.
 
 ## Repository
 
