@@ -125,7 +125,7 @@ them::
 
 Eight draws, the most that was planned, left nine changed windows unchecked by the kit's deck:
 column 13 row 1, columns 15 and 16 of rows 0 to 2 (three windows), and column 18 rows 2 to 6
-with column 19 row 5, along the path of ``timeout_nonzero`` to the join unit. The draw favours
+(five windows), along the path of ``timeout_nonzero`` to the join unit. The draw favours
 windows that hold more wires, and these hold few. Their wires passed the router's own check in
 the scratch session, the wiring check of the final database and sign-off's routing check of the
 technology LEF's rules. Three draws read 89 windows, because two of their cuts fall in one

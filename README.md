@@ -174,7 +174,8 @@ patched sources of releases 1.1 and 1.3; synthesis and the layout through placem
 floorplan check and flow faults; equivalence of the placed netlist with the RTL; the early
 sign-off run on the placed DEF; the spare report on its committed cases and seven broken copies
 of them; the scan shift and four-state reset simulations; and the faults of the project's own
-checks. It took 9.9 minutes (596 s) on a clean clone of commit 8865d37 with an empty HOME.
+checks. It took 15.8 minutes (947 s) on a clean clone of commit 87138b8 with an empty HOME,
+while release run r25 shared the machine.
 
 `make signoff` signs off the newest release, 1.3. It builds release 1.0 from synthesis to the
 GDS, release 1.1 from it by ECO 1 (`build/eco1/`) and release 1.2 by the spare stage
