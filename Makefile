@@ -13,8 +13,33 @@ WINDOW_BYTES ?= 48
 PYTHON       ?= python3
 FLOW_HOME    ?= /opt/orfs/flow
 
-RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-TOP_RTL   := $(filter %/$(TOP).sv,$(RTL_FILES))
+# ----------------------------------------------------------------------------
+# Releases
+# ----------------------------------------------------------------------------
+
+# Release 2.0 builds from the checkout. Releases 1.0 to 1.3 build from
+# release 1.0's sources, kept as frozen in releases/1.0 and copied with the
+# shared bench files into build/base/src at their checkout paths; their
+# rules are read with RELEASE=1.0, and make forwards their targets there.
+RELEASE       ?= 2.0
+BASE_SOURCES  := releases/1.0
+SHARED_BENCH  := tb/window_depth.sv tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_128x64.sv
+BASE_FILES    := $(shell cd $(BASE_SOURCES) && find rtl tb model -type f | LC_ALL=C sort)
+
+ifeq ($(RELEASE),1.0)
+BUILD_DIR     := build
+LAYOUT_DIR    := build/layout
+SOURCE_ROOT   := build/base/src
+DESIGN_JSON   := $(SOURCE_ROOT)/design.json
+RTL_FILES     := $(addprefix $(SOURCE_ROOT)/,$(shell $(PYTHON) -c 'import json; \
+                   print(" ".join(json.load(open("$(BASE_SOURCES)/design.json"))["files"]))'))
+else
+BUILD_DIR     := build/release-2.0
+LAYOUT_DIR    := $(BUILD_DIR)/layout
+DESIGN_JSON   := design.json
+RTL_FILES     := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+endif
+TOP_RTL       := $(filter %/$(TOP).sv,$(RTL_FILES))
 
 # ----------------------------------------------------------------------------
 # Libraries: ASAP7 slow corner, macros last
@@ -42,14 +67,14 @@ all: synth
 # Synthesis
 # ----------------------------------------------------------------------------
 
-SYNTH_DIR     := build/synth
+SYNTH_DIR     := $(BUILD_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_INPUTS  := $(RTL_FILES) constraints/func.sdc /opt/signoff/sdc.tcl \
                  $(SYNTH_SCRIPT) tools/tools.mk $(CELL_LIBS) $(MACRO_LIBS)
 
 synth: $(SYNTH_DIR)/cell_counts.txt
 
-$(SYNTH_DIR)/inputs.sha: FORCE
+$(SYNTH_DIR)/inputs.sha: $(RTL_FILES) FORCE
 	@$(STAMP) $@ $(SYNTH_INPUTS) --text "$(TOP) $(WINDOW_BYTES) $(TOOL_VERSIONS)"
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
@@ -67,7 +92,7 @@ $(SYNTH_DIR)/cell_counts.txt: $(SYNTH_NETLIST) scripts/cell_counts.py
 # Equivalence of the synthesized and the placed netlist with the RTL
 # ----------------------------------------------------------------------------
 
-EQUIV_DIR    := build/equiv
+EQUIV_DIR    := $(BUILD_DIR)/equiv
 EQUIV_INPUTS  = $(RTL_FILES) $(SYNTH_DIR)/stages $(EQUIV_JOB) tools/tools.mk \
                 scripts/drop_ports.py $(CELL_LIBS) $(MACRO_LIBS)
 
@@ -79,7 +104,7 @@ $(EQUIV_DIR)/synth.sha: $(SYNTH_NETLIST) FORCE
 $(EQUIV_DIR)/synth/pass: $(EQUIV_DIR)/synth.sha
 	$(call prove_equal,$(EQUIV_DIR)/synth,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages)
 
-PLACED_NETLIST := build/layout/placed.v
+PLACED_NETLIST := $(LAYOUT_DIR)/placed.v
 
 equiv-placed: $(EQUIV_DIR)/placed/pass
 
@@ -97,9 +122,15 @@ $(EQUIV_DIR)/placed/pass: $(EQUIV_DIR)/placed.sha
 -include flow/backend.mk
 include scripts/checks.mk
 -include flow/handoff.mk
+
+ifeq ($(RELEASE),1.0)
+include releases/releases.mk
 include eco/eco.mk
 include eco/spares.mk
 include eco/eco2.mk
+else
+include flow/release.mk
+endif
 
 # ----------------------------------------------------------------------------
 # Protocol models and the reference model
@@ -109,26 +140,27 @@ include model/murphi/murphi.mk
 
 .PHONY: test-model
 test-model:
-	$(PYTHON) -m pytest -q model/
+	$(PYTHON) -m pytest -q -p no:cacheprovider model/
 
 # ----------------------------------------------------------------------------
 # Testbench at another window depth, outside CI
 # ----------------------------------------------------------------------------
 
-# make bench-window WINDOW_BYTES=64 runs every testbench run of design.json
-# at that depth, one log per run in build/bench/window_BYTES/
-BENCH_DIR   := build/bench/window_$(WINDOW_BYTES)
+# make bench-window WINDOW_BYTES=64 runs every testbench run of the design
+# description at that depth, one log per run in build/bench/window_BYTES/
+BENCH_DIR   := $(BUILD_DIR)/bench/window_$(WINDOW_BYTES)
 BENCH_TOP   := galliwasp_kgu_tb
-BENCH_FILES := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-               tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_128x64.sv \
-               $(RTL_FILES) tb/$(BENCH_TOP).sv tb/window_depth.sv
 
 .PHONY: bench-window
-bench-window:
+bench-window: $(DESIGN_JSON)
 	@rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR)
-	@printf '%s\n' $(BENCH_FILES) > $(BENCH_DIR)/files.f
-	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
-	    > $(BENCH_DIR)/runs.txt
+	@$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	    print("\n".join([sys.argv[2], "tb/macros/fakeram_256x128.sv", "tb/macros/fakeregfile_128x64.sv"] \
+	        + d["files"] + d["bench"]["files"] + ["tb/window_depth.sv"]))' \
+	    $(DESIGN_JSON) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	    > $(BENCH_DIR)/files.f
+	@$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	    $(DESIGN_JSON) > $(BENCH_DIR)/runs.txt
 	@failed=0; \
 	while read -r plusargs; do \
 	    name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
@@ -144,72 +176,23 @@ bench-window:
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
-# Sign-off runs
+# Sign-off runs while working
 # ----------------------------------------------------------------------------
 
-SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS   ?= 8
-PLACED_DEF     := build/layout/placed.def
-
-.PHONY: signoff-function signoff-early ci
-
-# Lock, design description, testbench, mutants and coverage: the RTL alone
-signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage \
-	    --out build/signoff/function -j $(SIGNOFF_JOBS)
-
-# Constraints and taps on the placed layout, in every mode and corner
-signoff-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) \
-	    --out build/signoff/early -j $(SIGNOFF_JOBS)
-
-# ----------------------------------------------------------------------------
-# Continuous integration
-# ----------------------------------------------------------------------------
-
-ci: test-model eco2-test-model signoff-function eco1-function eco2-function layout check-flow-faults equiv-placed signoff-early check-spares-case \
-    check-scan-shift check-reset-x check-faults-own
-
-# ----------------------------------------------------------------------------
-# Whole sign-off: every stage to GDS, the sign-off command and the own checks
-# ----------------------------------------------------------------------------
-
-SIGNOFF_OUT := build/signoff/$(TOP)
+PLACED_DEF     := $(LAYOUT_DIR)/placed.def
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 release-layouts
+.PHONY: signoff-function signoff-early
 
-# The older releases' layouts, rebuilt from their committed sources, must
-# equal those of their release runs byte for byte
-RELEASE_LAYOUTS := runs/release_layouts.sha256
+# Lock, design description, testbench, faults, mutants and coverage: the RTL alone
+signoff-function: $(DESIGN_JSON)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,faults,mutants,coverage \
+	    --out $(BUILD_DIR)/signoff/function -j $(SIGNOFF_JOBS)
 
-release-layouts: $(LAYOUT_DIR)/final.def $(ECO_LAYOUT)/final.def $(SPARE_LAYOUT)/final.def
-	sha256sum --check --strict $(RELEASE_LAYOUTS)
-
-# Release 1.3, built on the rebuilt layouts of releases 1.2, 1.1 and 1.0
-signoff: release-layouts
-	@$(MAKE) --no-print-directory eco2-signoff
-
-# Release 1.0 alone. The own checks read the final netlist and database, the
-# clock report with the extracted wires of the hand-off's slow corner.
-signoff-1.0: backend $(HANDOFF_DIR)/$(TOP)_ss.spef
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks-own SCAN_NETLIST=build/layout/final.v CLOCK_DB=build/layout/final.odb \
-	    CLOCK_WIRES=$(HANDOFF_DIR)/$(TOP)_ss.spef || status=1; \
-	exit $$status
-
-signoff-1.1: eco1-signoff
-
-signoff-1.2: spares-signoff
-
-# ----------------------------------------------------------------------------
-# Release bars and views
-# ----------------------------------------------------------------------------
-
-# make release applies the release bars of release 1.3 to the layout that
-# make signoff built, and make handoff writes its views (eco/eco2.mk);
-# release-1.2 and handoff-1.2 (eco/spares.mk), release-1.1, release-1.0,
-# handoff-1.1 and handoff-1.0 (eco/eco.mk) do the same for the older releases
+# Constraints and taps on the placed layout, in every mode and corner
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) \
+	    --out $(BUILD_DIR)/signoff/early -j $(SIGNOFF_JOBS)

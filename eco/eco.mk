@@ -3,15 +3,14 @@
 # Functional ECO 1, request parity, on release 1.0
 # ============================================================================
 
-# Included after flow/backend.mk and scripts/checks.mk. Release 1.0 stays as
-# it is built under build/layout; the ECO works on copies under ECO_DIR.
+# Included after releases/releases.mk. Release 1.0 stays as it is built under
+# build/layout; the ECO works on copies under ECO_DIR.
 
 ECO_DIR     := build/eco1
 ECO_SRC     := $(ECO_DIR)/src
 ECO_PATCHES := eco/rtl.patch eco/bench.patch eco/model.patch
 ECO_DESIGN  := $(ECO_SRC)/design.json
-ECO_RTL     := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_COPIED  := $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.sv model/*.py)
+ECO_RTL     := $(addprefix $(ECO_SRC)/,$(BASE_RTL))
 
 .PHONY: eco1-src eco1-synth
 
@@ -24,20 +23,12 @@ eco1-synth: $(ECO_DIR)/synth/$(TOP).v
 
 $(ECO_SRC)/inputs.sha: FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ design.json $(ECO_COPIED) $(ECO_PATCHES)
+	@$(STAMP) $@ $(BASE_INPUTS) $(ECO_PATCHES)
 
-# The copy's description names the copied files, so that sign-off and the
-# simulator read the patched ones
 $(ECO_DESIGN): $(ECO_SRC)/inputs.sha
-	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model
-	@cp --parents $(ECO_COPIED) $(ECO_SRC)/
+	$(call copy_base_sources,$(ECO_SRC))
 	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	@$(PYTHON) -c 'import json, sys; \
-	    d = json.load(open("design.json")); root = sys.argv[1]; \
-	    d["files"] = [root + "/" + f for f in d["files"]]; \
-	    d["bench"]["files"] = [root + "/" + f for f in d["bench"]["files"]]; \
-	    d["model"] = root + "/" + d["model"]; \
-	    json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@
+	$(call name_copied_files,$(ECO_SRC))
 	@echo "patched sources in $(ECO_SRC): $(ECO_PATCHES)"
 
 $(ECO_RTL): $(ECO_DESIGN) ;

@@ -10,7 +10,7 @@ ECO2_DIR     := build/eco2
 ECO2_SRC     := $(ECO2_DIR)/src
 ECO2_PATCHES := $(ECO_PATCHES) $(wildcard eco/eco2_rtl.patch eco/eco2_bench.patch eco/eco2_model.patch)
 ECO2_DESIGN  := $(ECO2_SRC)/design.json
-ECO2_RTL     := $(addprefix $(ECO2_SRC)/,$(RTL_FILES))
+ECO2_RTL     := $(addprefix $(ECO2_SRC)/,$(BASE_RTL))
 
 .PHONY: eco2-src eco2-synth
 
@@ -23,20 +23,14 @@ eco2-synth: $(ECO2_DIR)/synth/$(TOP).v
 
 $(ECO2_SRC)/inputs.sha: FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ design.json $(ECO_COPIED) $(ECO2_PATCHES)
+	@$(STAMP) $@ $(BASE_INPUTS) $(ECO2_PATCHES)
 
 # The description is copied and patched too, since the ECO's testbench adds
 # runs, and then names the copied files
 $(ECO2_DESIGN): $(ECO2_SRC)/inputs.sha
-	@rm -rf $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_SRC)/model $(ECO2_SRC)/design.json
-	@cp --parents design.json $(ECO_COPIED) $(ECO2_SRC)/
+	$(call copy_base_sources,$(ECO2_SRC))
 	@for patch in $(ECO2_PATCHES); do patch -s -p1 -d $(ECO2_SRC) < $$patch || exit 1; done
-	@$(PYTHON) -c 'import json, sys; \
-	    d = json.load(open(sys.argv[2])); root = sys.argv[1]; \
-	    d["files"] = [root + "/" + f for f in d["files"]]; \
-	    d["bench"]["files"] = [root + "/" + f for f in d["bench"]["files"]]; \
-	    d["model"] = root + "/" + d["model"]; \
-	    json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO2_SRC) $@
+	$(call name_copied_files,$(ECO2_SRC))
 	@echo "patched sources in $(ECO2_SRC): $(ECO2_PATCHES)"
 
 $(ECO2_RTL): $(ECO2_DESIGN) ;

@@ -5,11 +5,13 @@
 
 # Included after eco/eco.mk. Release 1.1 stays as it is built under
 # build/eco1; the islands are added to a copy of its repaired database.
+# Release 2.0 places its islands with the same stage (flow/release.mk).
 
-SPARE_DIR      := build/spares
+SPARE_DIR      ?= build/spares
 SPARE_LAYOUT   := $(SPARE_DIR)/layout
-SPARE_BASE     := $(ECO_LAYOUT)/eco.odb
-SPARE_ENV       = LAYOUT_DIR=$(SPARE_LAYOUT) SYNTH_NETLIST=$(ECO_DIR)/synth/$(TOP).v SDC_FILE=$(LAYOUT_SDC) \
+SPARE_BASE     ?= $(ECO_LAYOUT)/eco.odb
+SPARE_NETLIST  ?= $(ECO_DIR)/synth/$(TOP).v
+SPARE_ENV       = LAYOUT_DIR=$(SPARE_LAYOUT) SYNTH_NETLIST=$(SPARE_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
                   SHIFT_SDC_FILE=$(SHIFT_SDC) SPARE_BASE_DB=$(SPARE_BASE)
 
 .PHONY: spares-layout
@@ -51,13 +53,7 @@ $(SPARE_LAYOUT)/final.odb $(SPARE_LAYOUT)/final.v: $(SPARE_LAYOUT)/final.def ;
 $(SPARE_LAYOUT)/final.gds: $(SPARE_LAYOUT)/final.def $(GDS_INPUTS)
 	$(call stream_gds,$<,$@)
 
-# The islands marked on the layout, beside the README's picture
-SPARE_PICTURE := doc/spares.png
-
-layout-picture: $(SPARE_PICTURE)
-
-$(SPARE_PICTURE): $(SPARE_LAYOUT)/final.def flow/layout_picture.tcl flow/settings.tcl
-	$(call layout_picture,$<,$@,1)
+ifeq ($(RELEASE),1.0)
 
 # The islands join no chain, so release 1.1's chain list stands
 $(SPARE_LAYOUT)/scan_chains.txt: $(ECO_LAYOUT)/scan_chains.txt $(SPARE_LAYOUT)/eco.odb
@@ -91,7 +87,7 @@ spares-checks: $(SPARE_LAYOUT)/final.gds $(SPARE_LAYOUT)/scan_chains.txt $(ECO_D
 	$(MAKE) check-spares CHECKS_DIR=$(SPARE_CHECKS_DIR) SPARE_DEF=$(SPARE_LAYOUT)/final.def || status=1; \
 	exit $$status
 
-spares-signoff: $(SPARE_LAYOUT)/final.gds $(ECO_DIR)/synth/$(TOP).v $(ECO_DESIGN) layout-picture
+spares-signoff: $(SPARE_LAYOUT)/final.gds $(ECO_DIR)/synth/$(TOP).v $(ECO_DESIGN)
 	@status=0; \
 	signoff run $(SPARE_CONFIG) --out $(SPARE_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k spares-checks || status=1; \
@@ -107,3 +103,5 @@ handoff-1.2: $(SPARE_LAYOUT)/final.gds $(SPARE_LAYOUT)/scan_chains.txt
 # Every check of release 1.2 again, with nothing left open
 release-1.2:
 	signoff run $(SPARE_CONFIG) --out build/signoff/release_1.2 -j $(SIGNOFF_JOBS) --release
+
+endif

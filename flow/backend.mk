@@ -19,20 +19,17 @@ KIT_LEFS      := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(KIT_DIR)/lef/fakeregfile_128x64.lef
 KIT_LAYER_MAP := $(KIT_DIR)/KLayout/asap7.lyt
 KLAYOUT_PY    ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
-LAYOUT_PICTURE := doc/layout.png
-PICTURE_LAYOUT := build/spares/layout
 
 # The macros are the kit's fake memories, which have no layout
 GDS_ALLOW_EMPTY := fakeram_* fakeregfile_*
 
-.PHONY: cts route eco finish gds layout-picture backend
+.PHONY: cts route eco finish gds backend
 
 cts:            $(LAYOUT_DIR)/cts.odb
 route:          $(LAYOUT_DIR)/routed.odb
 eco:            $(LAYOUT_DIR)/eco.odb
 finish:         $(LAYOUT_DIR)/final.def
 gds:            $(LAYOUT_DIR)/final.gds
-layout-picture: $(LAYOUT_PICTURE)
 backend:        gds
 
 # ----------------------------------------------------------------------------
@@ -112,7 +109,3 @@ define layout_picture
 @test -f $2 && test $$(stat -c %s $2) -lt $(PICTURE_MAX) \
     || { echo "$2 missing or over $(PICTURE_MAX) bytes"; exit 1; }
 endef
-
-# The README's picture shows the newest release (eco/spares.mk)
-$(LAYOUT_PICTURE): $(PICTURE_LAYOUT)/final.def flow/layout_picture.tcl flow/settings.tcl
-	$(call layout_picture,$<,$@,0)

@@ -3,10 +3,9 @@
 # Layout stages from the floorplan to placement
 # ============================================================================
 
-# The Makefile sets SYNTH_NETLIST, STAMP, PYTHON, FLOW_HOME and FORCE, and
+# The Makefile sets BUILD_DIR, LAYOUT_DIR, SYNTH_NETLIST, STAMP, PYTHON, FLOW_HOME and FORCE, and
 # tools/tools.mk sets PNR and TOOL_VERSIONS, before this file is included.
 
-LAYOUT_DIR  := build/layout
 LAYOUT_SDC  := constraints/func.sdc
 SHIFT_SDC   := constraints/shift.sdc
 LAYOUT_ENV   = LAYOUT_DIR=$(LAYOUT_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
@@ -94,7 +93,7 @@ check-floorplan-fault: $(LAYOUT_DIR)/placed.def
 
 # Each case changes a copy of a stage's database or SDC in its own folder and
 # runs one gate, which must fail with the message given here
-FAULT_DIR   := build/flow_faults
+FAULT_DIR   := $(BUILD_DIR)/flow_faults
 FAULT_CASES := tests/cases/flow_faults
 
 fault_message_sdc_port_misspelt        := Gate unmatched constraints

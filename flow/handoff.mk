@@ -6,7 +6,7 @@
 # Included after flow/backend.mk and scripts/checks.mk, whose LAYOUT_DIR,
 # SHIFT_SDC, CHECKS_DIR, CHECKS_MAKE, FAULTS_DIR and expect_fault it uses.
 
-HANDOFF_DIR     := build/handoff
+HANDOFF_DIR     := $(BUILD_DIR)/handoff
 HANDOFF_LAYOUT  := $(LAYOUT_DIR)
 HANDOFF_DB      := $(HANDOFF_LAYOUT)/final.odb
 HANDOFF_SDC     := $(HANDOFF_DIR)/views.sdc

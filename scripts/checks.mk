@@ -7,9 +7,9 @@
 # PNR_THREADS and sim_check, before this file is included. Each check prints
 # its items and ends in a line "NAME PASS" or "NAME FAIL" with its status.
 
-CHECKS_DIR     := build/checks
+CHECKS_DIR     := $(BUILD_DIR)/checks
 CHECK_THREADS  := 4
-CHECK_LAYOUT   := build/layout
+CHECK_LAYOUT   := $(LAYOUT_DIR)
 
 # Views under test: the placed netlist until the final one exists, the
 # database after the clock tree, and the final DEF
@@ -35,8 +35,10 @@ CHECK_LEFS     := $(addprefix --lef $(CHECK_LEF_DIR)/,asap7sc7p5t_28_R_1x_220121
 
 SCAN_SHIFT_SIM  = $(PYTHON) scripts/scan_shift_sim.py --simulate "$(call sim_check,scan_shift_tb)" \
                   $(addprefix --macro-model ,$(MACRO_MODELS))
+RESET_X_DESIGN ?= design.json
+RESET_X_ROOT   ?= .
 RESET_X_SIM     = $(PYTHON) scripts/reset_x_sim.py --simulate "$(call sim_check,reset_x_tb)" \
-                  $(addprefix --macro-model ,$(MACRO_MODELS))
+                  $(addprefix --macro-model ,$(MACRO_MODELS)) --design $(RESET_X_DESIGN) --rtl-root $(RESET_X_ROOT)
 
 .PHONY: checks-own check-scan-shift check-reset-x check-clock check-hold-buffers check-slvt \
         check-utilization check-faults-own

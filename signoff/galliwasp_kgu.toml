@@ -4,7 +4,7 @@
 # ============================================================================
 
 include = "signoff/galliwasp_kgu.limits.toml"
-design  = "design.json"
+design  = "build/base/src/design.json"
 
 [files]
 synth = "build/synth/galliwasp_kgu.v"
