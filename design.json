@@ -56,6 +56,7 @@
       "+test=streams",
       "+test=backpressure",
       "+test=timeouts",
+      "+test=timeout_off",
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",

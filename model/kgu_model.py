@@ -124,6 +124,11 @@ def build_key(window, template, window_bytes=WINDOW_BYTES):
     return key
 
 
+def parity(value):
+    """Parity bit of value: 1 when value has an odd number of ones."""
+    return bin(value).count("1") & 1
+
+
 def build_request(window, template, context, slot, generation, profile,
                   window_bytes=WINDOW_BYTES):
     """req_data for one lookup."""
@@ -134,6 +139,7 @@ def build_request(window, template, context, slot, generation, profile,
     request |= (slot & 0x3) << 368
     request |= (generation & 0xF) << 370
     request |= (profile & 0x3F) << 374
+    request |= parity(request) << 380
     return request
 
 
@@ -240,7 +246,8 @@ class Join:
             head = self.live[0]
             for slot, issued in head.issued.items():
                 age = (time - 1 - issued) % (1 << TIME_BITS)
-                if slot not in head.outcomes and age >= self.timeout:
+                # A TIMEOUT of 0 turns the timeout off from release 1.3
+                if self.timeout and slot not in head.outcomes and age >= self.timeout:
                     head.outcomes[slot] = OUTCOME_FAILED
                     head.results[slot] = 0
                     self.timeout_count += 1
@@ -248,6 +255,11 @@ class Join:
                 return
             self.live.pop(0)
             self.retired.append(self.merged_result(head))
+
+    def set_timeout(self, time, value):
+        """TIMEOUT in effect in the core from edge ``time``."""
+        self.advance(time)
+        self.timeout = value & 0x3FFF
 
     def response(self, time, word):
         """Response sampled at edge ``time``; returns True when it is written."""
