@@ -70,21 +70,38 @@ proc report_clock_tree {title} {
 # Macro clock pins off the taps
 # ----------------------------------------------------------------------------
 
+# Clock gate that drives a macro clock pin, or ""
+proc macro_clock_gate {iterm} {
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver in {"" NULL} || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
 # The tree builder would give the macros a tree of their own, clocked far
 # from their registers. They are hung on the register tree once it is built.
+# Where a clock gate drives the pin, the gate is taken off the taps instead.
 set macro_iterms {}
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] in $macro_clock_pins && [$iterm getNet] ne ""} {
+      set gate [macro_clock_gate $iterm]
+      if {$gate ne ""} {
+        [$gate findITerm CLK] disconnect
+        lappend macro_gates [list $gate $iterm]
+        continue
+      }
       $iterm disconnect
       lappend macro_iterms $iterm
     }
   }
 }
-puts "Clock: [llength $macro_iterms] macro clock pins taken off the taps"
+puts "Clock: [llength $macro_iterms] macro clock pins and [llength $macro_gates] macro clock gates taken off the taps"
 
 # ----------------------------------------------------------------------------
 # Port buffers
@@ -154,6 +171,9 @@ set gate_copies 0
 set gate_moves 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[[$inst findITerm CLK] getNet] in {"" NULL}} {
     continue
   }
   set gated [[$inst findITerm GCLK] getNet]
@@ -352,13 +372,10 @@ set macro_groups {}
 foreach iterm $macro_iterms {
   dict lappend macro_groups [[$iterm getInst] getName] $iterm
 }
-set buffer_master [$db findMaster $macro_clock_buffer]
-set macro_buffers {}
-set macro_pins {}
-dict for {name iterms} $macro_groups {
-  set box [[lindex $iterms 0] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+# Input or output net of one of the leaf buffers nearest (x, y) that lands a
+# pin behind a driver of the given delay nearest the middle of the window
+proc lead_net {x y delay} {
+  global leaf_buffers macro_candidates mean aim
   set near {}
   foreach inst $leaf_buffers {
     lassign [$inst getLocation] leaf_x leaf_y
@@ -368,7 +385,7 @@ dict for {name iterms} $macro_groups {
   foreach candidate [lrange [lsort -integer -index 0 $near] 0 [expr {$macro_candidates - 1}]] {
     set driver [[lindex $candidate 1] findITerm Y]
     while {1} {
-      set lead [expr {$mean - [clock_arrival "[[$driver getInst] getName]/Y" ss] - $macro_buffer_delay}]
+      set lead [expr {$mean - [clock_arrival "[[$driver getInst] getName]/Y" ss] - $delay}]
       set miss [expr {abs($lead - $aim)}]
       if {$best eq "" || $miss < [lindex $best 0]} {
         set best [list $miss [$driver getNet]]
@@ -379,10 +396,21 @@ dict for {name iterms} $macro_groups {
       }
     }
   }
+  return [lindex $best 1]
+}
+
+set buffer_master [$db findMaster $macro_clock_buffer]
+set macro_buffers {}
+set macro_pins {}
+dict for {name iterms} $macro_groups {
+  set box [[lindex $iterms 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set net [lead_net $x $y $macro_buffer_delay]
   set buffer [odb::dbInst_create $block $buffer_master "${name}_clock_buffer"]
   $buffer setLocation [expr {$x - round(2.0 * $dbu)}] $y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [lindex $best 1]
+  [$buffer findITerm A] connect $net
   set net [odb::dbNet_create $block "${name}_clock"]
   [$buffer findITerm Y] connect $net
   foreach iterm $iterms {
@@ -390,6 +418,22 @@ dict for {name iterms} $macro_groups {
     lappend macro_pins "$name/[[$iterm getMTerm] getName]"
   }
   lappend macro_buffers $buffer
+}
+
+# A gated macro's clock gate takes the place of its clock buffer, beside
+# the pin that it drives
+set gate_master [$db findMaster [lindex $macro_clock_gates 0]]
+foreach entry $macro_gates {
+  lassign $entry gate iterm
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  $gate swapMaster $gate_master
+  $gate setLocation [expr {$x - round(2.0 * $dbu)}] $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect [lead_net $x $y $macro_gate_delay]
+  lappend macro_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  lappend macro_buffers $gate
 }
 global_connect
 detailed_placement
@@ -403,19 +447,26 @@ set resized 0
 for {set round 0} {$round < $macro_rounds} {incr round} {
   set mean [mean_clock_arrival clk ss]
   foreach buffer $macro_buffers {
-    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$buffer findITerm GCLK] ni {"" NULL}} {
+      lassign {CLK GCLK} input output
+      set sizes $macro_clock_gates
+    } else {
+      lassign {A Y} input output
+      set sizes $macro_clock_buffers
+    }
+    foreach iterm [[[$buffer findITerm $output] getNet] getITerms] {
       if {[$iterm getInst] ne $buffer} {
         set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       }
     }
     set lead  [expr {$mean - [clock_arrival $pin ss]}]
-    set index [lsearch $macro_clock_buffers [[$buffer getMaster] getName]]
-    set last  [expr {[llength $macro_clock_buffers] - 1}]
+    set index [lsearch $sizes [[$buffer getMaster] getName]]
+    set last  [expr {[llength $sizes] - 1}]
     if {$lead < $macro_lead_min && ($macro_lead_min - $lead < $macro_size_step || $round == $macro_rounds - 1) && $index < $last} {
-      $buffer swapMaster [$db findMaster [lindex $macro_clock_buffers [expr {$index + 1}]]]
+      $buffer swapMaster [$db findMaster [lindex $sizes [expr {$index + 1}]]]
       incr resized
     } elseif {$lead < $macro_lead_min} {
-      set source [[[$buffer findITerm A] getNet] getFirstOutput]
+      set source [[[$buffer findITerm $input] getNet] getFirstOutput]
       if {$source in {"" NULL}} {
         continue
       }
@@ -425,12 +476,12 @@ for {set round 0} {$round < $macro_rounds} {incr round} {
       }
       set upper [$upper_pin getNet]
       if {[$upper getFirstOutput] ni {"" NULL} && ![string match clk_trunk* [$upper getName]]} {
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $upper
+        [$buffer findITerm $input] disconnect
+        [$buffer findITerm $input] connect $upper
         incr moved
       }
     } elseif {$lead > $macro_lead_max && $index > 0} {
-      $buffer swapMaster [$db findMaster [lindex $macro_clock_buffers [expr {$index - 1}]]]
+      $buffer swapMaster [$db findMaster [lindex $sizes [expr {$index - 1}]]]
       incr resized
     }
   }
@@ -440,7 +491,7 @@ for {set round 0} {$round < $macro_rounds} {incr round} {
 foreach buffer $macro_buffers {
   set_dont_touch [$buffer getName]
 }
-puts "Clock: [llength $macro_buffers] macro clock buffers, $moved moved up, $resized resized"
+puts "Clock: [llength $macro_buffers] macro clock buffers and gates, $moved moved up, $resized resized"
 report_clock_tree "with macro pins"
 repair_design
 
