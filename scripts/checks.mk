@@ -129,6 +129,17 @@ check-spares:
 	@$(PYTHON) scripts/check_spares.py --def $(SPARE_DEF) --settings $(SPARE_SETTINGS) $(CHECK_LEFS) \
 	    $(SPARE_PATCH_ARGS) --json $(CHECKS_DIR)/spares.json | tee $(CHECKS_DIR)/spares.txt
 
+# ----------------------------------------------------------------------------
+# Macro port accesses on the workload, for the power plan
+# ----------------------------------------------------------------------------
+
+.PHONY: macro-activity
+macro-activity:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/macro_activity.py --simulate "$(call sim_check,galliwasp_kgu_tb) --top macro_activity" \
+	    $(addprefix --macro-model ,$(MACRO_MODELS)) --design $(DESIGN_JSON) --out $(CHECKS_DIR)/macro_activity \
+	    --json $(CHECKS_DIR)/macro_activity.json | tee $(CHECKS_DIR)/macro_activity.txt
+
 # ============================================================================
 # Faults: each check passes on a clean input and fails on a broken copy
 # ============================================================================

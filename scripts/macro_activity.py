@@ -1,0 +1,77 @@
+#!/usr/bin/env python3
+# ============================================================================
+# macro_activity.py
+# Macro port access shares on the workload
+# ============================================================================
+
+import argparse
+import json
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import Report  # noqa: E402
+from simulation import add_arguments, check_verdict, simulate  # noqa: E402
+
+KIT_SEQUENTIAL = "asap7sc7p5t_SEQ_RVT_TT_220101.v"
+CYCLES_LINE = re.compile(r"^ACTIVITY cycles (\d+)$")
+PORT_LINE = re.compile(r"^ACTIVITY (\w+) read (\d+) write (\d+) both (\d+)$")
+
+# Macros by store: the wrapper instances whose enables the monitor reads
+EXPECTED = [f"result_bank_{s}_{m}" for s in range(4) for m in range(2)] \
+    + [f"context_{m}" for m in range(2)] + [f"template_{k}" for k in range(5)]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    add_arguments(parser, testbench="tests/activity/macro_activity.sv", timeout=900)
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--run", default="+test=workload")
+    parser.add_argument("--json", help="shares by macro, for the run records")
+    args = parser.parse_args()
+
+    report = Report()
+    os.makedirs(args.out, exist_ok=True)
+    try:
+        with open(args.design) as handle:
+            design = json.load(handle)
+        cell_model = os.path.join(args.kit_models, KIT_SEQUENTIAL)
+        files = [cell_model] + args.macro_model + design["files"] + design["bench"]["files"] + [args.testbench]
+        for path in files:
+            if not os.path.isfile(path):
+                raise OSError(f"{path} is missing")
+
+        log_lines = simulate(report, args.simulate + " " + args.run, files, args.out, args.timeout)
+        check_verdict(report, log_lines, "BENCH")
+
+        cycles = None
+        ports = {}
+        for line in log_lines:
+            match = CYCLES_LINE.match(line)
+            if match:
+                cycles = int(match.group(1))
+            match = PORT_LINE.match(line)
+            if match:
+                ports[match.group(1)] = [int(value) for value in match.groups()[1:]]
+        report.item("measured cycles", bool(cycles), f"{cycles} core cycles in the measured window")
+        shares = {}
+        for name in EXPECTED:
+            if name not in ports or not cycles:
+                report.item(name, False, "no count in the log")
+                continue
+            reads, writes, both = ports[name]
+            shares[name] = {"read": reads / cycles, "write": writes / cycles, "both": both / cycles}
+            report.item(name, True, f"read {reads} ({100.0 * reads / cycles:.1f}%), write {writes}"
+                        f" ({100.0 * writes / cycles:.1f}%), both in one cycle {both}")
+        if args.json:
+            with open(args.json, "w") as handle:
+                json.dump({"cycles": cycles, "shares": shares}, handle, indent=2)
+    except (OSError, ValueError, KeyError) as error:
+        report.read_failure(error)
+
+    return report.finish("macro_activity")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
