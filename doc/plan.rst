@@ -983,3 +983,182 @@ Pins, pin order, outline, placement, the clock tree and the base layers stay as 
 signed them off, and so do the wires and vias on M5 to M9. The sign-off configuration of release
 1.3 holds these in its frozen comparison and sets goals of no cell added, moved, removed or
 resized, nets routed again within the budget, and hold at FF of at least +10 ps in both modes.
+
+
+17. Release 2.0: macro clocks gated by access
+=============================================
+
+Release 2.0 is a new mask set with release 1.3's function, in the same outline with the same
+pins and pin order, and with each macro clock pin gated by the accesses of its cycle. The
+changes of ECO 1 and ECO 2 are part of the RTL, and the layout is built again from synthesis on
+release 1.3's floorplan. The specification's targets stand as before, and release 2.0's sign-off
+configuration adds goals of at most 110.0 mW on the workload, logic power (all but the macros'
+own and fixed power) of at most release 1.3's 33.2 mW, and hold at FF of at least +10 ps in both
+modes.
+
+17.1 Power of release 1.3
+-------------------------
+
+Sign-off measures the power on the final netlist with the activity of the sustained workload
+(testbench run ``test=workload``), at SS. The parts below are taken from its report of each
+instance in run r26, a rebuild of release 1.3 whose final DEF equals that of its release run.
+The fixed macro power is the specification's 3.0 mW for each 256x128 SRAM and 1.5 mW for each
+128x64 register file, which sign-off adds to each macro's Liberty power.
+
+=========================================  =========  ==========================================
+Part                                       Power      Made up of
+=========================================  =========  ==========================================
+Fixed macro power                          33.0 mW    5 x 3.0 mW and 12 x 1.5 mW
+Register files' own, 12 macros             79.1 mW    24 clock pins x 3.23 mW, leakage 1.5 mW
+Template SRAMs' own, 5 macros              17.3 mW    5 clock pins x 3.23 mW, outputs 0.5 mW,
+                                                      leakage 0.6 mW
+Logic                                      33.2 mW    Flip-flops 12.6, clock, hold and repair
+                                                      buffers 14.6, clock gates 3.0, other
+                                                      gates 3.0 mW
+Total                                      162.5 mW
+=========================================  =========  ==========================================
+
+The Liberty views of both macros charge 1.345 pJ on each rising and each falling edge of a
+clock pin, so every clock pin draws 3.23 mW at 1.2 GHz whatever its enables. Each register file
+has two clock pins (``rclk``, ``wclk``) and each SRAM one (``clk``), and all 29 take ``clk`` from
+the tree through one clock buffer per macro. The 96.4 mW of the macros' own power is 93.7 mW of
+clock pins.
+
+17.2 Accesses on the workload
+-----------------------------
+
+The share of core cycles in which each macro port is read or written over the workload's
+measured window (4,096 cycles, 1,024 packets of four lookups) is given below. It is counted
+by ``make macro-activity``, which runs the workload with a monitor beside the testbench.
+
+===========================  =====  ==========  ===========  =======================================
+Macros                       Count  Read        Write        Enables
+===========================  =====  ==========  ===========  =======================================
+Result banks                 8      0%          0%           ``bank_read_q``, ``bank_write_q``
+Context store, per half      4      12.5%       12.5%        ``words_read_q``, ``done_valid``
+Template SRAMs               5      100%        0%           Token valid and not empty, ring write
+===========================  =====  ==========  ===========  =======================================
+
+The result banks are idle on the workload. Every response of the workload arrives in order,
+850 ns after its request, while its packet is already the head, so the join unit takes it
+into the head's lane registers and writes no bank. A bank is written only for a response that
+arrives before its packet is the head, and read when that packet becomes the head. The context
+store is written once and read once per packet, each time in the half that holds the context.
+The template SRAMs are read on every cycle at full rate with four lookups, and written only by
+the register ring. No macro is read and written in the same cycle on the workload.
+
+17.3 Levers
+-----------
+
+(a) One clock gate for each macro clock pin. A gate for each pin, not for each macro, is
+needed to stop the write clock of a register file that is only read, and the other way round.
+Each gate is a ``clock_gate`` wrapper (an ICG cell) in the macro's wrapper, enabled by the
+enable that the macro itself samples at that edge: the read enable for ``rclk``, the write
+enable for ``wclk`` and the chip enable for ``clk``. The macros' own enable pins stay connected,
+so a gated edge is one at which the macro would have done nothing. The enables are register
+outputs through at most two gates.
+
+=======================================  ======================================================
+Gate                                     Enable at the gate
+=======================================  ======================================================
+Result bank, ``rclk`` (8)                ``bank_read_q[s][m]``, a register
+Result bank, ``wclk`` (8)                ``bank_write_q[s][m]``, a register
+Context store, ``rclk`` (4)              ``words_read_q`` AND the context's top bit, registered
+Context store, ``wclk`` (4)              ``done_valid`` AND ``done_context[7]``, from registers
+Template SRAM, ``clk`` (5)               Token valid AND NOT empty, OR the ring's word write,
+                                         from registers
+=======================================  ======================================================
+
+No enable is formed from an input port in the same cycle. A response (``rsp_*``) is
+registered at the pins (``rsp_valid_q``) and again for the tag check (``check_valid_q``), and
+``bank_write_q`` is itself a register, so every path from ``rsp_*`` to a gate begins at a
+register two cycles earlier. The gate's latch samples its
+enable while the clock is low and must see it settle before the rising edge at the gate, which
+comes the gate's own delay (about 60 ps at SS) before the edge at the macro pin, and the macro
+pin leads the mean flip-flop arrival by 20 to 30 ps (section 7). An enable launched at the
+mean arrival therefore has the period less about 85 ps of lead, 25 ps of uncertainty and the
+latch's setup, more than 650 ps, against a few tens of picoseconds for a register and two gates.
+
+The models of both macros update their read data only on an enabled read edge, and the RTL
+takes read data only in the cycle after the read, so the read data are held across gated
+cycles exactly as before. The test enable of every macro gate is ``scan_en``, as for every other
+clock gate of the design. In shift mode every macro is therefore clocked on every shift cycle,
+as in release 1.3, and can be written while ``scan_en`` is high whenever the shifted flip-flops
+set its write enable, so the macros' contents after a scan test are undefined and the templates
+must be written again. At capture (``scan_en`` low) each gate passes the capture edge only where
+the loaded enable is high, which is the functional behaviour. The gates take no reset term,
+because a macro holds no reset state and its enables are low in reset.
+
+The saving on the workload is the clock-pin power of the cycles without an access: 51.7 mW in
+the result banks and 22.6 mW in the context store, 74.3 mW in all. The template SRAMs save
+nothing on the workload and keep their gates, which save power below full rate, with fewer than
+four lookups, and while the block is idle. The 29 gates draw about 0.07 mW and replace the 17
+macro clock buffers, which draw 0.38 mW, mostly in the macro clock nets that the gates now
+stop.
+
+(b) Gates in the clock tree. Each gate stands beside the clock pin that it drives, about 2 um
+off the macro's pin edge, so the gated net is a short stub. The clock stage takes the gates'
+clock inputs off the taps before the tree is built, as it took the macro pins off in release
+1.3, and afterwards hangs each gate on the leaf net that lands its pin in the 20 to 30 ps lead
+window, counting the gate's own delay in place of the old buffer's. A gate that lands late is
+sized up (ICGx3, x4, x5) or moved one level up the tree, as the buffers were. The macro pins
+thus keep release 1.3's depth in delay: the trunk, the leaf buffers down to the chosen net and
+one gate in place of one buffer. Their insertion stays about 25 ps below the mean flip-flop
+arrival, some 310 ps at SS against the 350 ps cap, and their spread stays inside the 80 ps
+skew. Release 1.3 measured a clk insertion of 334.1 ps and a skew of 54.0 ps at SS (run r25),
+and hold at FF of +15.7 ps in both modes, with the macro input paths at +18.7 ps or more at the
+repair stage. The own clock report covers every macro clock pin behind its gate at SS and FF,
+and sign-off times hold into every macro pin at FF after extraction.
+
+(c) The logic. The flip-flops' 12.6 mW are mostly the crossbar, formatter and window registers,
+which are clocked on every cycle at full rate by design (the crossbar never stalls), so further
+clock gates would save nothing on the workload; this lever is dropped. The clock tree's buffers
+set the insertion and skew that release 1.3 closed, and resizing them for about 1 mW would
+reopen both; dropped. Leakage at SS is 3.0 mW, of which 2.2 mW is the macros' fixed Liberty
+leakage and under 1 mW the cells', so a change of threshold voltage would save well under
+1 mW; dropped. Logic power is held at release 1.3's level because the gates replace the macro
+clock buffers and the rest of the logic is unchanged.
+
+17.4 Estimate
+-------------
+
+The estimate below takes the shares of section 17.2 and release 1.3's figures of section 17.1.
+
+=========================================  ===========  ===========
+Part                                       Release 1.3  Release 2.0
+=========================================  ===========  ===========
+Fixed macro power                          33.0 mW      33.0 mW
+Result banks' own, 8 macros                52.7 mW      1.0 mW
+Context store's own, 4 macros              26.4 mW      3.8 mW
+Template SRAMs' own, 5 macros              17.3 mW      17.3 mW
+Logic                                      33.2 mW      32.9 mW
+Total                                      162.5 mW     88.0 mW
+=========================================  ===========  ===========
+
+That is 22 mW under the goal of 110.0 mW. A new synthesis and layout move the logic power by a
+few tenths of a milliwatt either way, which the goal on logic power bounds.
+
+17.5 What rests on the fake views
+---------------------------------
+
+The macros are the kit's fake memories, whose views charge a clock edge the same whether the
+macro is enabled or not. Release 1.3's 93.7 mW of clock-pin power and the 74.3 mW saving both
+rest on that. A compiled memory's view charges a deselected edge (chip, read or write enable
+low) only its clock input buffer and control latches, a few percent of an access, so with such
+views release 1.3 would draw far less in the idle banks, and the gates would save that few
+percent of each idle edge and the power of the macro clock nets. The saving of release 2.0 is
+therefore an estimate on these views, and its size on silicon is set by the memory compiler's
+deselected-clock power.
+
+17.6 Flow and what stays frozen
+-------------------------------
+
+The layout is built from synthesis by the project's flow, on release 1.3's floorplan: the same
+outline, pin places, pin order and macro places, since the floorplan stage places pins and
+macros by the same queries and the netlist's macros and ports are unchanged. Placement, the
+clock tree with the gates beside their pins, repair, routing and closure follow, then the spare
+islands by release 1.2's rule (tile grid, density rule, 40 um reach), fill and GDS. The sign-off
+configuration of release 2.0 holds pins, pin order and outline to release 1.3's final DEF in its
+frozen comparison, so that the chip takes the new block in place. Two faults must fail the
+testbench: a macro clock gate enabled one cycle late, and a write port gated by the read
+enable.
