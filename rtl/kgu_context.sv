@@ -5,6 +5,7 @@
 
 module kgu_context (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        write_enable,
   input  logic [7:0]  write_context,
   input  logic [63:0] write_meta,
@@ -43,6 +44,7 @@ module kgu_context (
   for (genvar m = 0; m < 2; m++) begin : g_half
     sram_1r1w_128x64 u_meta (
       .clk           (clk),
+      .scan_en       (scan_en),
       .read_enable   (read_select[m]),
       .read_address  (read_context[6:0]),
       .read_data     (meta_data[m]),
@@ -53,6 +55,7 @@ module kgu_context (
 
     sram_1r1w_128x64 u_issue (
       .clk           (clk),
+      .scan_en       (scan_en),
       .read_enable   (read_select[m]),
       .read_address  (read_context[6:0]),
       .read_data     (issue_data[m]),

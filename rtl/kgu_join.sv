@@ -331,6 +331,7 @@ module kgu_join
     for (genvar m = 0; m < 2; m++) begin : g_half
       sram_1r1w_128x64 u_bank (
         .clk           (clk),
+        .scan_en       (scan_en),
         .read_enable   (bank_read_q[s][m]),
         .read_address  (head_context_q[6:0]),
         .read_data     (bank_read_data[s][m]),
@@ -435,6 +436,7 @@ module kgu_join
 
   kgu_context u_context (
     .clk              (clk),
+    .scan_en          (scan_en),
     .write_enable     (done_valid),
     .write_context    (done_context),
     .write_meta       (done_meta),

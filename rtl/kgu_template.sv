@@ -77,6 +77,7 @@ module kgu_template
 
     sram_sp_256x128 u_ram (
       .clk          (clk),
+      .scan_en      (scan_en),
       .chip_enable  (read_enable | word_write),
       .write_enable (word_write),
       .address      (ram_address),
