@@ -59,7 +59,7 @@ for release 1.3, and of runs r21, r18 and r16 for the older releases. Runs are d
 | Port budgets, both modes | as specified | met (port skew 23.1 ps) | met (23.1 ps) | met (23.1 ps) | met (23.1 ps) |
 | Insertion delay at every flop and macro clock pin, SS | 350 ps | clk 334.1 ps, ring_clk 333.8 ps | 334.2, 333.8 ps | 334.2, 333.7 ps | 334.1, 333.7 ps |
 | Skew, SS | 80 ps | 54.0 ps | 54.0 ps | 54.1 ps | 54.0 ps |
-| Hold buffers | 10% of cell area | +15.7 ps (FF, both modes)BUF | 4.69% | 4.74% | 4.77% |
+| Hold buffers | 10% of cell area | 4.69% | 4.69% | 4.74% | 4.77% |
 | SLVT share | 35% of cells | 6.69% | 6.69% | 6.78% | 6.17% |
 | Static IR drop per rail, SS | 3% | VDD 1.41%, VSS 1.29% (estimate, high side) | 1.41%, 1.29% | 1.41%, 1.29% | the same |
 | DRC, LVS, routing | clean | 0 violations, pass, 0 router markers | the same | the same | the same |
@@ -74,7 +74,7 @@ The goals of release 1.3's sign-off configuration, all passed in run r25:
 |---|---|---|
 | Cells added, moved, removed, resized | 0 | 0, 0, 0, 0 |
 | Nets routed again | 40, the plan's budget (plan, section 16.3) | 34 |
-| Hold at FF, func and shift | +10 ps | +15.7 ps (FF, both modes)GOAL |
+| Hold at FF, func and shift | +10 ps | +15.7 ps, +15.7 ps |
 
 The frozen comparison on release 1.2's final DEF found no change in the base layers, pins, pin
 order, outline, placement, clock tree and the wires and vias of M5 to M9 and V4 to V8. The new
