@@ -123,6 +123,6 @@ signoff-1.3 handoff-1.3 release-1.3:
 # Release 2.0 through placement with its checks; of the older releases, the
 # testbench runs and faults of releases 1.1 and 1.3
 .PHONY: ci
-ci: test-model signoff-function layout check-flow-faults equiv-placed signoff-early check-spares-case \
-    check-scan-shift check-reset-x check-faults-own
+ci: test-model signoff-function macro-activity layout check-flow-faults equiv-placed signoff-early \
+    check-spares-case check-scan-shift check-reset-x check-faults-own
 	@$(MAKE) --no-print-directory RELEASE=1.0 eco1-function eco2-function

@@ -54,6 +54,13 @@ fails = "bench"
 patch = "tests/cases/faults/write_gated_by_read.patch"
 fails = "bench"
 
+# A gate left open changes no function, so the testbench passes it; the
+# count of edges at each macro clock pin against its accesses fails it
+[[fault]]
+patch   = "tests/cases/faults/macro_gate_open.patch"
+command = "make macro-activity"
+says    = "clock edges for 0 cycles with a write enable"
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
