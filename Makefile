@@ -29,6 +29,7 @@ BASE_FILES    := $(shell cd $(BASE_SOURCES) && find rtl tb model -type f | LC_AL
 ifeq ($(RELEASE),1.0)
 BUILD_DIR     := build
 LAYOUT_DIR    := build/layout
+PINOUT        :=
 SOURCE_ROOT   := build/base/src
 DESIGN_JSON   := $(SOURCE_ROOT)/design.json
 RTL_FILES     := $(addprefix $(SOURCE_ROOT)/,$(shell $(PYTHON) -c 'import json; \
@@ -36,6 +37,7 @@ RTL_FILES     := $(addprefix $(SOURCE_ROOT)/,$(shell $(PYTHON) -c 'import json; 
 else
 BUILD_DIR     := build/release-2.0
 LAYOUT_DIR    := $(BUILD_DIR)/layout
+PINOUT        := flow/pinout.tcl
 DESIGN_JSON   := design.json
 RTL_FILES     := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 endif

@@ -1039,10 +1039,15 @@ Context store, per half      4      12.5%       12.5%        ``words_read_q``, `
 Template SRAMs               5      100%        0%           Token valid and not empty, ring write
 ===========================  =====  ==========  ===========  =======================================
 
-The result banks are idle on the workload. Every response of the workload arrives in order,
-850 ns after its request, while its packet is already the head, so the join unit takes it
-into the head's lane registers and writes no bank. A bank is written only for a response that
-arrives before its packet is the head, and read when that packet becomes the head. The context
+The result banks are idle on the workload. A response is judged at the tag-check stage, the
+second register after the pins, and goes into the lane registers when its packet is the head
+there, or the next packet in the cycle in which the head retires. Only a response whose packet
+is further back is written to a bank, and read when that packet becomes the head. On the
+workload each packet's responses come in order, 1,020 cycles after their requests, and the
+packet ahead has retired or retires in that cycle, so no bank is written. The timeline of
+section 4.1 reaches the same point for its last packet and no further. If every response went through a bank, each bank
+macro would be written and read in 12.5% of cycles, and the result banks would draw 7.5 mW
+instead of 1.0 mW. The context
 store is written once and read once per packet, each time in the half that holds the context.
 The template SRAMs are read on every cycle at full rate with four lookups, and written only by
 the register ring. No macro is read and written in the same cycle on the workload.
@@ -1063,10 +1068,16 @@ Gate                                     Enable at the gate
 =======================================  ======================================================
 Result bank, ``rclk`` (8)                ``bank_read_q[s][m]``, a register
 Result bank, ``wclk`` (8)                ``bank_write_q[s][m]``, a register
-Context store, ``rclk`` (4)              ``words_read_q`` AND the context's top bit, registered
-Context store, ``wclk`` (4)              ``done_valid`` AND ``done_context[7]``, from registers
-Template SRAM, ``clk`` (5)               Token valid AND NOT empty, OR the ring's word write,
-                                         from registers
+Context store, ``rclk`` (4)              ``words_read_q`` AND ``words_read_context_q[7]`` for
+                                         the upper half, AND its inverse for the lower half,
+                                         one gate after the two registers
+Context store, ``wclk`` (4)              ``done_valid`` AND ``done_context[7]`` for the upper
+                                         half, AND its inverse for the lower half, one gate
+                                         after the formatter's two registers
+Template SRAM, ``clk`` (5)               ``tok_valid`` AND NOT ``tok_empty``, OR the ring's
+                                         word write of that SRAM; ``tok_empty`` is a 64-to-1
+                                         choice of the profiles' lookup enables, the deepest
+                                         enable
 =======================================  ======================================================
 
 No enable is formed from an input port in the same cycle. A response (``rsp_*``) is
@@ -1093,8 +1104,8 @@ The saving on the workload is the clock-pin power of the cycles without an acces
 the result banks and 22.6 mW in the context store, 74.3 mW in all. The template SRAMs save
 nothing on the workload and keep their gates, which save power below full rate, with fewer than
 four lookups, and while the block is idle. The 29 gates draw about 0.07 mW and replace the 17
-macro clock buffers, which draw 0.38 mW, mostly in the macro clock nets that the gates now
-stop.
+macro clock buffers, which draw 0.38 mW, mostly in the macro clock nets. The gates stop those
+nets but for the five template nets, which still switch on every cycle (0.07 mW).
 
 (b) Gates in the clock tree. Each gate stands beside the clock pin that it drives, about 2 um
 off the macro's pin edge, so the gated net is a short stub. The clock stage takes the gates'
@@ -1103,9 +1114,11 @@ clock inputs off the taps before the tree is built, as it took the macro pins of
 window, counting the gate's own delay in place of the old buffer's. A gate that lands late is
 sized up (ICGx3, x4, x5) or moved one level up the tree, as the buffers were. The macro pins
 thus keep release 1.3's depth in delay: the trunk, the leaf buffers down to the chosen net and
-one gate in place of one buffer. Their insertion stays about 25 ps below the mean flip-flop
-arrival, some 310 ps at SS against the 350 ps cap, and their spread stays inside the 80 ps
-skew. Release 1.3 measured a clk insertion of 334.1 ps and a skew of 54.0 ps at SS (run r25),
+one gate in place of one buffer. Their insertion stays 20 to 40 ps below the mean flip-flop
+arrival (about 290 ps nominal at SS), well under the 350 ps cap, and their spread stays inside
+the 80 ps skew. The gate's test enable and the macro's own timing arcs are unchanged, and the
+register file's view sets no check between ``rclk`` and ``wclk``, whose edges can now differ by
+a few picoseconds. Release 1.3 measured a clk insertion of 334.1 ps and a skew of 54.0 ps at SS (run r25),
 and hold at FF of +15.7 ps in both modes, with the macro input paths at +18.7 ps or more at the
 repair stage. The own clock report covers every macro clock pin behind its gate at SS and FF,
 and sign-off times hold into every macro pin at FF after extraction.

@@ -218,29 +218,37 @@ proc ports_like {pattern} {
   return [lsort -dictionary $names]
 }
 
-set middle_y [expr {$die_height / 2}]
-place_pin -pin_name clk   -layer $clock_pin_layer -location [list 0 $middle_y] -force_to_die_boundary
-place_pin -pin_name rst_n -layer $pin_hor_layer   -location [list 0 [expr {$middle_y - 2.0}]] -force_to_die_boundary
+# A layout that the chip must take in place of an earlier release keeps
+# that release's pinout, pin for pin (PINOUT)
+set pinout [expr {[info exists ::env(PINOUT)] ? $::env(PINOUT) : ""}]
 
-lassign $request_span  request_low  request_high
-lassign $response_span response_low response_high
-set south_low  [expr {[lindex $ring_gap_span 0] + 1.0}]
-set south_high [expr {[lindex $ring_gap_span 1] - 1.0}]
+if {$pinout ne ""} {
+  source $pinout
+} else {
+  set middle_y [expr {$die_height / 2}]
+  place_pin -pin_name clk   -layer $clock_pin_layer -location [list 0 $middle_y] -force_to_die_boundary
+  place_pin -pin_name rst_n -layer $pin_hor_layer   -location [list 0 [expr {$middle_y - 2.0}]] -force_to_die_boundary
 
-set_io_pin_constraint -region left:* -pin_names [ports_like hdr_*]
-set_io_pin_constraint -region right:* -pin_names [ports_like res_*]
-set_io_pin_constraint -region top:[expr {$request_low * $die_width}]-[expr {$request_high * $die_width}] \
-  -pin_names [ports_like req_*]
-set_io_pin_constraint -region top:[expr {$response_low * $die_width}]-[expr {$response_high * $die_width}] \
-  -pin_names [ports_like rsp_*]
-set_io_pin_constraint -region bottom:${south_low}-${south_high} \
-  -pin_names [concat [ports_like ring_*] [ports_like scan_*]]
+  lassign $request_span  request_low  request_high
+  lassign $response_span response_low response_high
+  set south_low  [expr {[lindex $ring_gap_span 0] + 1.0}]
+  set south_high [expr {[lindex $ring_gap_span 1] - 1.0}]
 
-place_pins \
-  -hor_layers        $pin_hor_layer \
-  -ver_layers        $pin_ver_layer \
-  -corner_avoidance  [expr {2 * $core_margin}] \
-  -exclude           left:[expr {$middle_y - 3.0}]-[expr {$middle_y + 3.0}]
+  set_io_pin_constraint -region left:* -pin_names [ports_like hdr_*]
+  set_io_pin_constraint -region right:* -pin_names [ports_like res_*]
+  set_io_pin_constraint -region top:[expr {$request_low * $die_width}]-[expr {$request_high * $die_width}] \
+    -pin_names [ports_like req_*]
+  set_io_pin_constraint -region top:[expr {$response_low * $die_width}]-[expr {$response_high * $die_width}] \
+    -pin_names [ports_like rsp_*]
+  set_io_pin_constraint -region bottom:${south_low}-${south_high} \
+    -pin_names [concat [ports_like ring_*] [ports_like scan_*]]
+
+  place_pins \
+    -hor_layers        $pin_hor_layer \
+    -ver_layers        $pin_ver_layer \
+    -corner_avoidance  [expr {2 * $core_margin}] \
+    -exclude           left:[expr {$middle_y - 3.0}]-[expr {$middle_y + 3.0}]
+}
 
 # ----------------------------------------------------------------------------
 # Scan flip-flops

@@ -9,7 +9,7 @@
 LAYOUT_SDC  := constraints/func.sdc
 SHIFT_SDC   := constraints/shift.sdc
 LAYOUT_ENV   = LAYOUT_DIR=$(LAYOUT_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
-               SHIFT_SDC_FILE=$(SHIFT_SDC)
+               SHIFT_SDC_FILE=$(SHIFT_SDC) PINOUT=$(PINOUT)
 KIT_VIEWS   := $(FLOW_HOME)/platforms/asap7/lef $(FLOW_HOME)/platforms/asap7/openRoad \
                $(FLOW_HOME)/platforms/asap7/setRC.tcl
 PICTURE     := doc/placed.png
@@ -37,7 +37,7 @@ endef
 
 $(LAYOUT_DIR)/floorplan.sha: $(SYNTH_NETLIST) FORCE
 	@$(STAMP) $@ flow/floorplan.tcl flow/scan_swap.tcl flow/settings.tcl flow/gates.tcl $(SYNTH_NETLIST) \
-	    $(KIT_VIEWS) --text "$(TOOL_VERSIONS)"
+	    $(PINOUT) $(KIT_VIEWS) --text "$(TOOL_VERSIONS)"
 
 $(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_DIR)/floorplan.sha
 	$(call layout_stage,floorplan)

@@ -55,6 +55,12 @@ PARENT_DEF := build/eco2/layout/final.def
 $(PARENT_DEF): FORCE
 	@$(MAKE) --no-print-directory RELEASE=1.0 $@
 
+# The pinout of release 1.3, which release 2.0 keeps (flow/pinout.tcl is
+# committed, and written again only by this target)
+.PHONY: pinout
+pinout: $(PARENT_DEF) scripts/pinout.py
+	$(PYTHON) scripts/pinout.py $(PARENT_DEF) --release 1.3 > $(PINOUT)
+
 # ----------------------------------------------------------------------------
 # Sign-off and own checks
 # ----------------------------------------------------------------------------
