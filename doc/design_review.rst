@@ -384,3 +384,60 @@ timeout off, a ring reset sets 2,048 at the fourth ``clk`` edge, and requests st
 at SS and FF with the AOI22's output slew at 176.5 ps against 320 ps, the scan links of the
 ``TIMEOUT`` registers, whose hold at FF rose, the cell functions with their tied pins and the
 polarity of QN, and the counts of gates, tie inputs, nets and layers.
+
+
+8. Review of release 2.0's macro clock gates
+============================================
+
+The plan of release 2.0 (plan, section 17) was reviewed from the requirements, the interface
+specification and the plan alone, without the RTL or the flow. The cases worked were a read and
+a write of one register file in the same cycle and on consecutive cycles, a response in the
+first cycle after a core reset, a ring write of a template in mid-traffic, the first functional
+cycle after ``scan_en`` falls and capture with the macros gated, a gate enable that starts from
+``rsp_*`` at SS, hold at FF on the gated macros' pins after the tree, and the workload's power
+against the plan's estimate, which was recomputed. The review found four faults and no fifth.
+The table below gives each with the test or run that covers it.
+
+===  ==================================  ========  ========================================  ======================
+No.  Failing case                        Severity  Fix, or reason for none                   Covered by
+===  ==================================  ========  ========================================  ======================
+G1   The enable of one bank's write      medium    ``make macro-activity`` counts the rising ``make macro-activity``
+     gate tied to 1. The macro's own               edges at all 29 macro clock pins over     in CI; the fault
+     write enable still decides every              the workload and fails a pin whose edges  ``macro_gate_open`` in
+     write, so the testbench, the                  differ from its port's enabled cycles.    release 2.0's sign-off
+     activity count and equivalence                The fault ``macro_gate_open`` (every      configuration
+     pass, and only the power shows                write gate held open) passes the
+     the open gate                                 testbench and fails this count
+G2   Logic power closed by 0.3 mW on     medium    The estimate counts the five template     Sign-off's power check
+     an estimate that a rebuild moves              gates' nets at every cycle, and the       and the logic-power
+     by a few tenths, with every logic             logic figure is taken from the first      goal, run r27 (31.8
+     lever dropped                                 routed layout: 31.8 mW against 33.2 mW.   mW); release run
+                                                   The lever kept in reserve is a swap of
+                                                   SLVT cells off the critical paths to
+                                                   LVT by slack
+G3   The context store's gates, as       low       The plan's table gives each half's        Plan, section 17.3;
+     written, took the top context                 enable as the register AND the top bit    the testbench's
+     bit registered after the AND,                 or its inverse, one gate after the        workload and reuse
+     which is the late gate, or the                registers, as the RTL forms it            runs, the fault
+     same bit for both halves, which                                                         ``macro_gate_late``
+     cuts the lower half's reads
+G4   The plan said that no workload      low       Section 17.2 states the stage at which    ``make
+     response reaches a bank, while                a response is judged (tag check, the      macro-activity``;
+     the fastest retirement of                     head or the next packet in the cycle the  plan, section 17.2
+     section 4.1 would send slot 0 of              head retires) and gives the bound if
+     the next packet to one                        every response went through a bank,
+                                                   7.5 mW in place of 1.0 mW
+===  ==================================  ========  ========================================  ======================
+
+G1 and G2 are medium: a gate held open would have cost up to 3.2 mW a pin with no failing test,
+and the logic goal had no margin of its own. G3 and G4 concern the plan's statements, which
+now follow the RTL and the measured activity. The cases that held at review were the separate
+read and write gates of one register file in the same cycle, a response after a core reset
+(dropped in the drain, so no bank write), a ring write, which never shares a cycle with a
+lookup, the gates' test enable on ``scan_en`` in shift and capture, the enable budget from
+``rsp_*``, whose paths begin at a register two cycles back (about 620 ps left at SS), hold into
+the macros, whose pins keep their lead, and the estimate of section 17.4 within rounding. The
+review's open questions are answered in the plan: the power check takes the gated pins'
+activity from simulation of the final netlist, the gates stand 2 um off the pin edge, outside
+the 1.08 um macro halo, the macro gates take no reset term, and the register file's view sets
+no check between ``rclk`` and ``wclk``.

@@ -1130,7 +1130,9 @@ set the insertion and skew that release 1.3 closed, and resizing them for about 
 reopen both; dropped. Leakage at SS is 3.0 mW, of which 2.2 mW is the macros' fixed Liberty
 leakage and under 1 mW the cells', so a change of threshold voltage would save well under
 1 mW; dropped. Logic power is held at release 1.3's level because the gates replace the macro
-clock buffers and the rest of the logic is unchanged.
+clock buffers and the rest of the logic is unchanged. Should a layout miss the goal on logic
+power, the lever held in reserve is a swap of SLVT cells with setup slack to spare to LVT, which
+lowers their internal and leakage power without a change of placement.
 
 17.4 Estimate
 -------------
