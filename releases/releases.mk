@@ -59,7 +59,8 @@ $(RTL_FILES): $(DESIGN_JSON) ;
 # release run byte for byte: r16, r18, r21 and r25
 RELEASE_LAYOUTS := runs/release_layouts.sha256
 
-release-layouts: $(LAYOUT_DIR)/final.def $(ECO_LAYOUT)/final.def $(SPARE_LAYOUT)/final.def $(ECO2_LAYOUT)/final.def
+release-layouts: $(LAYOUT_DIR)/final.def build/eco1/layout/final.def build/spares/layout/final.def \
+                 build/eco2/layout/final.def
 	sha256sum --check --strict $(RELEASE_LAYOUTS)
 
 # Release 1.3, read as make signoff-1.3 from the checkout's make
