@@ -59,7 +59,7 @@ fails = "bench"
 [[fault]]
 patch   = "tests/cases/faults/macro_gate_open.patch"
 command = "make macro-activity"
-says    = "clock edges for 0 cycles with a write enable"
+says    = "FAIL result_bank_0_0 wclk"
 
 # ----------------------------------------------------------------------------
 # Macros
