@@ -99,6 +99,14 @@ handoff: final
 	@$(MAKE) --no-print-directory $(SPARE_REPORT)
 	cp $(CHECKS_DIR)/spares.txt $(HANDOFF_DIR)/spare_report.txt
 
+# The DRC windows of sign-off's draws so far, make signoff's own and those
+# of the --seed runs under BUILD_DIR/signoff, against the whole die
+DRC_DRAWS ?= $(wildcard $(SIGNOFF_OUT)/drc $(BUILD_DIR)/signoff/drc_seed*/drc)
+
+.PHONY: drc-windows
+drc-windows: $(FINAL_LAYOUT)/final.def
+	$(KLAYOUT_PY) scripts/drc_windows.py --final $< $(addprefix --draw ,$(DRC_DRAWS))
+
 # Every check again, with nothing left open, on the layout that make signoff
 # built
 release:
@@ -108,18 +116,19 @@ release:
 # Releases 1.0 to 1.3
 # ----------------------------------------------------------------------------
 
-# Their targets are read with RELEASE=1.0; make signoff-1.3, handoff-1.3
-# and release-1.3 are that make's signoff, handoff and release
+# Their targets are read with RELEASE=1.0; make signoff-1.3, handoff-1.3,
+# release-1.3 and drc-windows-1.3 are that make's signoff, handoff, release
+# and drc-windows
 OLDER_TARGETS := release-layouts signoff-1.0 signoff-1.1 signoff-1.2 handoff-1.0 handoff-1.1 handoff-1.2 \
-                 release-1.0 release-1.1 release-1.2 eco1-function eco2-function eco2-test-model drc-windows \
+                 release-1.0 release-1.1 release-1.2 eco1-function eco2-function eco2-test-model \
                  eco1-layout spares-layout eco2-layout
 
-.PHONY: $(OLDER_TARGETS) signoff-1.3 handoff-1.3 release-1.3
+.PHONY: $(OLDER_TARGETS) signoff-1.3 handoff-1.3 release-1.3 drc-windows-1.3
 
 $(OLDER_TARGETS):
 	@$(MAKE) --no-print-directory RELEASE=1.0 $@
 
-signoff-1.3 handoff-1.3 release-1.3:
+signoff-1.3 handoff-1.3 release-1.3 drc-windows-1.3:
 	@$(MAKE) --no-print-directory RELEASE=1.0 $(@:-1.3=)
 
 # ----------------------------------------------------------------------------

@@ -88,24 +88,30 @@ def drawn_window(path, grid):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--start", required=True, help="DEF before the change")
+    parser.add_argument("--start", help="DEF before the change")
     parser.add_argument("--final", required=True, help="DEF after the change")
-    parser.add_argument("--touched", required=True, help="nets routed again, one a line")
+    parser.add_argument("--touched", help="nets routed again, one a line; without it every window is new")
     parser.add_argument("--draw", action="append", default=[], help="folder of one draw's window GDS files")
     args = parser.parse_args()
 
-    start_text = Path(args.start).read_text()
     final_text = Path(args.final).read_text()
     units, die, columns, rows = die_grid(final_text)
     grid = {"die": die, "columns": columns, "rows": rows}
-    touched = {line.strip() for line in open(args.touched) if line.strip()}
 
+    # A layout built afresh changes every window
     changed = set()
-    for text in (start_text, final_text):
-        for entry in net_entries(text, touched).values():
-            for box in route_boxes(entry, units):
-                changed |= windows_of(box, grid)
-    print(f"changed windows: {len(changed)} of {columns * rows}, on the wires of {len(touched)} nets")
+    if args.touched is None:
+        changed = {(column, row) for column in range(columns) for row in range(rows)}
+        print(f"changed windows: all {columns * rows}, a new layout")
+    else:
+        if args.start is None:
+            raise SystemExit("--touched needs --start")
+        touched = {line.strip() for line in open(args.touched) if line.strip()}
+        for text in (Path(args.start).read_text(), final_text):
+            for entry in net_entries(text, touched).values():
+                for box in route_boxes(entry, units):
+                    changed |= windows_of(box, grid)
+        print(f"changed windows: {len(changed)} of {columns * rows}, on the wires of {len(touched)} nets")
 
     covered = set()
     drawn = set()
@@ -121,7 +127,7 @@ def main():
     missing = sorted(changed - covered)
     print(f"union of the draws: {len(drawn)} of {columns * rows} windows, "
           f"{len(covered)} of {len(changed)} changed windows")
-    for column, row in missing:
+    for column, row in missing if args.touched is not None else []:
         x0 = die[0] + column * (die[2] - die[0]) / columns
         y0 = die[1] + row * (die[3] - die[1]) / rows
         print(f"not drawn: window column {column} row {row}, from ({x0:.2f}, {y0:.2f}) um")
