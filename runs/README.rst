@@ -37,6 +37,8 @@ r21    707fd51   Release 1.2          +35.9       0          +15.7     0        
 r22    1540476   ECO 2 trials         +35.9       0          +15.7     0         0      11,141
 r23    b2532fd   Release 1.3 (cand.)  +35.9       0          +15.7     0         0      11,141
 r25    1c66d31   Release 1.3          +35.9       0          +15.7     0         0      11,141
+r26    41a2621   Release 1.3 rebuilt  +35.9       0          +15.7     0         0      11,141
+r27    b0cc1b5   Release 2.0 trials   +50.1       0          +15.5     0         0      11,089
 =====  ========  ===================  ==========  =========  ========  ========  =====  ===========
 
 Runs r04 and r05 ran on a layout whose netlist predates the RTL freeze, with the flow of
@@ -100,6 +102,12 @@ rebuilds releases 1.0 to 1.2 byte for byte and builds and signs off release 1.3,
 handoff``, ``make release`` and further DRC draws on one clean clone of commit 1c66d31. Its
 figures stand in ``runs/signoff.csv`` under ``galliwasp_kgu_eco2``.
 
+Run r26 rebuilt release 1.3 from an empty build folder on a new machine, as the starting point
+of release 2.0. Its figures equal run r25's, and its sign-off failed only the lock check,
+because the lock now holds release 1.3's testbench. Run r27 is the series of release 2.0 trial
+builds; its row gives the sign-off of the build with release 1.3's pinout, which failed only the
+fault whose text a clean run also printed and the record check.
+
 2. Records
 ==========
 
@@ -138,3 +146,8 @@ figures stand in ``runs/signoff.csv`` under ``galliwasp_kgu_eco2``.
 - ``r25_release_1_3.rst``: release 1.3 on one clean checkout with the rebuilt older releases,
   the frozen figures, the used spares, the DRC windows of the change, the hand-off views and the
   release bars.
+- ``r26_release_1_3_rebuild.rst``: release 1.3 rebuilt, its power by part and by macro, the
+  macros' accesses on the workload, their clock arrivals and path slacks.
+- ``r27_release_2_0_trials.rst``: the older releases rebuilt from their frozen sources, the
+  first layouts with gated macros, the pinout that failed the frozen comparison, and the fault
+  text.
