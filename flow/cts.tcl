@@ -422,7 +422,7 @@ dict for {name iterms} $macro_groups {
 
 # A gated macro's clock gate takes the place of its clock buffer, beside
 # the pin that it drives
-set gate_master [$db findMaster [lindex $macro_clock_gates 0]]
+set gate_master [$db findMaster $macro_clock_gate]
 foreach entry $macro_gates {
   lassign $entry gate iterm
   set box [$iterm getBBox]

@@ -187,7 +187,8 @@ set macro_lead_max      30
 set macro_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set macro_clock_buffer  BUFx4f_ASAP7_75t_L
 set macro_buffer_delay  55
-set macro_clock_gates   {ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set macro_clock_gates   {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set macro_clock_gate    ICGx3_ASAP7_75t_L
 set macro_gate_delay    60
 set macro_candidates    6
 set macro_rounds        3
