@@ -25,6 +25,9 @@ e      d5e6745   ``make release-layouts``            The four ``final.def`` file
 f      d5e6745   ``signoff run`` of release 1.0,     Lock, design and bench passed on release 1.0's
                  ``--only lock,design,bench``        frozen sources and testbench
 g      b36ea09   ``.ci/run``, empty HOME             Passed in 795 s, beside other runs
+h      a515f50   ``make final``, ``make              Macro gates sized down to ICGx1: leads 18.8 to
+                 release-checks``                    33.2 ps at SS, clock skew 62.9 ps; own checks
+                                                     passed
 =====  ========  ==================================  ==================================================
 
 2. Pins placed afresh
@@ -75,6 +78,23 @@ path (+1.1 ps, from ``req_ready``) followed the pins that had moved. The worst s
 gate's enable in build d is the template SRAM's, from ``u_intake.tok_profile[1]`` through the
 lookup-enable choice, at +140.5 ps at SS; hold at FF into the gates' enables is +126.9 ps or
 more.
+
+The own clock report of build d found the macro clock pins 18.9 to 45.4 ps ahead of the mean
+register arrival at SS, and the clock's skew at 74.8 ps against the 80 ps limit (54.0 ps in
+release 1.3). The gates of four result banks and two template SRAMs had stayed at ICGx3, the
+smallest size that the clock stage could choose, 40.5 to 44.6 ps ahead at the tree stage. With
+ICGx1 and ICGx2 added below the ICGx3 start, build h sized 23 gates and measured the figures
+below on the extracted wires of the hand-off's slow corner.
+
+=================================  ===========  ===========  ===========
+Macro clock pins, SS               Release 1.3  Build d      Build h
+=================================  ===========  ===========  ===========
+Lead over the mean arrival         7.2 to 29.6  18.9 to 45.4 18.8 to 33.2
+Template SRAMs, min to max         240.4-285.8  222.4-273.4  237.3-275.1
+Context store, min to max          257.6-295.6  237.8-281.9  238.7-283.0
+Result banks, min to max           239.7-293.4  220.2-276.2  231.5-280.6
+Skew, every register and macro     54.0         74.8         62.9
+=================================  ===========  ===========  ===========
 
 4. Faults and CI
 ================
