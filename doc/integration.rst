@@ -11,14 +11,16 @@ parser and the look-aside controller. It is delivered as a flat hard block in AS
 SRAM macros. Its ports and registers are specified in the Galliwasp-KGU interface
 specification, and its floorplan and clocking in the Galliwasp-KGU plan.
 
-These notes cover release 1.3: release 1.2, the block as it went to masks, changed in metal
-alone so that a ``TIMEOUT`` of 0 turns the slot timeout off (section 3.3). Release 1.2 is
-release 1.1, which adds the parity of each request in ``req_data[380]`` by an ECO on the layout
-of release 1.0, with 45 islands of spare cells added for fixes in metal alone (section 9). The
-figures come from release run r25, which rebuilt releases 1.0 to 1.2 from an empty build folder,
-built and signed off release 1.3 and wrote the hand-off views of section 8, unless another run
-is named. Figures of release 1.2 alone come from run r21, of release 1.1 alone from run r18, and
-of release 1.0 alone from run r16.
+These notes cover release 2.0, a new mask set with release 1.3's function in the same outline
+and with the same pinout, whose macro clock pins are gated by the accesses of their cycle to
+save power (section 1.4). Release 1.3 is release 1.2, the block as it first went to masks,
+changed in metal alone so that a ``TIMEOUT`` of 0 turns the slot timeout off (section 3.3).
+Release 1.2 is release 1.1, which adds the parity of each request in ``req_data[380]`` by an
+ECO on the layout of release 1.0, with 45 islands of spare cells added for fixes in metal alone
+(section 9). The figures come from release run r28, which built and signed off release 2.0 from
+an empty build folder, rebuilt releases 1.0 to 1.3 byte for byte and wrote the hand-off views
+of section 8, unless another run is named. Figures of release 1.3 alone come from run r25, of
+release 1.2 from run r21, of release 1.1 from run r18, and of release 1.0 from run r16.
 
 1.1 Releases
 ------------
@@ -26,7 +28,8 @@ of release 1.0 alone from run r16.
 The releases are listed below. Release 1.1 keeps the outline, pins, pin order, placement and
 clock tree of release 1.0, and adds 472 cells on free sites. Release 1.2 keeps those of release
 1.1 in the same way and adds 945 spare and tie cells. Release 1.3 keeps every cell of release
-1.2 in its place and changes only wires, so a chip that has floorplanned release 1.0 takes any
+1.2 in its place and changes only wires. Release 2.0 is laid out anew from synthesis, and keeps
+release 1.3's outline, pins and pin order, so a chip that has floorplanned release 1.0 takes any
 later release without a change of its own floorplan.
 
 =======  ========  ============================================  ===============================
@@ -40,9 +43,11 @@ Release  Commit    Change at the ports                           Views
                    changes
 1.2      707fd51   None. Spare cells for metal fixes, with       ``make handoff-1.2``, in
                    their inputs tied and outputs open            ``build/spares/handoff/``
-1.3      1c66d31   None. A ``TIMEOUT`` of 0 turns the slot       ``make handoff``, in
+1.3      1c66d31   None. A ``TIMEOUT`` of 0 turns the slot       ``make handoff-1.3``, in
                    timeout off, where release 1.2 timed every    ``build/eco2/handoff/``
                    pending slot of the head packet out at once
+2.0      a515f50   None. Release 1.3's function, with each       ``make handoff``, in
+                   macro clock pin gated by its accesses         ``build/release-2.0/handoff/``
 =======  ========  ============================================  ===============================
 
 In release 1.1 the nine new registers join scan chains 3, 5, 6 and 7 (section 6), so the chain
@@ -77,9 +82,10 @@ Core                               2.16 um inside the die on every side, 289.44 
 Standard-cell rows                 ASAP7 7.5-track rows, 0.27 um high
 Macros                             5 ``fakeram_256x128`` and 12 ``fakeregfile_128x64``, inside
                                    the core
-Utilization                        47.91% of the core at the floorplan, cells and macros;
-                                   52.67% in release 1.2, with taps, repair and clock
-                                   buffers and spares, fill and decap not counted
+Utilization                        48.02% of the core at the floorplan in release 2.0
+                                   (47.91% in releases 1.0 to 1.3), cells and macros; 52.53%
+                                   in the final layout, with taps, repair and clock buffers
+                                   and spares, fill and decap not counted
 Signal layers                      M1 to M7
 Supply layers                      M8 and M9, with the supply pins on M9
 =================================  ==============================================================
@@ -107,6 +113,37 @@ The chip should reach the signal pins from their own edge. The abstract obstruct
 over the whole outline, because the block's routing and its M8 mesh fill them, so no chip wire
 can cross the block below M9. M9 holds only the supply pins and carries no obstruction.
 
+
+1.4 Release 2.0 for the chip
+----------------------------
+
+Release 2.0 is a new mask set. Its function, ports, register map and behaviour at the ports are
+release 1.3's, and the testbench of release 1.3 passes on it unchanged. What changes for the
+chip is listed below.
+
+==================  ==============================================================================
+Item                Release 2.0 against release 1.3
+==================  ==============================================================================
+Outline, pins       The same die, the same 1,214 signal pins and two supply pins, with the same
+                    shapes, layers and order, as sign-off's frozen comparison found
+LEF abstract        The same size, pins and obstructions; only the supply pins stand at another
+                    place in the file
+Layout              Placed and routed anew from synthesis; the 17 macros stand where they stood,
+                    every other cell, wire and fill shape is new, so every mask changes
+Macro clocks        Each macro clock pin is driven by a clock gate beside it, which passes only
+                    the edges of the cycles in which the macro port reads or writes (section 4.1)
+Power               87.34 mW on the sustained workload, against 162.53 mW (section 5.3)
+IR drop             VDD 1.03%, VSS 0.86% of the block's own share, against 1.41% and 1.29%
+Scan                New chain order, same eight chains and ports; macros clocked in shift as
+                    before (section 6)
+Timing views        New Liberty, SPEF and SDC files of the new layout, with the figures of section
+                    4.2; the same arcs, budgets and clocks
+Spare cells         46 islands of release 1.2's mix in new places (section 9)
+==================  ==============================================================================
+
+A chip that has floorplanned release 1.3 takes release 2.0 in its place. It must read the new
+timing views and SPEF, since every path's figures change, and the new chain order for its test
+program.
 
 2. Clocks and resets
 ====================
@@ -268,24 +305,25 @@ arrival of the group, and skew is the spread of the nominal arrival within it.
 ============================================  ============  ======  =======  =======  =======  =======  =======  =======
 Sinks                                         Clock         Pins    SS min   SS max   SS skew  FF min   FF max   FF skew
 ============================================  ============  ======  =======  =======  =======  =======  =======  =======
-``hdr_*`` port registers                      ``clk``       880     250.3    327.8    33.9     154.3    199.5    20.1
-``req_*`` port registers                      ``clk``       405     246.6    326.1    36.3     153.0    197.5    19.7
-``rsp_*`` port registers                      ``clk``       81      248.8    331.5    38.3     153.1    201.6    23.4
-``res_*`` port registers                      ``clk``       331     252.7    330.3    33.1     154.8    199.7    19.9
-``ring_*`` port registers                     ``clk``       1       281.7    327.4    0.0      172.0    197.7    0.0
-``ring_*`` port registers                     ``ring_clk``  369     280.8    333.8    6.2      147.8    175.6    4.8
-``scan_*`` port registers                     ``clk``       7       254.1    326.0    28.6     157.5    196.2    13.9
-``scan_*`` port registers                     ``ring_clk``  1       281.4    328.1    0.0      149.1    172.2    0.0
-``rst_*`` port registers                      ``clk``       1       250.9    292.2    0.0      156.0    179.9    0.0
-Template SRAMs, ``fakeram_256x128``           ``clk``       5       240.4    285.8    10.2     144.1    174.1    9.4
-Context store, ``fakeregfile_128x64``         ``clk``       8       257.6    295.6    3.6      146.2    168.7    3.3
-Result banks, ``fakeregfile_128x64``          ``clk``       16      239.7    293.4    20.5     139.1    169.8    11.8
-Every register and macro pin                  ``clk``       14801   239.7    334.2    54.0     139.1    203.6    41.6
-Every register and macro pin                  ``ring_clk``  438     280.8    333.8    6.2      147.8    175.6    4.8
+``hdr_*`` port registers                      ``clk``       880     247.3    332.6    39.8     152.7    205.5    26.4
+``req_*`` port registers                      ``clk``       405     248.2    331.2    37.0     153.4    202.0    22.2
+``rsp_*`` port registers                      ``clk``       81      252.3    331.7    33.5     156.6    201.8    18.7
+``res_*`` port registers                      ``clk``       331     267.2    331.2    16.6     161.6    200.3    12.2
+``ring_*`` port registers                     ``clk``       1       280.9    330.0    0.0      174.3    202.9    0.0
+``ring_*`` port registers                     ``ring_clk``  369     264.3    323.6    15.8     138.7    171.4    10.8
+``scan_*`` port registers                     ``clk``       7       248.4    333.6    37.1     154.5    204.0    22.0
+``scan_*`` port registers                     ``ring_clk``  1       278.0    323.4    0.0      147.4    169.8    0.0
+``rst_*`` port registers                      ``clk``       1       248.6    290.2    0.0      154.5    178.5    0.0
+Template SRAMs, ``fakeram_256x128``           ``clk``       5       237.3    275.1    3.7      140.4    164.7    4.4
+Context store, ``fakeregfile_128x64``         ``clk``       8       238.7    283.0    7.0      144.4    169.1    2.8
+Result banks, ``fakeregfile_128x64``          ``clk``       16      231.5    280.6    12.5     139.6    169.9    7.7
+Every register and macro pin                  ``clk``       14803   231.5    338.1    62.9     139.6    206.9    42.0
+Every register and macro pin                  ``ring_clk``  438     264.3    323.6    15.8     138.7    171.4    10.8
 ============================================  ============  ======  =======  =======  =======  =======  =======  =======
 
-The macro clock pins hang on the register tree and are clocked 5 to 35 ps ahead of the mean
-register arrival, as the plan, section 7.1, derives.
+The macro clock pins hang on the register tree, each behind its clock gate in release 2.0, and
+are clocked 18.8 to 33.2 ps ahead of the mean register arrival at SS and 16.4 to 24.2 ps at FF,
+as the plan, sections 7 and 17.3, derives (7.2 to 29.6 ps at SS in release 1.3).
 
 4.2 Port budgets
 ----------------
@@ -302,21 +340,21 @@ interface's inputs, and the output columns give the latest and the earliest cloc
 Ports         Clock         Budget     Setup    Setup    Hold     Hold     Out max  Out max  Out min  Out min
                             in/out     SS       FF       SS       FF       SS       FF       SS       FF
 ============  ============  =========  =======  =======  =======  =======  =======  =======  =======  =======
-``hdr_*``     ``clk``       330/330    104      51       212      138      554      312      464      273
-``req_*``     ``clk``       420/420    4        -7       195      127      490      294      400      233
-``rsp_*``     ``clk``       420/-      -46      -61      191      129      -        -        -        -
-``res_*``     ``clk``       330/330    52       17       200      122      583      328      393      228
-``ring_*``    ``clk``       4500/4500  -226     -142     -        -        -        -        -        -
-``ring_*``    ``ring_clk``  4500/4500  590      273      237      124      495      249      436      225
-``scan_*``    ``clk``       330/330    -16      -54      191      131      569      312      405      241
-``scan_*``    ``ring_clk``  -/330      -        -        -        -        519      262      486      250
-``rst_*``     ``clk``       -/-        -26      -46      -        -        -        -        -        -
+``hdr_*``     ``clk``       330/330    126      55       209      133      611      333      527      297
+``req_*``     ``clk``       420/420    46       18       179      121      516      306      391      227
+``rsp_*``     ``clk``       420/-      -35      -52      185      128      -        -        -        -
+``res_*``     ``clk``       330/330    87       32       194      122      619      326      408      234
+``ring_*``    ``clk``       4500/4500  -226     -146     -        -        -        -        -        -
+``ring_*``    ``ring_clk``  4500/4500  527      240      229      120      489      247      434      223
+``scan_*``    ``clk``       330/330    -40      -58      185      126      602      331      449      270
+``scan_*``    ``ring_clk``  -/330      -        -        -        -        517      260      483      249
+``rst_*``     ``clk``       -/-        -32      -48      -        -        -        -        -        -
 ============  ============  =========  =======  =======  =======  =======  =======  =======  =======  =======
 
 The Liberty figures include the block's own clock insertion, which the views carry on the clock
-pin: 249 to 313 ps for ``clk`` and 297 to 318 ps for ``ring_clk`` at SS, 144 to 191 ps and 156
-to 167 ps at FF. The one combinational arc, from ``hdr_last`` to ``hdr_ready``, takes 69 to 81
-ps at SS and 42 to 48 ps at FF. The ``ring_*`` input on ``clk`` is the ring reset's second
+pin: 241 to 317 ps for ``clk`` and 279 to 309 ps for ``ring_clk`` at SS, 145 to 194 ps and 146
+to 163 ps at FF. The one combinational arc, from ``hdr_last`` to ``hdr_ready``, takes 83 to 93
+ps at SS and 45 to 51 ps at FF. The ``ring_*`` input on ``clk`` is the ring reset's second
 synchronizer, and ``rst_*`` the core reset's, whose one-period bound stands in the SDC files
 and not in the views.
 
@@ -327,9 +365,9 @@ plan, section 8.
 4.3 Hold margin for the chip
 ----------------------------
 
-Hold at the fast corner is at least +15.7 ps at every endpoint of the block, in both modes. The
+Hold at the fast corner is at least +15.3 ps at every endpoint of the block, in both modes. The
 post-route repair stage holds every endpoint to a margin of 16 ps on its own extraction, which
-sign-off reads up to 0.3 ps lower. The chip's flat timing reads hold inside a block 4 to 6 ps
+sign-off reads up to 0.7 ps lower. The chip's flat timing reads hold inside a block 4 to 6 ps
 worse than the block alone, which leaves about 10 ps of the block's margin for the chip's own
 clock and extraction differences.
 
@@ -353,10 +391,10 @@ fed over the full length of every M9 strap, is listed below with the share left 
 grid up to the straps.
 
 ======  ================  ================  ================
-Rail    Block (r25)       Limit             Left to the chip
+Rail    Block (r28)       Limit             Left to the chip
 ======  ================  ================  ================
-VDD     1.41%, 8.9 mV     3%, 18.9 mV       1.59%, 10.0 mV
-VSS     1.29%, 8.1 mV     3%, 18.9 mV       1.71%, 10.8 mV
+VDD     1.03%, 6.5 mV     3%, 18.9 mV       1.97%, 12.4 mV
+VSS     0.86%, 5.4 mV     3%, 18.9 mV       2.14%, 13.5 mV
 ======  ================  ================  ================
 
 The worst drop lies at the result banks in the east half. The drop check adds the
@@ -369,25 +407,34 @@ side.
 
 Sign-off measured the power of the final netlist with its parasitics on the testbench's
 sustained workload, one packet every four cycles with four lookups each, in functional mode at
-SS and 1.2 GHz. The result is an estimate, because the macros' share rests on the fake SRAM
+SS and 1.2 GHz. The parts are listed below for release 2.0 (run r28) and release 1.3 (run r26,
+equal to run r25). The result is an estimate, because the macros' share rests on the fake SRAM
 views.
 
-===============================  ============
-Part                             Power (mW)
-===============================  ============
-Clock network                    11.8
-Registers                        12.6
-Combinational logic              8.7
-Macros, estimate                 129.4
-Total                            162.5
-Of the total, leakage            3.0
-===============================  ============
+=======================================  ===========  ===========
+Part                                     Release 1.3  Release 2.0
+=======================================  ===========  ===========
+Fixed macro power of the specification   33.0 mW      33.0 mW
+Result banks' own, 8 register files      52.7 mW      1.0 mW
+Context store's own, 4 register files    26.4 mW      3.8 mW
+Template SRAMs' own, 5 SRAMs             17.3 mW      17.3 mW
+Flip-flops                               12.6 mW      12.7 mW
+Clock, hold and repair buffers           14.6 mW      13.9 mW
+Clock gates                              3.0 mW       3.1 mW
+Other gates                              3.0 mW       2.6 mW
+Total                                    162.5 mW     87.3 mW
+Of the total, leakage                    3.0 mW       2.9 mW
+=======================================  ===========  ===========
 
-The logic without the macros draws 33.2 mW, 0.1 mW more than in release 1.1 and 0.6 mW more
-than in release 1.0. The spares switch nothing of their own, since their inputs are tied, so the
-difference comes mostly from the clock pins of the 90 spare flip-flops on their leaves; their
-leakage is about 1.5 uW (plan, section 15.4). The activity comes from a simulation without cell
-delays, so glitch power is left out.
+The macros' views charge every edge of a clock pin, 3.23 mW a pin at 1.2 GHz, whatever the
+enables. In release 2.0 a macro pin sees an edge only in a cycle in which its port reads or
+writes: on the workload no result bank is accessed, each context store half is read and
+written in 12.5% of cycles, and each template SRAM is read on every cycle. A compiled memory's
+view charges a deselected edge only a few percent of an access, so the chip's power with real
+memories would be far lower in release 1.3 and the saving of release 2.0 far smaller than
+these figures show (plan, section 17.5). At lower packet rates, or with fewer lookups, the
+template SRAMs' gates save too. The activity comes from a simulation without cell delays, so
+glitch power is left out.
 
 
 6. Scan
@@ -398,28 +445,38 @@ the first global placement. Every register of the block's function is on a chain
 1.1 each of the nine parity registers sits directly behind a nearby ``clk`` flip-flop, in a
 chain chosen so that the chains stay within two flip-flops of each other. Release 1.2 keeps
 release 1.1's chains; its 90 spare flip-flops are on no chain (section 9). Release 1.3 keeps
-them too, and uses no spare flip-flop. The chain lengths are
-listed below, and ``scan_chains.txt`` gives each chain's order.
+them too, and uses no spare flip-flop. Release 2.0 is stitched anew, in another order, and its
+92 spare flip-flops are on no chain. The chain lengths are listed below, and
+``scan_chains.txt`` gives each chain's order.
 
-=====================  ============================  ============  ===================
-Chain                  Ends                          Release 1.0   Releases 1.1 to 1.3
-=====================  ============================  ============  ===================
-0 to 2, 4              ``clk`` flip-flops            1,889 each    1,889 each
-3                      ``clk`` flip-flops            1,889         1,890
-5                      ``clk`` flip-flops            1,888         1,891
-6                      ``clk`` flip-flops            1,889         1,891
-7                      ``ring_clk`` flip-flops       1,888         1,891
-=====================  ============================  ============  ===================
+=====================  ============================  ============  ===================  ===========
+Chain                  Ends                          Release 1.0   Releases 1.1 to 1.3  Release 2.0
+=====================  ============================  ============  ===================  ===========
+0 to 2, 4              ``clk`` flip-flops            1,889 each    1,889 each           1,890 each
+3                      ``clk`` flip-flops            1,889         1,890                1,890
+5                      ``clk`` flip-flops            1,888         1,891                1,890
+6                      ``clk`` flip-flops            1,889         1,891                1,890
+7                      ``ring_clk`` flip-flops       1,888         1,891                1,889
+=====================  ============================  ============  ===================  ===========
 
 Chain 7 ends on the ``ring_clk`` flip-flops behind a lockup latch. The kit's scan flip-flops
 have only an inverting output, so a bit that passes an odd number of flip-flops leaves
 inverted. In shift mode ``scan_en`` is 1, every clock gate is open and both clock pins take one
 100 MHz tester clock. The scan ports have 2 ns each way of the 10 ns cycle, and the block's
 shift paths meet setup with several nanoseconds to spare and hold with the margin of section
-4.3. A shift of 1,891 cycles takes 18.9 us in releases 1.1 to 1.3. The project's scan shift
-simulation passed a pattern through every chain of the final netlist of release 1.3 in run r25,
-of release 1.2 in run r21, and of releases 1.0 and 1.1 in run r18. The spare gates of release
-1.3 are driven by registers on the chains and drive one, so a pattern set could test them. No test patterns were generated.
+4.3. A shift of 1,891 cycles takes 18.9 us in releases 1.1 to 1.3, and of 1,890 cycles in release
+2.0. The project's scan shift simulation passed a pattern through every chain of the final
+netlist of release 2.0 in run r28, of release 1.3 in run r25, of release 1.2 in run r21, and of
+releases 1.0 and 1.1 in run r18. The spare gates of release 1.3 are driven by registers on the
+chains and drive one, so a pattern set could test them. No test patterns were generated.
+
+The macros are not on a chain. Their clock gates take ``scan_en`` as their test enable, as every
+clock gate of the block does, so in shift mode every macro is clocked on every shift cycle, as
+in the releases before, and is read or written whenever the shifted flip-flops set its enables.
+The macros' contents after a scan test are therefore undefined, and the templates, lookup
+enables and any traffic state must be written again, as after a power-up. At capture, with
+``scan_en`` low, each gate passes the capture edge only where the loaded enable is high, which
+is the functional behaviour.
 
 
 7. Limits
@@ -440,13 +497,15 @@ been answered or discarded by the controller, or hold the reset until then.
 8. Hand-off views
 =================
 
-``make handoff`` builds the views of release 1.3 below into ``build/eco2/handoff/`` from the
-final database of ECO 2, ``make handoff-1.2`` those of release 1.2 into ``build/spares/handoff/``
-from the spare stage's, ``make handoff-1.1`` those of release 1.1 into ``build/eco1/handoff/``
-from the ECO's, and ``make handoff-1.0`` those of release 1.0 into ``build/handoff/`` from the
-base's. Each final database is its stage's output after fill (release 1.3's is read back from
-its final DEF), and every release uses the signed-off constraints. Each view is listed with the
-stage and files that it is made from; the spare report comes with releases 1.2 and 1.3.
+``make handoff`` builds the views of release 2.0 below into ``build/release-2.0/handoff/`` from
+the final database of its spare stage, ``make handoff-1.3`` those of release 1.3 into
+``build/eco2/handoff/`` from the final database of ECO 2, ``make handoff-1.2`` those of release
+1.2 into ``build/spares/handoff/`` from the spare stage's, ``make handoff-1.1`` those of release
+1.1 into ``build/eco1/handoff/`` from the ECO's, and ``make handoff-1.0`` those of release 1.0
+into ``build/handoff/`` from the base's. Each final database is its stage's output after fill
+(release 1.3's is read back from its final DEF), and every release uses the signed-off
+constraints. Each view is listed with the stage and files that it is made from; the spare
+report comes with releases 1.2, 1.3 and 2.0.
 
 ==============  ================================  ============================  ==================================
 View            File                              Made from                     Note
@@ -492,17 +551,17 @@ beside the mean arrival of every register of the clock. Both modes use the same 
 ============  ======  ========  ========  ==============
 Clock         Corner  Early     Late      Mean, all
 ============  ======  ========  ========  ==============
-``clk``       SS      263.12    307.64    285.38
-``ring_clk``  SS      283.65    329.86    306.75
-``clk``       FF      163.58    188.75    176.17
-``ring_clk``  FF      149.68    172.82    161.26
+``clk``       SS      261.20    304.77    282.99
+``ring_clk``  SS      273.59    318.65    296.12
+``clk``       FF      161.20    187.69    174.44
+``ring_clk``  FF      145.45    167.36    156.41
 ============  ======  ========  ========  ==============
 
 ``make handoff`` reads each file back at its corner and compares the worst port slacks with
 those of the constraints that it came from (``sdc_figures.txt``). Inputs and the feed-through
 keep their slack to 0.05 ps. Paths from a register to an output lose the reconvergence credit
-of the clock path that they share with the reference register, 6.5 to 33.0 ps in runs r21 and r25, and
-still meet their budgets. The files keep no comments, so the reasons for the exceptions stand in
+of the clock path that they share with the reference register, 6.5 to 33.0 ps in runs r21 and r25
+and 6.4 to 31.6 ps in run r28, and still meet their budgets. The files keep no comments, so the reasons for the exceptions stand in
 ``constraints/``.
 
 8.2 Timing views
@@ -577,6 +636,11 @@ A metal change uses a spare as follows:
 The base layers stay as they are, since the spares and their tie cells are already placed
 among the fill cells.
 
+Release 2.0 carries islands of its own, placed by the same rule on its new layout: 46 islands,
+one more than release 1.2, as the density rule gives on the new layout, with 828 spares and
+138 tie cells. The 92 spare clock pins sit on 56 leaf nets, and every standard cell
+lies within 32.8 um of a spare of every type (run r28). None is used.
+
 Release 1.3 made the first such change. It uses 14 spares, six and seven in islands 22 and 26
 beside the ring node and the AND2 of island 31 in the join unit (plan, section 16.2), with 28
 inputs cut from five tie nets. Its spare report checks each used spare against the gate-level
@@ -596,15 +660,15 @@ The figures above stand on the inputs below, which were not judged, or only in p
 - The 17 memories are the kit's fake SRAMs, which have a LEF and a typical-only Liberty view
   and no layout. Every figure that rests on them is an estimate: the timing of paths into and
   out of the SRAMs, which was derated by 10%, the hold margins at their pins, the macros' share
-  of power and the IR drop. The chip must place real memories of the same size and pins, and
+  of power, the saving of release 2.0's clock gates and the IR drop. The chip must place real memories of the same size and pins, and
   time the block again with their views.
 - The DRC deck of the kit was run on a sample of the die's 450 windows in each sign-off run,
-  90 windows in each. Release 1.3's GDS was checked in eight draws of run r25, which cover 248
-  of the 450 windows and 15 of the 24 windows that hold a wire that release 1.3 changed; the
-  other nine changed windows, along the zero detect and ``timeout_nonzero``, passed the
-  router's check and sign-off's routing check of the technology LEF's rules but not the kit's
-  deck, and the other windows were not checked. Release 1.2's GDS was checked in three draws of
-  run r21. Markers of the rules that stock blocks of the kit also break are not judged.
+  90 windows in each. Release 2.0's GDS, new in every window, was checked in seven draws of run
+  r28, which cover 238 of the 450 windows; the other windows passed the router's check and
+  sign-off's routing check of the technology LEF's rules but not the kit's deck. Release 1.3's
+  GDS was checked in eight draws of run r25, which cover 248 windows and 15 of the 24 windows
+  that hold a wire that release 1.3 changed, and release 1.2's in three draws of run r21.
+  Markers of the rules that stock blocks of the kit also break are not judged.
 - The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and
   extracted no device.
 - The kit has no antenna rules, so no antenna check was made.

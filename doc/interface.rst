@@ -462,7 +462,10 @@ and both clocks run at 100 MHz from one tester clock. The layout stitches eight 
 from ``scan_in[i]`` to ``scan_out[i]``. Every scan flip-flop of the library has only an
 inverting output, so a bit that passes an odd number of flip-flops leaves inverted. The chain
 order is written by the layout. In the RTL ``scan_out`` is tied to 0, and clock gates are open
-while ``scan_en`` is 1.
+while ``scan_en`` is 1, the macros' clock gates of release 2.0 included. The macros are on no
+chain, and a macro is read or written in a shift cycle whenever the shifted flip-flops set its
+enables, so after scan the templates, the lookup enables and the packet state are undefined and
+must be set as after power-up (section 11).
 
 
 13. Special cases

@@ -1114,9 +1114,10 @@ clock inputs off the taps before the tree is built, as it took the macro pins of
 window, counting the gate's own delay in place of the old buffer's. A gate that lands late is
 sized up (ICGx3, x4, x5) or moved one level up the tree, as the buffers were. The macro pins
 thus keep release 1.3's depth in delay: the trunk, the leaf buffers down to the chosen net and
-one gate in place of one buffer. Their insertion stays 20 to 40 ps below the mean flip-flop
+one gate in place of one buffer. Their insertion stays 20 to 35 ps below the mean flip-flop
 arrival (about 290 ps nominal at SS), well under the 350 ps cap, and their spread stays inside
-the 80 ps skew. The gate's test enable and the macro's own timing arcs are unchanged, and the
+the 80 ps skew. The gates span ICGx1 to ICGx5 from an ICGx3 start, so that a gate can slow as
+well as speed its pin. The gate's test enable and the macro's own timing arcs are unchanged, and the
 register file's view sets no check between ``rclk`` and ``wclk``, whose edges can now differ by
 a few picoseconds. Release 1.3 measured a clk insertion of 334.1 ps and a skew of 54.0 ps at SS (run r25),
 and hold at FF of +15.7 ps in both modes, with the macro input paths at +18.7 ps or more at the

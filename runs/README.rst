@@ -39,6 +39,7 @@ r23    b2532fd   Release 1.3 (cand.)  +35.9       0          +15.7     0        
 r25    1c66d31   Release 1.3          +35.9       0          +15.7     0         0      11,141
 r26    41a2621   Release 1.3 rebuilt  +35.9       0          +15.7     0         0      11,141
 r27    b0cc1b5   Release 2.0 trials   +50.1       0          +15.5     0         0      11,089
+r28    a515f50   Release 2.0          +38.7       0          +15.3     0         0      11,082
 =====  ========  ===================  ==========  =========  ========  ========  =====  ===========
 
 Runs r04 and r05 ran on a layout whose netlist predates the RTL freeze, with the flow of
@@ -106,7 +107,10 @@ Run r26 rebuilt release 1.3 from an empty build folder on a new machine, as the 
 of release 2.0. Its figures equal run r25's, and its sign-off failed only the lock check,
 because the lock now holds release 1.3's testbench. Run r27 is the series of release 2.0 trial
 builds; its row gives the sign-off of the build with release 1.3's pinout, which failed only the
-fault whose text a clean run also printed and the record check.
+fault whose text a clean run also printed and the record check. Run r28 is release 2.0: ``make
+signoff SIGNOFF_FLAGS=--record``, ``make release-layouts``, ``make handoff``, ``make release`` and
+further DRC draws on one clean clone of commit a515f50. Its figures stand in
+``runs/signoff.csv`` under ``galliwasp_kgu_gated``.
 
 2. Records
 ==========
@@ -151,3 +155,5 @@ fault whose text a clean run also printed and the record check.
 - ``r27_release_2_0_trials.rst``: the older releases rebuilt from their frozen sources, the
   first layouts with gated macros, the pinout that failed the frozen comparison, and the fault
   text.
+- ``r28_release_2_0.rst``: release 2.0 on one clean checkout, its power, macro accesses, macro
+  clocks and macro paths before and after, the views, the release bars and the DRC draws.
