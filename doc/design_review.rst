@@ -411,8 +411,8 @@ G1   The enable of one bank's write      medium    ``make macro-activity`` count
 G2   Logic power closed by 0.3 mW on     medium    The estimate counts the five template     Sign-off's power check
      an estimate that a rebuild moves              gates' nets at every cycle, and the       and the logic-power
      by a few tenths, with every logic             logic figure is taken from the first      goal, run r27 (31.8
-     lever dropped                                 routed layout: 31.8 mW against 33.2 mW.   mW); release run
-                                                   The lever kept in reserve is a swap of
+     lever dropped                                 routed layout: 31.8 mW against 33.2 mW.   mW) and release run
+                                                   The lever kept in reserve is a swap of    r28 (32.25 mW)
                                                    SLVT cells off the critical paths to
                                                    LVT by slack
 G3   The context store's gates, as       low       The plan's table gives each half's        Plan, section 17.3;
