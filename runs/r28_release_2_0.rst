@@ -24,13 +24,13 @@ Command                                     Time        Result
 ``make release``                            28.3 min    SIGNOFF PASS, 31 passed, 3 not applicable,
                                                         record 20 of 20, nothing open
 ``signoff run ... --only drc --seed N``     16 to 20    DRC passed on another draw of 90 windows, for
-                                            min each    each of seeds 2 to 7
-``make drc-windows``                        18 s        238 of the die's 450 windows in the seven
+                                            min each    each of seeds 2 to 12
+``make drc-windows``                        26 s        271 of the die's 450 windows in the twelve
                                                         draws
 ==========================================  ==========  ==================================================
 
 ``make release`` and the DRC draws ran side by side on the build that ``make signoff`` left,
-after ``make handoff``, three draws at a time. The verdict lines of ``make signoff``::
+after ``make handoff``, three draws at a time, and seeds 8 to 12 five at a time after them. The verdict lines of ``make signoff``::
 
     PASS  frozen       3 of 3 items passed, 245 s
     PASS  power        4 of 4 items passed, 693 s
@@ -216,11 +216,11 @@ release 1.3's. The Liberty views, SPEF, netlist and GDS are those of the new lay
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS galliwasp_kgu_gated: 31 passed; not applicable: antenna, rebuilt, levels
 
-Sign-off's DRC draw and the draws of seeds 2 to 7 all passed. ``make drc-windows`` places each
-cut of a draw in the window of the median centre of its layers' shapes, and counts 238 of the
-die's 450 windows in the union of the seven draws; three draws count 88 or 89 windows, where
-two cuts fall in one window by that rule. Since every window of release 2.0 is new, the other
-212 windows were not checked by the kit's deck. Their wires passed the router's own check and
+Sign-off's DRC draw and the draws of seeds 2 to 12 all passed. ``make drc-windows`` places each
+cut of a draw in the window of the median centre of its layers' shapes, and counts 271 of the
+die's 450 windows in the union of the twelve draws (238 after the first seven); some draws count
+88 or 89 windows, where two cuts fall in one window by that rule. Since every window of release
+2.0 is new, the other 179 windows were not checked by the kit's deck. Their wires passed the router's own check and
 sign-off's routing check of the technology LEF's rules. Markers of the rules that stock blocks
 of the kit also break are not judged.
 

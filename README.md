@@ -116,8 +116,8 @@ What the figures rest on, and what was not judged:
   drop figure is on the high side.
 - ASAP7 has no LVS deck: sign-off traced the GDS's metal and vias to the cells' pins and
   extracted no device. Its DRC deck runs on 90 of the die's 450 windows in each run.
-  Release 2.0's GDS, which is new in every window, was checked in seven draws of run r28
-  (sign-off's and seeds 2 to 7), all passing, which cover 238 of the 450 windows
+  Release 2.0's GDS, which is new in every window, was checked in twelve draws of run r28
+  (sign-off's and seeds 2 to 12), all passing, which cover 271 of the 450 windows
   (`make drc-windows`). The other windows passed the router's own check and sign-off's routing
   check of the technology LEF's rules, but were not checked by the kit's deck. Markers in the rules that stock blocks
   also break are not judged. The kit has no antenna rules.
