@@ -62,6 +62,24 @@ pinout: $(PARENT_DEF) scripts/pinout.py
 	$(PYTHON) scripts/pinout.py $(PARENT_DEF) --release 1.3 > $(PINOUT)
 
 # ----------------------------------------------------------------------------
+# Template SRAM input paths of releases 1.3 and 2.0
+# ----------------------------------------------------------------------------
+
+# Both layouts on one extraction, so that their paths compare stage by stage
+MACRO_PATHS_DIR := $(BUILD_DIR)/macro_paths
+
+.PHONY: macro-paths
+macro-paths: final $(PARENT_DEF) scripts/macro_paths.tcl
+	@mkdir -p $(MACRO_PATHS_DIR)
+	@for layout in 2.0:$(FINAL_LAYOUT)/final.odb 1.3:$(PARENT_DEF); do \
+	  release=$${layout%%:*}; \
+	  PATHS_DB=$${layout#*:} PATHS_CORNER=ss PATHS_REPORT=$(MACRO_PATHS_DIR)/release_$$release.rpt \
+	    timeout 1800 $(PNR) scripts/macro_paths.tcl > $(MACRO_PATHS_DIR)/release_$$release.log 2>&1 \
+	    || { tail -n 20 $(MACRO_PATHS_DIR)/release_$$release.log; exit 1; }; \
+	  echo "release $$release:"; sed -n '2,/^Startpoint/p' $(MACRO_PATHS_DIR)/release_$$release.rpt | grep -v "^Startpoint"; \
+	done
+
+# ----------------------------------------------------------------------------
 # Sign-off and own checks
 # ----------------------------------------------------------------------------
 
