@@ -121,9 +121,13 @@ handoff: final
 # of the --seed runs under BUILD_DIR/signoff, against the whole die
 DRC_DRAWS ?= $(wildcard $(SIGNOFF_OUT)/drc $(BUILD_DIR)/signoff/drc_seed*/drc)
 
+MACRO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+              $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+
 .PHONY: drc-windows
 drc-windows: $(FINAL_LAYOUT)/final.def
-	$(KLAYOUT_PY) scripts/drc_windows.py --final $< $(addprefix --draw ,$(DRC_DRAWS))
+	$(KLAYOUT_PY) scripts/drc_windows.py --final $< $(addprefix --draw ,$(DRC_DRAWS)) \
+	    $(addprefix --macro-lef ,$(MACRO_LEFS))
 
 # Every check again, with nothing left open, on the layout that make signoff
 # built

@@ -62,6 +62,47 @@ def windows_of(box, grid):
             for row in range(first_row, last_row + 1)}
 
 
+def macro_boxes(def_text, units, lef_paths):
+    """Boxes of the placed macros whose masters the LEF files size, in microns."""
+    sizes = {}
+    for path in lef_paths:
+        for block in re.split(r"^MACRO ", Path(path).read_text(), flags=re.M)[1:]:
+            size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", block, re.M)
+            if size:
+                sizes[block.split()[0]] = (float(size.group(1)), float(size.group(2)))
+    if not sizes:
+        raise SystemExit(f"no macro size in {', '.join(lef_paths)}")
+    section = def_text[def_text.index("\nCOMPONENTS "):def_text.index("\nEND COMPONENTS")]
+    boxes = []
+    for block in section.split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                          block, re.S)
+        if match and match.group(2) in sizes:
+            width, height = sizes[match.group(2)]
+            if match.group(5) in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            x, y = int(match.group(3)) / units, int(match.group(4)) / units
+            boxes.append((x, y, x + width, y + height))
+    if not boxes:
+        raise SystemExit("no macro of the LEF files is placed in the DEF")
+    return boxes
+
+
+def macro_share(column, row, grid, boxes):
+    """Share of one window's area that lies over macros."""
+    x0, y0, x1, y1 = grid["die"]
+    width = (x1 - x0) / grid["columns"]
+    height = (y1 - y0) / grid["rows"]
+    left, bottom = x0 + column * width, y0 + row * height
+    area = 0.0
+    for box in boxes:
+        overlap_x = min(left + width, box[2]) - max(left, box[0])
+        overlap_y = min(bottom + height, box[3]) - max(bottom, box[1])
+        if overlap_x > 0 and overlap_y > 0:
+            area += overlap_x * overlap_y
+    return area / (width * height)
+
+
 def drawn_window(path, grid):
     """The window that a cut of the draw holds, at the median centre of its layers' boxes.
 
@@ -92,6 +133,8 @@ def main():
     parser.add_argument("--final", required=True, help="DEF after the change")
     parser.add_argument("--touched", help="nets routed again, one a line; without it every window is new")
     parser.add_argument("--draw", action="append", default=[], help="folder of one draw's window GDS files")
+    parser.add_argument("--macro-lef", action="append", default=[],
+                        help="LEF of a macro master, to split the windows by how much of each lies over macros")
     args = parser.parse_args()
 
     final_text = Path(args.final).read_text()
@@ -131,6 +174,21 @@ def main():
         x0 = die[0] + column * (die[2] - die[0]) / columns
         y0 = die[1] + row * (die[3] - die[1]) / rows
         print(f"not drawn: window column {column} row {row}, from ({x0:.2f}, {y0:.2f}) um")
+
+    # Windows over the fake macros hold only the wires and straps above them
+    if args.macro_lef:
+        boxes = macro_boxes(final_text, units, args.macro_lef)
+        classes = {"wholly over a macro": set(), "partly over a macro": set(), "standard cells only": set()}
+        for column in range(columns):
+            for row in range(rows):
+                share = macro_share(column, row, grid, boxes)
+                name = ("wholly over a macro" if share > 0.99 else
+                        "partly over a macro" if share > 0.0 else "standard cells only")
+                classes[name].add((column, row))
+        print(f"windows by macro area ({len(boxes)} macros): in all, drawn, not drawn")
+        for name, windows in classes.items():
+            print(f"  {name:22} {len(windows):4} {len(windows & drawn):4} {len(windows - drawn):4}")
+
     print(f"drc_windows {'PASS' if not missing else 'OPEN'}: "
           f"{len(covered)} of {len(changed)} changed windows in a draw")
     return 0 if not missing else 1
