@@ -663,9 +663,10 @@ The figures above stand on the inputs below, which were not judged, or only in p
   of power, the saving of release 2.0's clock gates and the IR drop. The chip must place real memories of the same size and pins, and
   time the block again with their views.
 - The DRC deck of the kit was run on a sample of the die's 450 windows in each sign-off run,
-  90 windows in each. Release 2.0's GDS, new in every window, was checked in twelve draws of run
-  r28, which cover 271 of the 450 windows; the other windows passed the router's check and
-  sign-off's routing check of the technology LEF's rules but not the kit's deck. Release 1.3's
+  90 windows in each. Release 2.0's GDS, new in every window, was checked in 22 draws of run
+  r29, which cover 298 of the 450 windows and none of the 28 windows that lie wholly over a
+  macro. The other windows passed the router's check and sign-off's routing check of the
+  technology LEF's rules but not the kit's deck. Release 1.3's
   GDS was checked in eight draws of run r25, which cover 248 windows and 15 of the 24 windows
   that hold a wire that release 1.3 changed, and release 1.2's in three draws of run r21.
   Markers of the rules that stock blocks of the kit also break are not judged.

@@ -40,6 +40,7 @@ r25    1c66d31   Release 1.3          +35.9       0          +15.7     0        
 r26    41a2621   Release 1.3 rebuilt  +35.9       0          +15.7     0         0      11,141
 r27    b0cc1b5   Release 2.0 trials   +50.1       0          +15.5     0         0      11,089
 r28    a515f50   Release 2.0          +38.7       0          +15.3     0         0      11,082
+r29    4e9a883   Release 2.0 repeat   +38.7       0          +15.3     0         0      11,082
 =====  ========  ===================  ==========  =========  ========  ========  =====  ===========
 
 Runs r04 and r05 ran on a layout whose netlist predates the RTL freeze, with the flow of
@@ -112,6 +113,9 @@ signoff SIGNOFF_FLAGS=--record``, ``make release-layouts``, ``make handoff``, ``
 further DRC draws on one clean clone of commit a515f50. Its figures stand in
 ``runs/signoff.csv`` under ``galliwasp_kgu_gated``.
 
+Run r29 repeated run r28 on a new machine, on one clean clone of commit 4e9a883, with the same
+figures; its ``--record`` wrote ``runs/signoff.csv`` again unchanged.
+
 2. Records
 ==========
 
@@ -157,3 +161,5 @@ further DRC draws on one clean clone of commit a515f50. Its figures stand in
   text.
 - ``r28_release_2_0.rst``: release 2.0 on one clean checkout, its power, macro accesses, macro
   clocks and macro paths before and after, the views, the release bars and the DRC draws.
+- ``r29_release_2_0_repeat.rst``: release 2.0 repeated on a new machine, the template SRAM
+  input paths of releases 1.3 and 2.0 by threshold flavor, and the DRC draws on one GDS.

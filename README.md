@@ -34,7 +34,9 @@ project's own checks passed on its database, the spare report among them.
 The release bars on the same build also ended in **SIGNOFF PASS** (31 passed, 3 not
 applicable), with nothing open: `signoff/pending` is empty. The frozen comparison found release 1.3's pins, pin
 order and outline unchanged, and the four older layouts rebuilt from their sources equal those
-of their release runs byte for byte.
+of their release runs byte for byte. Release run r29 repeated these runs on a new machine, on a
+clean clone of commit 4e9a883 (release 2.0 with the records of run r28), and every sign-off figure
+came out the same.
 
 The sustained workload draws **87.34 mW** in release 2.0, against 162.53 mW in release 1.3, as
 sign-off measures it on the final netlist (runs r28 and r26).
@@ -116,10 +118,12 @@ What the figures rest on, and what was not judged:
   drop figure is on the high side.
 - ASAP7 has no LVS deck: sign-off traced the GDS's metal and vias to the cells' pins and
   extracted no device. Its DRC deck runs on 90 of the die's 450 windows in each run.
-  Release 2.0's GDS, which is new in every window, was checked in twelve draws of run r28
-  (sign-off's and seeds 2 to 12), all passing, which cover 271 of the 450 windows
-  (`make drc-windows`). The other windows passed the router's own check and sign-off's routing
-  check of the technology LEF's rules, but were not checked by the kit's deck. Markers in the rules that stock blocks
+  Release 2.0's GDS, which is new in every window, was checked in 22 draws of run r29
+  (sign-off's and seeds 2 to 22), all passing, which cover 298 of the 450 windows
+  (`make drc-windows`). None of the 28 windows that lie wholly over a macro, which hold only
+  the wires and straps above the fake memories, was drawn, nor 124 other windows. These passed
+  the router's own check and sign-off's routing check of the technology LEF's rules, but were
+  not checked by the kit's deck. Markers in the rules that stock blocks
   also break are not judged. The kit has no antenna rules.
 - Verilator honours the window-depth check only where its warnings stop the build, which the
   sign-off bench build does not; that build never changes the depth.
@@ -132,8 +136,11 @@ Open items, none of them a target of the specification:
 - The plan section of release 2.0 was committed after the RTL that folds in ECO 1 and ECO 2 and
   after the RTL of the gates, which were written beside it; it came before any layout of the
   gated block.
-- The template SRAMs' input paths lost 77 ps of setup slack against release 1.3 in the new
-  layout (+87.7 ps left), and the cause was not traced.
+- The template SRAMs' input paths lost 77 ps of setup slack against release 1.3 (+87.7 ps
+  left). The path takes the same route, and its cells are of slower threshold flavors: 10 of its 15
+  stages are SLVT in release 1.3 and 1 of 14 in release 2.0, which no repair step needed to
+  change (`make macro-paths`, run r29). Which step of release 1.0's clock tree stage made the
+  older path's cells SLVT was not traced.
 - The testbench cannot pin the edge at which a new `TIMEOUT` takes effect from the ports (the
   specification allows two), and does not cover several slots falling due at that edge, nor a
   ring reset on a slot already over 2,048.
@@ -238,7 +245,8 @@ Every release is rebuilt and its views written from a clean checkout by
 
 `make model` runs the Murphi models (outside CI, with Debian's rumur). Single stages of release
 2.0: `make synth`, `make layout`, `make cts`, `make route`, `make eco` (repair on extracted
-wires), `make final` (spare islands, fill and GDS), `make macro-activity`, and `make pinout`,
+wires), `make final` (spare islands, fill and GDS), `make macro-activity`, `make macro-paths`
+(the worst template SRAM input paths of releases 1.3 and 2.0), and `make pinout`,
 which writes `flow/pinout.tcl` again from release 1.3's final DEF. The older releases' stages
 are `make RELEASE=1.0 eco1-layout`, `spares-layout` and `eco2-layout`.
 
