@@ -164,8 +164,9 @@ Open items, none of them a target of the specification:
 - The duplicates report pairs `releases/1.0` (RTL, testbench and model) with `rtl/`, `tb/` and
   `model/`, since it is the frozen source of the older releases; the spare settings with the
   spare report's case settings, which mirror the mix on purpose; ECO 2's final stage with the
-  library reading of the layout stages; ECO 2's own-check rules with release 2.0's; and the
-  generated `flow/pinout.tcl` and the per-pin blocks of the activity monitor with themselves.
+  library reading of the layout stages, and the template path report's with the clock arrival
+  script's; ECO 2's own-check rules with release 2.0's; and the generated `flow/pinout.tcl` and
+  the per-pin blocks of the activity monitor with themselves.
 
 ## Repository
 
