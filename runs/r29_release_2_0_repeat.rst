@@ -34,7 +34,8 @@ Command                                     Time        Result
 other draws ran five at a time after it. ``make macro-paths`` was added after this run (commit
 c9debad) and ran on a copy of the run's build. The continuous integration command,
 ``.ci/run``, passed on a clean clone of commit 4e9a883 with an empty HOME in 672 s, beside the
-sign-off.
+sign-off, and again on a clean clone of commit bbb269a, which holds this run's scripts and
+records, in 812 s.
 
 2. Figures
 ==========

@@ -206,8 +206,8 @@ equivalence of the placed netlist with the RTL; the early sign-off run on the pl
 spare report on its committed cases and seven broken copies of them; the scan shift and
 four-state reset simulations; and the faults of the project's own checks. Of the older
 releases it keeps the sign-off lock, design and bench checks of release 1.1's patched sources
-and the lock, design, bench and fault checks of release 1.3's. It took 11.4 minutes (682 s) on a
-clean clone of commit 96335f2 with an empty HOME, beside the DRC draws of run r28.
+and the lock, design, bench and fault checks of release 1.3's. It took 13.5 minutes (812 s) on a
+clean clone of commit bbb269a with an empty HOME (run r29).
 
 `make signoff` signs off the newest release, 2.0. It synthesizes `rtl/`, lays the block out on
 release 1.3's floorplan and pinout (`flow/pinout.tcl`) through placement, the clock tree with
