@@ -108,9 +108,9 @@ load_ff = 10
 figure = "bench_cycles_per_packet"
 max    = 4.0
 
-# Last header beat to first request
+# Last header beat to first request, the largest of any run
 [[goal]]
-figure = "bench_latency_cycles"
+figure = "bench_max_latency_cycles"
 max    = 8
 
 # ---------------------------------------------------------------------------

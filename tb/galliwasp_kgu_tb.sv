@@ -373,6 +373,7 @@ module galliwasp_kgu_tb #(
   longint                 packet_first_edge[RECORDS];
   longint                 packet_last_edge [RECORDS];
   longint                 packet_first_request [RECORDS];
+  int                     packet_counted_latency [RECORDS];
   longint                 packet_result_edge   [RECORDS];
   int                     packet_beats     [RECORDS];
   int                     packet_order     [RECORDS][4];
@@ -414,6 +415,7 @@ module galliwasp_kgu_tb #(
   int     results_checked;
   int     slots_timed_out;
   int     latency_max_seen;
+  int     latency_counted_max;
   int     latency_by_beats [4];
   logic   latency_checked;
   int     ring_words_checked;
@@ -475,6 +477,11 @@ module galliwasp_kgu_tb #(
   longint       template_until [TEMPLATE_ENTRIES][TEMPLATE_HISTORY];
   int           template_count [TEMPLATE_ENTRIES];
   logic [639:0] template_current [TEMPLATE_ADDRESSES];
+
+  // Core edges of the last template word handovers. A word that waits for its slot when a
+  // header's last beat is taken delays that packet's lookups by one cycle.
+  longint       template_wait_edge [4];
+  int           template_wait_count;
 
   logic [127:0] candidate_word  [TEMPLATE_WORDS][4];
   int           candidate_count [TEMPLATE_WORDS];
@@ -574,6 +581,16 @@ module galliwasp_kgu_tb #(
     template_until[index][position] = NEVER;
     template_count[index] = template_count[index] + 1;
     template_current[address][128*word +: 128] = value;
+    template_wait_edge[template_wait_count % 4] = e;
+    template_wait_count = template_wait_count + 1;
+  endfunction
+
+  function automatic int latency_limit(input longint last_edge);
+    for (int h = 0; h < 4; h++)
+      if (h < template_wait_count && last_edge >= template_wait_edge[h] &&
+          last_edge <= template_wait_edge[h] + HANDOVER_CYCLES)
+        return LATENCY_EDGES + 1;
+    return LATENCY_EDGES;
   endfunction
 
   // A ring reset may lose the last handed-over word, so the old value stays possible
@@ -660,6 +677,7 @@ module galliwasp_kgu_tb #(
     packet_first_edge[index]    = intake_first_edge;
     packet_last_edge[index]     = e;
     packet_first_request[index] = -1;
+    packet_counted_latency[index] = 0;
     packet_result_edge[index]   = -1;
     packet_beats[index]         = intake_beat;
     for (int s = 0; s < 4; s++) begin
@@ -963,6 +981,12 @@ module galliwasp_kgu_tb #(
       if (latency_checked && latency > LATENCY_EDGES)
         fail($sformatf("packet %0d: %0d edges from its last beat to its first request, more than %0d",
                        number, latency, LATENCY_EDGES));
+      if (packet_counted_latency[index] > latency_counted_max)
+        latency_counted_max = packet_counted_latency[index];
+      if (packet_counted_latency[index] > latency_limit(packet_last_edge[index]))
+        fail($sformatf("packet %0d: latency of %0d counted edges from its last beat at edge %0d to its first request at edge %0d, more than %0d",
+                       number, packet_counted_latency[index], packet_last_edge[index], e,
+                       latency_limit(packet_last_edge[index])));
       permutation = '{0, 1, 2, 3};
       permutation.shuffle();
       for (int s = 0; s < 4; s++)
@@ -1025,6 +1049,16 @@ module galliwasp_kgu_tb #(
 
     index = int'(number % RECORDS);
     issue = slot_issue_edge[index][slot];
+
+    // A slot of a packet that has long been the head times out on its own issue time,
+    // whatever its other slots do, so a response well after the timeout is dropped
+    if (number == packets_retired && core_timeout != 0 && e > timeout_settle + 2 &&
+        e - issue < TIME_WRAP && elapsed(e, issue) >= timeout_high(e) + TIMEOUT_MARGIN &&
+        (number == 0 || packet_result_edge[int'((number - 1) % RECORDS)] + 8 <= issue)) begin
+      count_drop();
+      return;
+    end
+
     pending_valid[context_number][slot] = 1'b0;
     slot_result[index][slot]      = data[63:0];
     slot_status[index][slot]      = data[65:64];
@@ -1353,6 +1387,16 @@ module galliwasp_kgu_tb #(
     end
 
     if (!core_in_reset && checking) begin
+      // Latency as the specification counts it: the edges after the last beat at which
+      // req_ready is high, no earlier request is waiting and the context's previous
+      // occupant has retired
+      if (request_queue.size() > 0 && req_ready === 1'b1) begin
+        int unsigned waiting;
+        waiting = request_queue[0].number;
+        if (packet_first_request[int'(waiting % RECORDS)] < 0 &&
+            (waiting < CONTEXTS || packets_retired > waiting - CONTEXTS))
+          packet_counted_latency[int'(waiting % RECORDS)] += 1;
+      end
       if (res_taken)
         result_transfer(e);
       if (rsp_valid === 1'b1)
@@ -2185,7 +2229,6 @@ module galliwasp_kgu_tb #(
     if (measure_end_edge > measure_start_edge) begin
       ratio = real'(measure_end_edge - measure_start_edge) / real'(measure_to - measure_from);
       $display("FIGURE cycles_per_packet %0.4f", ratio);
-      $display("FIGURE latency_cycles %0d", latency_max_seen);
       $display("FIGURE workload_start_ns %0.1f", measure_start_ns);
       $display("FIGURE workload_end_ns %0.1f", measure_end_ns);
       if (measure_end_edge - measure_start_edge > 4 * longint'(measure_to - measure_from))
@@ -2447,6 +2490,18 @@ module galliwasp_kgu_tb #(
       @(core_sampled);
     req_ready_force = 0;
     wait_cycles(2 * timeout);
+    req_ready_force = -1;
+    wait_quiet(5000);
+    check_counters();
+
+    // A sent slot times out on its own issue time while the later slots are held
+    number = packets_made;
+    plan(number, 0, timeout + 40);
+    push_header(0, random64(), 1, 0);
+    while (request_queue.size() != 3 || beat_queue.size() > 0)
+      @(core_sampled);
+    req_ready_force = 0;
+    wait_cycles(timeout + 200);
     req_ready_force = -1;
     wait_quiet(5000);
     check_counters();
@@ -3240,6 +3295,7 @@ module galliwasp_kgu_tb #(
              slots_timed_out, ring_words_checked, ring_reads_checked, core_resets,
              handovers_taken, handovers_ignored);
     $display("parity checked on %0d request cycles of %0d", parity_checked, request_cycles);
+    $display("FIGURE latency_cycles %0d", latency_counted_max);
     if ((requests_checked > 0 || request_cycles > 0) && parity_checked == 0)
       fail("requests were sent but none had its parity checked");
     if (error_count == 0)
@@ -3359,6 +3415,7 @@ module galliwasp_kgu_tb #(
     results_checked    = 0;
     slots_timed_out    = 0;
     latency_max_seen   = 0;
+    latency_counted_max = 0;
     latency_by_beats   = '{0, 0, 0, 0};
     latency_checked    = 1'b0;
     ring_words_checked = 0;
@@ -3399,6 +3456,7 @@ module galliwasp_kgu_tb #(
     core_timeout_previous = TIMEOUT_DEFAULT;
     timeout_settle        = -1;
     core_drain            = DRAIN_DEFAULT;
+    template_wait_count   = 0;
     for (int a = 0; a < TEMPLATE_ADDRESSES; a++) begin
       template_current[a] = '0;
       for (int k = 0; k < TEMPLATE_WORDS; k++) begin
