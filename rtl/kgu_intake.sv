@@ -58,7 +58,7 @@ module kgu_intake
   logic                      ready_state;
   logic [1:0]                last_count;
   logic                      last_spacing_ok;
-  logic [1:0]                pace_count;
+  logic                      start_hold;
   logic [CREDIT_BITS-1:0]    credit_count;
   logic [SLOTS-1:0]          remaining;
   logic                      table_pending;
@@ -87,7 +87,6 @@ module kgu_intake
   logic                      ready_move;
   logic                      mask_load;
   logic                      mask_buffer;
-  logic                      start_table;
   logic [SLOTS-1:0]          table_mask;
   logic [SLOTS-1:0]          table_lowest;
   logic [SLOTS-1:0]          remaining_now;
@@ -233,10 +232,13 @@ module kgu_intake
   // Profile and metadata are registered on every edge and copied into the
   // fill buffer's fields one edge after its first beat, with the mask read
   // from the table. This keeps the late header handshake off the wide
-  // enables and the profile input off the table multiplexer.
+  // enables and the profile input off the table multiplexer. A packet that
+  // starts at that edge takes the same mask straight from the table.
   logic [PROFILE_BITS-1:0] profile_in_q;
   logic [META_BITS-1:0]    meta_in_q;
   logic [PROFILE_BITS-1:0] start_profile;
+  logic [SLOTS-1:0]        loaded_mask;
+  logic                    start_loads;
 
   always_ff @(posedge clk) begin
     profile_in_q <= hdr_profile;
@@ -248,12 +250,14 @@ module kgu_intake
       if (mask_load && mask_buffer == 1'(b)) begin
         info_profile[b] <= profile_in_q;
         info_meta[b]    <= meta_in_q;
-        info_mask[b]    <= lookup_enable[SLOTS*profile_in_q +: SLOTS];
+        info_mask[b]    <= loaded_mask;
       end
     end
   end
 
-  assign start_profile = (mask_load && mask_buffer == start_pointer) ? profile_in_q : info_profile[start_pointer];
+  assign loaded_mask   = lookup_enable[SLOTS*profile_in_q +: SLOTS];
+  assign start_loads   = mask_load & (mask_buffer == start_pointer);
+  assign start_profile = start_loads ? profile_in_q : info_profile[start_pointer];
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -293,9 +297,9 @@ module kgu_intake
 
   // With nothing queued the fill and start pointers agree, so a header that
   // completes now can start on the same edge. Every launch choice is made from
-  // registers first and the late header handshake selects at the end. A packet
-  // that starts before its mask is stored reads the table from the token
-  // register in the next cycle.
+  // registers first and the late header handshake selects at the end. A
+  // one-beat header that starts on the edge of its beat reads the table from
+  // the token register in the next cycle, the edge at which the mask is taken.
   assign table_mask    = lookup_enable[SLOTS*tok_profile +: SLOTS];
   assign table_lowest  = table_mask & (~table_mask + 1'b1);
   assign remaining_now = table_pending ? table_mask & ~table_lowest : remaining;
@@ -305,11 +309,13 @@ module kgu_intake
   assign tok_last  = table_pending ? table_mask == table_lowest : token_last;
   assign tok_mask  = table_pending ? table_mask : token_mask;
 
-  // The table is read only in the cycle after a start, while the pace count
-  // still holds further starts, so the start decision uses the stored mask.
+  // The table is read only in the cycle after a start, while start_hold holds
+  // the next start, so the start decision uses the stored remainder. Starts
+  // are at least two cycles apart, twice as often as last beats can come, so
+  // a packet that started late lets the packets behind it start on time.
   assign engine_idle  = remaining_now == '0;
   assign credit_ok    = (credit_count != '0) | token_credit;
-  assign start_ready  = (remaining == '0) & (pace_count == '0) & credit_ok & ~tpl_wr_wait;
+  assign start_ready  = (remaining == '0) & ~start_hold & credit_ok & ~tpl_wr_wait;
   assign stored_start = queued[start_pointer] & start_ready;
   assign direct_ready = ~queued[start_pointer] & start_ready;
   assign token_next   = ~engine_idle & credit_ok;
@@ -326,7 +332,6 @@ module kgu_intake
   assign packet_start = stored_start | direct_start;
   assign launch       = base_launch | direct_start;
   assign use_inputs   = ~queued[start_pointer] & hdr_first;
-  assign start_table  = use_inputs | (mask_load & (mask_buffer == start_pointer));
 
   assign credit_kept = credit_count + CREDIT_BITS'(token_credit);
   assign credit_used = credit_kept - 1'b1;
@@ -334,7 +339,7 @@ module kgu_intake
   always_ff @(posedge clk) begin
     if (core_rst) begin
       start_pointer <= 1'b0;
-      pace_count    <= '0;
+      start_hold    <= 1'b0;
       credit_count  <= CREDIT_BITS'(FIFO_DEPTH);
       remaining     <= '0;
       table_pending <= 1'b0;
@@ -345,10 +350,8 @@ module kgu_intake
     end else begin
       if (packet_start) begin
         start_pointer <= ~start_pointer;
-        pace_count    <= 2'd3;
-      end else if (pace_count != '0) begin
-        pace_count <= pace_count - 1'b1;
       end
+      start_hold    <= packet_start;
       credit_count <= launch ? credit_used : credit_kept;
       if (direct_start) begin
         remaining <= stored_rest;
@@ -360,7 +363,7 @@ module kgu_intake
       if (packet_start) begin
         token_buffer <= start_pointer;
       end
-      table_pending <= packet_start & start_table;
+      table_pending <= packet_start & (use_inputs | start_loads);
       tok_valid     <= launch;
       issue_last    <= tok_valid & tok_last;
       issue_buffer  <= token_buffer;
