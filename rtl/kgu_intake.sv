@@ -320,7 +320,7 @@ module kgu_intake
   assign direct_ready = ~queued[start_pointer] & start_ready;
   assign token_next   = ~engine_idle & credit_ok;
 
-  assign stored_mask   = info_mask[start_pointer];
+  assign stored_mask   = start_loads ? loaded_mask : info_mask[start_pointer];
   assign stored_lowest = stored_mask & (~stored_mask + 1'b1);
   assign stored_rest   = stored_mask & ~stored_lowest;
   assign base_mask     = stored_start ? stored_mask : remaining_now;
@@ -363,7 +363,7 @@ module kgu_intake
       if (packet_start) begin
         token_buffer <= start_pointer;
       end
-      table_pending <= packet_start & (use_inputs | start_loads);
+      table_pending <= packet_start & use_inputs;
       tok_valid     <= launch;
       issue_last    <= tok_valid & tok_last;
       issue_buffer  <= token_buffer;
