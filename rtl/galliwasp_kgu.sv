@@ -133,6 +133,8 @@ module galliwasp_kgu
   logic [CONTEXT_BITS-1:0]   issue_context;
   logic [SLOT_BITS-1:0]      issue_slot;
   logic [GEN_BITS-1:0]       issue_generation;
+  logic                      issue_last;
+  logic [SLOTS-1:0][TIME_BITS-1:0] issue_times;
   logic                      done_valid;
   logic [CONTEXT_BITS-1:0]   done_context;
   logic [GEN_BITS-1:0]       done_generation;
@@ -308,6 +310,8 @@ module galliwasp_kgu
     .issue_context    (issue_context),
     .issue_slot       (issue_slot),
     .issue_generation (issue_generation),
+    .issue_last       (issue_last),
+    .issue_times      (issue_times),
     .done_valid       (done_valid),
     .done_context     (done_context),
     .done_generation  (done_generation),
@@ -341,6 +345,8 @@ module galliwasp_kgu
     .issue_context      (issue_context),
     .issue_slot         (issue_slot),
     .issue_generation   (issue_generation),
+    .issue_last         (issue_last),
+    .issue_times        (issue_times),
     .done_valid         (done_valid),
     .done_context       (done_context),
     .done_generation    (done_generation),

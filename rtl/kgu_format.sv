@@ -32,6 +32,8 @@ module kgu_format
   output logic [CONTEXT_BITS-1:0] issue_context,
   output logic [SLOT_BITS-1:0]    issue_slot,
   output logic [GEN_BITS-1:0]     issue_generation,
+  output logic                    issue_last,
+  output logic [SLOTS-1:0][TIME_BITS-1:0] issue_times,
 
   output logic                    done_valid,
   output logic [CONTEXT_BITS-1:0] done_context,
@@ -402,7 +404,12 @@ module kgu_format
     issue_context    <= req_context;
     issue_slot       <= req_slot;
     issue_generation <= req_generation;
+    issue_last       <= req_last_q;
   end
+
+  // The issue time of each sent slot of a packet holds until the packet's
+  // last request has transferred, so the head timer can read it earlier
+  assign issue_times = issue_time_q;
 
   // --------------------------------------------------------------------------
   // Context words of a completed packet

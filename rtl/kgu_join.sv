@@ -28,6 +28,8 @@ module kgu_join
   input  logic [CONTEXT_BITS-1:0]       issue_context,
   input  logic [SLOT_BITS-1:0]          issue_slot,
   input  logic [GEN_BITS-1:0]           issue_generation,
+  input  logic                          issue_last,
+  input  logic [SLOTS-1:0][TIME_BITS-1:0] issue_times,
 
   input  logic                          done_valid,
   input  logic [CONTEXT_BITS-1:0]       done_context,
@@ -50,6 +52,8 @@ module kgu_join
   //   T+1022    packet n-1 retires, n becomes head (slot 0 captured as next)
   //   T+1024    context words of n captured from the context store
   //   T+1026    packet n retires
+  // The timer judges each sent slot of the head from its own issue time,
+  // before the packet's last request has transferred if need be.
   // A response for a packet behind the head goes to its result bank, and
   // is read back when the packet becomes head (head read, then bank read).
 
@@ -96,6 +100,30 @@ module kgu_join
       issued_generation_q       <= issue_generation;
       issued_generation_less1_q <= issue_generation - GEN_BITS'(1);
       issued_generation_less2_q <= issue_generation - GEN_BITS'(2);
+    end
+  end
+
+  // The packet whose requests are being sent, and its slots sent so far.
+  // Requests transfer in packet order, so only the last issued packet can
+  // have slots sent and others still to send.
+  logic                issuing_open_q;
+  logic [SLOTS-1:0]    issuing_sent_q;
+  logic                issuing_open;
+  logic [SLOTS-1:0]    issuing_sent;
+  logic [PKT_BITS-1:0] issuing_packet;
+
+  assign issuing_open   = issue_valid ? ~issue_last : issuing_open_q;
+  assign issuing_sent   = issue_valid ? ((issuing_open_q ? issuing_sent_q : '0) | (SLOTS'(1) << issue_slot))
+                                      : issuing_sent_q;
+  assign issuing_packet = issue_valid ? {issue_generation, issue_context} : {issued_generation_q, issued_context_q};
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      issuing_open_q <= 1'b0;
+      issuing_sent_q <= '0;
+    end else if (issue_valid) begin
+      issuing_open_q <= ~issue_last;
+      issuing_sent_q <= issuing_sent;
     end
   end
 
@@ -386,7 +414,6 @@ module kgu_join
   logic                             words_arrive_q;
   logic [CONTEXT_BITS-1:0]          words_read_context_q;
   logic [META_BITS-1:0]             words_meta_q;
-  logic [SLOTS-1:0]                 words_mask_q;
   logic [SLOTS-1:0][TIME_BITS-1:0]  words_time_q;
   logic [META_BITS-1:0]             read_meta;
   logic [63:0]                      read_issue_word;
@@ -395,8 +422,10 @@ module kgu_join
   logic                             words_from_done;
   logic                             words_launch;
   logic                             words_capture;
+  logic                             times_from_issue;
   logic [META_BITS-1:0]             words_meta_in;
   logic [63:0]                      words_issue_in;
+  logic [SLOTS-1:0]                 timed_q;
 
   // The words of the packet that is head after this edge
   assign words_target = moving ? head_next_q : head_q;
@@ -409,6 +438,11 @@ module kgu_join
   assign words_capture   = words_from_done | words_arrive_q;
   assign words_meta_in   = words_arrive_q ? read_meta : done_meta;
   assign words_issue_in  = words_arrive_q ? read_issue_word : done_issue_word;
+
+  // Until its words are written, the issue times of a head whose requests
+  // are being sent come from the formatter as each slot transfers and when
+  // the packet becomes head
+  assign times_from_issue = ~words_capture & (issue_valid | moving) & issuing_open & (issuing_packet == words_target);
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -427,6 +461,19 @@ module kgu_join
       end
       words_read_q   <= words_launch;
       words_arrive_q <= words_read_q;
+    end
+  end
+
+  // Head slots whose issue times are in words_time_q and which are looked up
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      timed_q <= '0;
+    end else if (words_capture) begin
+      timed_q <= words_issue_in[63:60];
+    end else if (times_from_issue) begin
+      timed_q <= issuing_sent;
+    end else if (moving) begin
+      timed_q <= '0;
     end
   end
 
@@ -458,9 +505,20 @@ module kgu_join
 
   always_ff @(posedge words_clk) begin
     words_meta_q <= words_meta_in;
-    words_mask_q <= words_issue_in[63:60];
+  end
+
+  logic times_clk;
+
+  clock_gate u_times_gate (
+    .clk         (clk),
+    .enable      (words_capture | times_from_issue | core_rst),
+    .test_enable (scan_en),
+    .gated_clk   (times_clk)
+  );
+
+  always_ff @(posedge times_clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      words_time_q[s] <= words_issue_in[TIME_BITS*s +: TIME_BITS];
+      words_time_q[s] <= words_capture ? words_issue_in[TIME_BITS*s +: TIME_BITS] : issue_times[s];
     end
   end
 
@@ -468,28 +526,29 @@ module kgu_join
   // Head timer
   // --------------------------------------------------------------------------
 
-  // Two register stages between the issue times and the timeout decision.
-  // The timer runs one ahead of the formatter's, so a head slot issued at
-  // edge I is marked at edge I + TIMEOUT + 2, and a response registered at
-  // the pins at edge R is accepted when R - I < TIMEOUT.
+  // Two register stages between the issue times and the timeout decision,
+  // each slot ready once its time has passed both. The timer runs one ahead
+  // of the formatter's, so a head slot issued at edge I is marked at edge
+  // I + TIMEOUT + 2, and a response registered at the pins at edge R is
+  // accepted when R - I < TIMEOUT.
   logic [TIME_BITS-1:0]             now_q;
   logic [SLOTS-1:0][TIME_BITS-1:0]  elapsed_q;
   logic [SLOTS-1:0]                 expired_q;
-  logic                             timer_ready1_q;
-  logic                             timer_ready2_q;
+  logic [SLOTS-1:0]                 timer_ready1_q;
+  logic [SLOTS-1:0]                 timer_ready2_q;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       now_q          <= TIME_BITS'(1);
       expired_q      <= '0;
-      timer_ready1_q <= 1'b0;
-      timer_ready2_q <= 1'b0;
+      timer_ready1_q <= '0;
+      timer_ready2_q <= '0;
     end else begin
       now_q          <= now_q + 1'b1;
-      timer_ready1_q <= words_valid_q & ~moving;
+      timer_ready1_q <= timed_q & {SLOTS{~moving}};
       // A TIMEOUT of 0 turns the timeout off. Only the last stage before the
       // decision is gated, so the compare keeps its logic.
-      timer_ready2_q <= timer_ready1_q & words_valid_q & ~moving & (timeout != '0);
+      timer_ready2_q <= timer_ready1_q & timed_q & {SLOTS{~moving & (timeout != '0)}};
       for (int s = 0; s < SLOTS; s++) begin
         expired_q[s] <= (elapsed_q[s] >= {1'b0, timeout});
       end
@@ -507,7 +566,7 @@ module kgu_join
   logic [SLOTS-1:0] timeout_due;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_due
-    assign timeout_due[s] = timer_ready2_q & expired_q[s] & words_mask_q[s] & ~lane_done_q[s] & ~lane_reading_q[s];
+    assign timeout_due[s] = timer_ready2_q[s] & expired_q[s] & ~lane_done_q[s] & ~lane_reading_q[s];
   end
 
   assign timeout_fire = timeout_due & ~(timeout_due - 1'b1);

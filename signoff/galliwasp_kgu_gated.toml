@@ -61,6 +61,15 @@ patch   = "tests/cases/faults/macro_gate_open.patch"
 command = "make macro-activity"
 says    = "FAIL result_bank_0_0 wclk"
 
+# Faults of the token engine and the head timer
+[[fault]]
+patch = "tests/cases/faults/start_pace_four.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/timer_after_words.patch"
+fails = "bench"
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
