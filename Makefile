@@ -14,33 +14,16 @@ PYTHON       ?= python3
 FLOW_HOME    ?= /opt/orfs/flow
 
 # ----------------------------------------------------------------------------
-# Releases
+# Release 2.1, from the checkout
 # ----------------------------------------------------------------------------
 
-# Release 2.0 builds from the checkout. Releases 1.0 to 1.3 build from
-# release 1.0's sources, kept as frozen in releases/1.0 and copied with the
-# shared bench files into build/base/src at their checkout paths; their
-# rules are read with RELEASE=1.0, and make forwards their targets there.
-RELEASE       ?= 2.0
-BASE_SOURCES  := releases/1.0
-SHARED_BENCH  := tb/window_depth.sv tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_128x64.sv
-BASE_FILES    := $(shell cd $(BASE_SOURCES) && find rtl tb model -type f | LC_ALL=C sort)
-
-ifeq ($(RELEASE),1.0)
-BUILD_DIR     := build
-LAYOUT_DIR    := build/layout
-PINOUT        :=
-SOURCE_ROOT   := build/base/src
-DESIGN_JSON   := $(SOURCE_ROOT)/design.json
-RTL_FILES     := $(addprefix $(SOURCE_ROOT)/,$(shell $(PYTHON) -c 'import json; \
-                   print(" ".join(json.load(open("$(BASE_SOURCES)/design.json"))["files"]))'))
-else
-BUILD_DIR     := build/release-2.0
+# The older releases and their ECOs build at the commit that the README
+# names; their rules and sources stay in releases/ and eco/
+BUILD_DIR     := build/release-2.1
 LAYOUT_DIR    := $(BUILD_DIR)/layout
 PINOUT        := flow/pinout.tcl
 DESIGN_JSON   := design.json
 RTL_FILES     := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-endif
 TOP_RTL       := $(filter %/$(TOP).sv,$(RTL_FILES))
 
 # ----------------------------------------------------------------------------
@@ -125,14 +108,7 @@ $(EQUIV_DIR)/placed/pass: $(EQUIV_DIR)/placed.sha
 include scripts/checks.mk
 -include flow/handoff.mk
 
-ifeq ($(RELEASE),1.0)
-include releases/releases.mk
-include eco/eco.mk
-include eco/spares.mk
-include eco/eco2.mk
-else
 include flow/release.mk
-endif
 
 # ----------------------------------------------------------------------------
 # Protocol models and the reference model

@@ -1,18 +1,17 @@
 # ============================================================================
 # release.mk
-# Release 2.0: spare islands, sign-off, views and the older releases
+# Release 2.1: spare islands, sign-off and views
 # ============================================================================
 
-# Read by the checkout's make (RELEASE=2.0), after flow/handoff.mk. The
-# layout stages build the repaired database under LAYOUT_DIR; the spare
-# stage of release 1.2 adds the islands, fills and streams it under
-# SPARE_LAYOUT, which is the release's final layout.
+# Read after flow/handoff.mk. The layout stages build the repaired database
+# under LAYOUT_DIR; the spare stage adds the islands, fills and streams it
+# under SPARE_LAYOUT, which is the release's final layout.
 
 SIGNOFF_CONFIG := signoff/$(TOP)_gated.toml
 SIGNOFF_OUT    := $(BUILD_DIR)/signoff/$(TOP)_gated
 
 # ----------------------------------------------------------------------------
-# Spare islands by release 1.2's rule, fill and GDS
+# Spare islands, fill and GDS
 # ----------------------------------------------------------------------------
 
 SPARE_DIR     := $(BUILD_DIR)/spares
@@ -47,37 +46,26 @@ $(SPARE_PICTURE): $(FINAL_LAYOUT)/final.def flow/layout_picture.tcl flow/setting
 	$(call layout_picture,$<,$@,1)
 
 # ----------------------------------------------------------------------------
-# Release 1.3, whose final DEF the frozen comparison reads
+# Interface kept from release 2.0
 # ----------------------------------------------------------------------------
 
-PARENT_DEF := build/eco2/layout/final.def
+# The frozen comparison reads the outline, rows, pins and macros of release
+# 2.0's final DEF (run r29), kept in releases/2.0/interface.def. flow/pinout.tcl
+# holds the same pins for the layout. Both are committed; RELEASE_DEF names a
+# final DEF of release 2.0 built at the commit that the README gives.
+FROZEN_DEF := releases/2.0/interface.def
 
-$(PARENT_DEF): FORCE
-	@$(MAKE) --no-print-directory RELEASE=1.0 $@
+# flow/pinout.tcl, written from release 1.3's final DEF (PINOUT_DEF, built at
+# the commit that the README gives)
+.PHONY: pinout interface-def
+pinout:
+	@test -n "$(PINOUT_DEF)" || { echo "pinout: set PINOUT_DEF to release 1.3's final DEF"; exit 1; }
+	$(PYTHON) scripts/pinout.py $(PINOUT_DEF) --release 1.3 > $(PINOUT)
 
-# The pinout of release 1.3, which release 2.0 keeps (flow/pinout.tcl is
-# committed, and written again only by this target)
-.PHONY: pinout
-pinout: $(PARENT_DEF) scripts/pinout.py
-	$(PYTHON) scripts/pinout.py $(PARENT_DEF) --release 1.3 > $(PINOUT)
-
-# ----------------------------------------------------------------------------
-# Template SRAM input paths of releases 1.3 and 2.0
-# ----------------------------------------------------------------------------
-
-# Both layouts on one extraction, so that their paths compare stage by stage
-MACRO_PATHS_DIR := $(BUILD_DIR)/macro_paths
-
-.PHONY: macro-paths
-macro-paths: final $(PARENT_DEF) scripts/macro_paths.tcl
-	@mkdir -p $(MACRO_PATHS_DIR)
-	@for layout in 2.0:$(FINAL_LAYOUT)/final.odb 1.3:$(PARENT_DEF); do \
-	  release=$${layout%%:*}; \
-	  PATHS_DB=$${layout#*:} PATHS_CORNER=ss PATHS_REPORT=$(MACRO_PATHS_DIR)/release_$$release.rpt \
-	    timeout 1800 $(PNR) scripts/macro_paths.tcl > $(MACRO_PATHS_DIR)/release_$$release.log 2>&1 \
-	    || { tail -n 20 $(MACRO_PATHS_DIR)/release_$$release.log; exit 1; }; \
-	  echo "release $$release:"; sed -n '2,/^Startpoint/p' $(MACRO_PATHS_DIR)/release_$$release.rpt | grep -v "^Startpoint"; \
-	done
+interface-def:
+	@test -n "$(RELEASE_DEF)" || { echo "interface-def: set RELEASE_DEF to release 2.0's final DEF"; exit 1; }
+	$(PYTHON) scripts/interface_def.py $(RELEASE_DEF) --release 2.0 --run r29 \
+	    --macro fakeram_256x128 --macro fakeregfile_128x64 > $(FROZEN_DEF)
 
 # ----------------------------------------------------------------------------
 # Sign-off and own checks
@@ -104,14 +92,14 @@ release-checks: final
 	$(MAKE) $(SPARE_REPORT) || status=1; \
 	exit $$status
 
-# Release 2.0 from its sources to GDS, sign-off and the own checks
-signoff: final $(SYNTH_NETLIST) $(PARENT_DEF) layout-picture
+# Release 2.1 from its sources to GDS, sign-off and the own checks
+signoff: final $(SYNTH_NETLIST) layout-picture
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k release-checks || status=1; \
 	exit $$status
 
-# The views of release 2.0, with the spare report
+# The views of release 2.1, with the spare report
 handoff: final
 	@$(MAKE) --no-print-directory handoff-views $(RELEASE_VIEWS)
 	@$(MAKE) --no-print-directory $(SPARE_REPORT)
@@ -135,31 +123,10 @@ release:
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff/release -j $(SIGNOFF_JOBS) --release
 
 # ----------------------------------------------------------------------------
-# Releases 1.0 to 1.3
-# ----------------------------------------------------------------------------
-
-# Their targets are read with RELEASE=1.0; make signoff-1.3, handoff-1.3,
-# release-1.3 and drc-windows-1.3 are that make's signoff, handoff, release
-# and drc-windows
-OLDER_TARGETS := release-layouts signoff-1.0 signoff-1.1 signoff-1.2 handoff-1.0 handoff-1.1 handoff-1.2 \
-                 release-1.0 release-1.1 release-1.2 eco1-function eco2-function eco2-test-model \
-                 eco1-layout spares-layout eco2-layout
-
-.PHONY: $(OLDER_TARGETS) signoff-1.3 handoff-1.3 release-1.3 drc-windows-1.3
-
-$(OLDER_TARGETS):
-	@$(MAKE) --no-print-directory RELEASE=1.0 $@
-
-signoff-1.3 handoff-1.3 release-1.3 drc-windows-1.3:
-	@$(MAKE) --no-print-directory RELEASE=1.0 $(@:-1.3=)
-
-# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Release 2.0 through placement with its checks; of the older releases, the
-# testbench runs and faults of releases 1.1 and 1.3
+# Release 2.1 through placement with its checks
 .PHONY: ci
 ci: test-model signoff-function macro-activity layout check-flow-faults equiv-placed signoff-early \
-    check-spares-case check-scan-shift check-reset-x check-faults-own
-	@$(MAKE) --no-print-directory RELEASE=1.0 eco1-function eco2-function
+    check-spares-case check-scan-shift check-reset-x check-mask-edge check-faults-own

@@ -1,22 +1,22 @@
 # ============================================================================
 # galliwasp_kgu_gated.toml
-# Sign-off of release 2.0, macro clocks gated by access
+# Sign-off of release 2.1, macro clocks gated by access
 # ============================================================================
 
 include = "signoff/galliwasp_kgu.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/release-2.0/synth/galliwasp_kgu.v"
-def   = "build/release-2.0/spares/layout/final.def"
-gds   = "build/release-2.0/spares/layout/final.gds"
+synth = "build/release-2.1/synth/galliwasp_kgu.v"
+def   = "build/release-2.1/spares/layout/final.def"
+gds   = "build/release-2.1/spares/layout/final.gds"
 
 # ----------------------------------------------------------------------------
-# Release 1.3's outline and pins, so that the chip takes the block in place
+# Release 2.0's outline and pins, so that the chip takes the block in place
 # ----------------------------------------------------------------------------
 
 [frozen]
-start  = "build/eco2/layout/final.def"
+start  = "releases/2.0/interface.def"
 keep   = ["pins", "pin_order", "outline"]
 
 # ----------------------------------------------------------------------------
