@@ -40,7 +40,12 @@ RESET_X_ROOT   ?= .
 RESET_X_SIM     = $(PYTHON) scripts/reset_x_sim.py --simulate "$(call sim_check,reset_x_tb)" \
                   $(addprefix --macro-model ,$(MACRO_MODELS)) --design $(RESET_X_DESIGN) --rtl-root $(RESET_X_ROOT)
 
-.PHONY: checks-own check-scan-shift check-reset-x check-clock check-hold-buffers check-slvt \
+MASK_EDGE_DESIGN ?= design.json
+MASK_EDGE_ROOT   ?= .
+MASK_EDGE_SIM     = $(PYTHON) scripts/mask_edge_sim.py --simulate "$(call sim_check,mask_edge_tb)" \
+                    $(addprefix --macro-model ,$(MACRO_MODELS)) --design $(MASK_EDGE_DESIGN) --rtl-root $(MASK_EDGE_ROOT)
+
+.PHONY: checks-own check-scan-shift check-reset-x check-mask-edge check-clock check-hold-buffers check-slvt \
         check-utilization check-faults-own
 
 checks-own:
@@ -67,6 +72,14 @@ check-scan-shift:
 check-reset-x:
 	@mkdir -p $(CHECKS_DIR)
 	@$(RESET_X_SIM) --out $(CHECKS_DIR)/reset_x | tee $(CHECKS_DIR)/reset_x.txt
+
+# ----------------------------------------------------------------------------
+# Lookup-enable mask of a queued header against a ring reset
+# ----------------------------------------------------------------------------
+
+check-mask-edge:
+	@mkdir -p $(CHECKS_DIR)
+	@$(MASK_EDGE_SIM) --out $(CHECKS_DIR)/mask_edge | tee $(CHECKS_DIR)/mask_edge.txt
 
 # ----------------------------------------------------------------------------
 # Clock insertion and skew at SS and FF
@@ -156,7 +169,7 @@ define expect_fault
 @echo "fault $1: caught"
 endef
 
-OWN_FAULTS := scan-shift reset-x clock hold-buffers slvt utilization
+OWN_FAULTS := scan-shift reset-x mask-edge clock hold-buffers slvt utilization
 
 .PHONY: $(addprefix fault-,$(OWN_FAULTS))
 
@@ -186,6 +199,15 @@ fault-reset-x:
 	$(call expect_fault,reset-x,\
 	    $(RESET_X_SIM) --out $(FAULTS_DIR)/reset-x/clean,\
 	    $(RESET_X_SIM) --rtl-root $(FAULTS_DIR)/reset-x/copy --out $(FAULTS_DIR)/reset-x/fault)
+
+# The lookup-enable mask of a queued header read one edge late
+fault-mask-edge:
+	@rm -rf $(FAULTS_DIR)/mask-edge && mkdir -p $(FAULTS_DIR)/mask-edge/copy
+	@cp -r rtl $(FAULTS_DIR)/mask-edge/copy/
+	@patch -s -p1 -d $(FAULTS_DIR)/mask-edge/copy < tests/cases/faults/mask_read_late.patch
+	$(call expect_fault,mask-edge,\
+	    $(MASK_EDGE_SIM) --out $(FAULTS_DIR)/mask-edge/clean,\
+	    $(MASK_EDGE_SIM) --rtl-root $(FAULTS_DIR)/mask-edge/copy --out $(FAULTS_DIR)/mask-edge/fault)
 
 # One template SRAM clock pin late, in tables that otherwise meet the caps
 fault-clock:
