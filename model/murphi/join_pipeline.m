@@ -330,10 +330,10 @@ begin
           d.slotTable[hc][t].gen = hg then
       switch d.slotTable[hc][t].state
       case PENDING:
-        if !MARK_BEFORE_READ & d.slotTable[hc][t].over & d.head.ctxCaptured then
+        if !MARK_BEFORE_READ & d.slotTable[hc][t].over then
           bankRead[t] := true;
           n.head.reading[t] := true;
-        elsif !RESPONSE_WINS_TIE & d.slotTable[hc][t].over & d.head.ctxCaptured then
+        elsif !RESPONSE_WINS_TIE & d.slotTable[hc][t].over then
           n.slotTable[hc][t].state := EXPIRED;
         elsif tagMatch & r.ctx = hc & r.slot = t then
           bypass[t] := true;
@@ -341,7 +341,7 @@ begin
           n.head.outcome[t] := ANSWER;
           n.head.data[t] := r.packet;
           clearSlot(n, hc, t);
-        elsif d.slotTable[hc][t].over & d.head.ctxCaptured then
+        elsif d.slotTable[hc][t].over then
           n.slotTable[hc][t].state := EXPIRED;
         end;
       case EXPIRED:
