@@ -175,8 +175,8 @@ stops taking headers.
 
 The latency of a packet is the number of ``clk`` edges from the edge that accepts its last
 header beat to the edge at which its first request transfers, counted while ``req_ready`` is
-high, no earlier request is waiting and its context is free. It is at most 7, against a limit
-of 8.
+high, no earlier request is waiting and its context is free. It is at most 7, or 8 when a
+template word takes the slot at the packet's last beat, against a limit of 8.
 
 The throughput is one packet every four cycles, sustained with four lookups per packet, headers
 of one to three beats, ``req_ready`` and ``res_ready`` high and every response 1,020 cycles
@@ -256,7 +256,8 @@ data word, or the fifth when the handover synchronizer takes the request one edg
 always comes before the read of ``STATUS`` that returns 0 behind the write (section 10.3). For
 a ring reset, W is the edge at which the reset acts in the core (section 11). The decision
 takes two register stages, so a slot that times out at edge W + 1 or earlier is judged with the
-old value, and one that times out at W + 2 or later with the new value. For a slot that would
+old value, and one that times out at W + 2 or later with the new value. No slot times out
+before edge I + 4, where I is the edge at which its request transferred. For a slot that would
 time out at edge k, a matching response taken at edge k - 3 or earlier is written, and one taken
 at edge k - 2 or later is dropped while the slot times out at k.
 
@@ -267,7 +268,10 @@ at edge k - 2 or later is dropped while the slot times out at k.
 A packet retires when it is the head, all its requests have transferred, and each of its
 looked-up slots is ANSWERED or timed out. A packet whose requests are held by ``req_ready``
 never retires before they are sent, however long the stall. Packets retire in packet order, and their results
-leave on ``res_`` in that order. The result fields are listed below.
+leave on ``res_`` in that order. With ``res_ready`` high, a packet whose looked-up slots are all
+answered transfers its result within 4 cycles after the latest of its last response, its last
+request and the transfer of the result ahead. A packet without lookups does so within 9 cycles
+after the later of its last beat and the result ahead, while ``req_ready`` is high. The result fields are listed below.
 
 ===============  ===========================================================================
 ``res_data``     Field
@@ -291,8 +295,9 @@ Code    Outcome                              Result word of the slot
 11      Answered, hit                        The response's result word
 ======  ===================================  ==============================================
 
-While ``res_ready`` is low, retirement stops. The contexts then fill, and requests and then
-intake stop. No data is lost, and no retired packet carries another packet's data.
+While ``res_ready`` is low, retirement goes on until two results wait, the one on ``res_`` and
+one more, and then stops. The packet behind them is the head, so its slots are still judged and
+captured (section 9). The contexts then fill, and requests and then intake stop. No data is lost, and no retired packet carries another packet's data.
 
 
 9. Contexts and generations
@@ -387,7 +392,7 @@ uses. Intake leaves one packet slot free while a word waits, so each word costs 
 packet slot of intake. The other three kinds take effect in the core without waiting.
 
 The round trip is at most 30 ns, so handover writes that are at least four ``ring_clk`` cycles
-apart are all applied. A frame that writes ``LINE0`` to ``LINE3`` and ``TEMPLATE_WRITE`` is six
+apart are all applied. The round trip holds while the core is in reset. A frame that writes ``LINE0`` to ``LINE3`` and ``TEMPLATE_WRITE`` is six
 words long and always keeps this spacing. A handover write that arrives while ``STATUS[0]`` is
 1 is ignored in full, and its register keeps its old value.
 
@@ -444,7 +449,7 @@ waiting to be written, is reset only by the ring reset through its synchronizer 
 which acts at the fourth ``clk`` edge after the pin falls. The ring side clears its request at the third
 ``ring_clk`` edge after the pin falls, while the pin is still low and the core side still held,
 so the core never takes the cleared request as a new line. Both sides leave the reset at 0. A core reset leaves
-the handshake alone, and a line that waits for its template slot is written after the reset.
+the handshake alone, and a template word that waits for its slot is written in the reset.
 Neither reset alone writes a line that software did not send, or acknowledges one that was not
 written.
 
@@ -462,7 +467,7 @@ and both clocks run at 100 MHz from one tester clock. The layout stitches eight 
 from ``scan_in[i]`` to ``scan_out[i]``. Every scan flip-flop of the library has only an
 inverting output, so a bit that passes an odd number of flip-flops leaves inverted. The chain
 order is written by the layout. In the RTL ``scan_out`` is tied to 0, and clock gates are open
-while ``scan_en`` is 1, the macros' clock gates of release 2.0 included. The macros are on no
+while ``scan_en`` is 1, the macros' clock gates (from release 2.0) included. The macros are on no
 chain, and a macro is read or written in a shift cycle whenever the shifted flip-flops set its
 enables, so after scan the templates, the lookup enables and the packet state are undefined and
 must be set as after power-up (section 11).
@@ -515,7 +520,8 @@ set the mask again. Packets accepted while the mask is 0 make no request.
 
 A read for a lookup and a word write never use the template memories in the same cycle. A word
 that waits takes the next slot that no lookup uses, and intake frees one within a packet slot.
-The effect on traffic is the intake cost of section 10.3, and no lookup is delayed.
+The effect on traffic is the intake cost of section 10.3, and a lookup of a packet whose last
+beat meets a waiting word is delayed by one cycle.
 
 13.4 Response against the timeout
 ---------------------------------
@@ -534,6 +540,11 @@ transfer of the result ahead. This bound holds while ``TIMEOUT`` is not 0 and ev
 the packet transferred less than 2\ :sup:`15` cycles before the packet becomes the head. When
 the timeout is turned on with a value T at edge W, W + T is a third edge of the bound for the
 packet that is the head at W.
+
+With ``res_ready`` high, the packet behind a result that transfers at edge X is judged from edge
+X + 4, or from X + 2 when its last request transferred at edge X - 2 or later. A slot whose
+request transfers at X - 2 or later is judged from four edges after that transfer. A slot that
+falls due later times out at its own edge k (section 7).
 
 A slot that is still PENDING 2\ :sup:`15` cycles or more after its request when its packet
 becomes the head is judged by its elapsed time modulo 2\ :sup:`15` (section 13.11). Let I be
