@@ -44,8 +44,8 @@ The block contains the units below, one module each.
 Unit                Module                  Function
 ==================  ======================  ============================================================
 Header intake       ``kgu_intake``          Beat handshake, two window buffers of ``WINDOW_BYTES``,
-                                            profile and metadata capture, lookup tokens, four-cycle
-                                            pacing, credits
+                                            profile and metadata capture, lookup tokens, packet
+                                            starts, credits
 Template store      ``kgu_template``        Five 256x128 SRAMs addressed by {profile, lookup}, one
                                             template read per cycle, ring writes in free read slots
 Key crossbar        ``kgu_xbar``            40 byte selectors over the window in eight bit planes, three
@@ -86,12 +86,18 @@ Edge      Action
 
 Intake keeps at least four cycles between the last beats of two headers, so a packet's four
 lookups have left before the next packet's first lookup is due, and the latency is the same at
-full rate for any mix of header lengths. ``hdr_ready`` drops in the same cycle for a last beat
+full rate for any mix of header lengths. A packet start holds back only the start in the next
+cycle, in which a one-beat header's mask is read from the table, so packets can start every two
+cycles. A packet that starts late, because credits ran out under back-pressure, the request FIFO
+waited for a context or a template word took the slot, lets the headers behind it start on
+their last beats again, and the latency stays the same after back-pressure. ``hdr_ready`` drops in the same cycle for a last beat
 that comes too early, which is a single gate from ``hdr_last`` to ``hdr_ready`` inside the
 header budgets (833 - 330 - 330 - 25 ps leaves 148 ps for the input buffer, the gate and the
 output buffer). The
 template and crossbar pipeline never stalls, so no enable fans out across its registers.
-Back-pressure on ``req_ready`` stops issue through credits, one per request FIFO entry. Two edges
+Back-pressure on ``req_ready`` stops issue through credits, one per request FIFO entry.
+A packet that starts at the edge after its first beat takes its mask from the table through
+the registered profile at that edge, the edge at which the specification takes it. Two edges
 after launching a lookup, intake copies its window into the crossbar's input register, and a
 window buffer is released on the edge that copies it for the packet's last lookup. A ring
 write takes a template read slot only when no lookup is due, and intake leaves one packet slot
@@ -193,8 +199,11 @@ The kit's model of the 1R1W macro has the wrong ports, and its model of the 256x
 new data into the old word, so the project has its own model of both. Read and write of one
 1R1W address never fall in one cycle. Retirement reads a result only after it has been written,
 and a slot that times out is marked not pending one cycle before the retirement read. The issue
-times and lookup mask of a packet pass from the formatter to the join in registers with its
-first request, so the head's timer never reads a context word that is still being written.
+times, lookup mask and metadata of a packet pass from the formatter to the join in registers
+with its last request, so the head's timer never reads a context word that is still being
+written. Until then the head's timer takes each sent slot's issue time from the formatter's
+registers as the slot transfers, so a sent slot times out while the later ones wait for
+``req_ready``.
 
 The template SRAM is read every cycle at full load, and a template update is five separate word
 writes. A lookup-enable register of four bits for each profile, reset to zero and written after
@@ -536,8 +545,7 @@ evaluates the whole design and the join state's clock gates dominate the run tim
 Run                     Covers
 ======================  ==========================================================================
 ``test=workload``       Full rate with four lookups and every response 1,020 cycles late. Prints
-                        ``FIGURE cycles_per_packet`` and ``FIGURE latency_cycles``, and gives the
-                        activity for power
+                        ``FIGURE cycles_per_packet`` and gives the activity for power
 ``test=streams``        Saturated one-, two- and three-beat headers with four lookups, with and
                         without request back-pressure, round trips of 1,018 to 1,023 cycles
 ``test=backpressure``   Back-pressure on requests and results, contexts wrapping while
@@ -566,9 +574,14 @@ Run                     Covers
                         waited past the wrap
 ======================  ==========================================================================
 
+Every run counts each packet's latency as the interface specification does, fails a packet
+above 7 edges, or 8 when a template word took the slot at its last beat, and prints its
+largest as ``FIGURE latency_cycles``. Sign-off's latency goal reads the largest of any run.
+
 The project's own scripts add a scan shift simulation through every chain, a four-state reset
-simulation in which no control output is unknown after reset, the floorplan and scan check, and
-the clock report at both corners.
+simulation in which no control output is unknown after reset, a directed simulation of a
+queued header's lookups against a ring reset that acts at the edge its mask is taken, the
+floorplan and scan check, and the clock report at both corners.
 
 
 13. Protocol model results
@@ -576,7 +589,7 @@ the clock report at both corners.
 
 The response tag protocol and the join pipeline are model-checked in Murphi, at two contexts,
 two slots and two generations, the smallest size at which requests collide. Both models pass
-(6.4 million states in about 35 s, and 6.2 million states in about 95 s). Each rule below was
+(6.4 million states in about 30 s, and 6.9 million states in about 80 s). Each rule below was
 switched off once in a variant of a model, and each variant fails as expected.
 
 - A slot is reused only after retirement has captured the old packet's result. Reuse on "not
