@@ -157,6 +157,25 @@ if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin $setup_margin
 }
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# Feed-throughs
+# The timer counts a port delay from the late arrival of its reference
+# register at launch and the early one at capture, without reconvergence
+# credit (about 44 ps at SS and 26 ps at FF for hdr_last to hdr_ready), so
+# the repair finds no room between its hold margin and setup on a
+# feed-through. A failing one gets an output buffer of drive 4, which gains
+# about three times at SS what it costs at FF.
+foreach path [find_timing_paths -from [all_inputs] -to [all_outputs] -path_delay max \
+                -group_path_count 100 -slack_max 0] {
+  set port [get_full_name [get_property $path endpoint]]
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] && [regexp {^BUFx[23]f?_(.*)$} [$master getName] -> suffix]} {
+      replace_cell [[$iterm getInst] getName] BUFx4f_$suffix
+      puts "Feed-through: [$master getName] to BUFx4f_$suffix at $port"
+    }
+  }
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
