@@ -12,7 +12,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import Report  # noqa: E402
-from simulation import add_arguments, check_verdict, simulate  # noqa: E402
+from simulation import add_arguments, add_rtl_arguments, check_verdict, rtl_files, simulate  # noqa: E402
 
 KIT_SEQUENTIAL = "asap7sc7p5t_SEQ_RVT_TT_220101.v"
 CYCLES_LINE = re.compile(r"^ACTIVITY cycles (\d+)$")
@@ -34,7 +34,7 @@ CLOCK_PINS = [(f"result_bank_{s}_{m}", f"result_bank_{s}_{m}", pin, port)
 def main():
     parser = argparse.ArgumentParser()
     add_arguments(parser, testbench="tests/activity/macro_activity.sv", timeout=900)
-    parser.add_argument("--design", default="design.json")
+    add_rtl_arguments(parser)
     parser.add_argument("--run", default="+test=workload")
     parser.add_argument("--json", help="shares by macro, for the run records")
     args = parser.parse_args()
@@ -43,12 +43,8 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     try:
         with open(args.design) as handle:
-            design = json.load(handle)
-        cell_model = os.path.join(args.kit_models, KIT_SEQUENTIAL)
-        files = [cell_model] + args.macro_model + design["files"] + design["bench"]["files"] + [args.testbench]
-        for path in files:
-            if not os.path.isfile(path):
-                raise OSError(f"{path} is missing")
+            bench_files = json.load(handle)["bench"]["files"]
+        files, _ = rtl_files(args, bench_files)
 
         log_lines = simulate(report, args.simulate + " " + args.run, files, args.out, args.timeout)
         check_verdict(report, log_lines, "BENCH")

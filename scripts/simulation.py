@@ -3,10 +3,15 @@
 # Simulator runs shared by the simulation checks
 # ============================================================================
 
+import json
 import os
 import shlex
 import subprocess
 import time
+
+
+# The RTL instantiates the kit's clock gate, whose model is in this file
+KIT_SEQUENTIAL = "asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
 
 def add_arguments(parser, testbench, timeout):
@@ -17,6 +22,25 @@ def add_arguments(parser, testbench, timeout):
     parser.add_argument("--kit-models", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                             "platforms", "asap7", "verilog", "stdcell"))
     parser.add_argument("--timeout", type=int, default=timeout)
+
+
+def add_rtl_arguments(parser):
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--rtl-root", default=".", help="folder that holds the design's files")
+
+
+def rtl_files(args, bench_files=()):
+    """The kit's cell model, the macro models, the design's RTL under --rtl-root, any further
+    bench files and the testbench, each of which must exist."""
+    with open(args.design) as handle:
+        design = json.load(handle)
+    sources = [os.path.join(args.rtl_root, path) for path in design["files"]]
+    files = [os.path.join(args.kit_models, KIT_SEQUENTIAL)] + args.macro_model + sources \
+        + list(bench_files) + [args.testbench]
+    for path in files:
+        if not os.path.isfile(path):
+            raise OSError(f"{path} is missing")
+    return files, design
 
 
 def simulate(report, simulator, files, out_dir, timeout, include_dirs=()):
