@@ -11,16 +11,18 @@ parser and the look-aside controller. It is delivered as a flat hard block in AS
 SRAM macros. Its ports and registers are specified in the Galliwasp-KGU interface
 specification, and its floorplan and clocking in the Galliwasp-KGU plan.
 
-These notes cover release 2.0, a new mask set with release 1.3's function in the same outline
-and with the same pinout, whose macro clock pins are gated by the accesses of their cycle to
-save power (section 1.4). Release 1.3 is release 1.2, the block as it first went to masks,
+These notes cover release 2.1, a new mask set with release 2.0's ports, register map, outline
+and pinout, in which three faults of the earlier releases at the ports are mended (section 1.5).
+Release 2.0 has release 1.3's function in the same outline and with the same pinout, and its
+macro clock pins are gated by the accesses of their cycle to save power (section 1.4). Release 1.3 is release 1.2, the block as it first went to masks,
 changed in metal alone so that a ``TIMEOUT`` of 0 turns the slot timeout off (section 3.3).
 Release 1.2 is release 1.1, which adds the parity of each request in ``req_data[380]`` by an
 ECO on the layout of release 1.0, with 45 islands of spare cells added for fixes in metal alone
-(section 9). The figures come from release run r28, which built and signed off release 2.0 from
-an empty build folder, rebuilt releases 1.0 to 1.3 byte for byte and wrote the hand-off views
-of section 8, unless another run is named. Figures of release 1.3 alone come from run r25, of
-release 1.2 from run r21, of release 1.1 from run r18, and of release 1.0 from run r16.
+(section 9). The figures come from release run r31, which built and signed off release 2.1 from
+an empty build folder and wrote the hand-off views of section 8, unless another run is named.
+Figures of release 2.0 come from run r28, of release 1.3 from run r25, of release 1.2 from run
+r21, of release 1.1 from run r18, and of release 1.0 from run r16. The older releases build at
+commit 940da72, where their ``make handoff-1.0`` to ``make handoff-1.3`` targets stand.
 
 1.1 Releases
 ------------
@@ -28,9 +30,9 @@ release 1.2 from run r21, of release 1.1 from run r18, and of release 1.0 from r
 The releases are listed below. Release 1.1 keeps the outline, pins, pin order, placement and
 clock tree of release 1.0, and adds 472 cells on free sites. Release 1.2 keeps those of release
 1.1 in the same way and adds 945 spare and tie cells. Release 1.3 keeps every cell of release
-1.2 in its place and changes only wires. Release 2.0 is laid out anew from synthesis, and keeps
-release 1.3's outline, pins and pin order, so a chip that has floorplanned release 1.0 takes any
-later release without a change of its own floorplan.
+1.2 in its place and changes only wires. Releases 2.0 and 2.1 are laid out anew from synthesis,
+and keep release 1.3's outline, pins and pin order, so a chip that has floorplanned release 1.0
+takes any later release without a change of its own floorplan.
 
 =======  ========  ============================================  ===============================
 Release  Commit    Change at the ports                           Views
@@ -46,8 +48,13 @@ Release  Commit    Change at the ports                           Views
 1.3      1c66d31   None. A ``TIMEOUT`` of 0 turns the slot       ``make handoff-1.3``, in
                    timeout off, where release 1.2 timed every    ``build/eco2/handoff/``
                    pending slot of the head packet out at once
-2.0      a515f50   None. Release 1.3's function, with each       ``make handoff``, in
+2.0      a515f50   None. Release 1.3's function, with each       ``make handoff`` at 940da72, in
                    macro clock pin gated by its accesses         ``build/release-2.0/handoff/``
+2.1      411fd49   Latency of 7 counted edges after back-        ``make handoff``, in
+                   pressure too, a sent slot of the head times   ``build/release-2.1/handoff/``
+                   out while later slots wait, a queued
+                   packet's mask taken at the edge after its
+                   first beat (section 1.5)
 =======  ========  ============================================  ===============================
 
 In release 1.1 the nine new registers join scan chains 3, 5, 6 and 7 (section 6), so the chain
@@ -82,10 +89,11 @@ Core                               2.16 um inside the die on every side, 289.44 
 Standard-cell rows                 ASAP7 7.5-track rows, 0.27 um high
 Macros                             5 ``fakeram_256x128`` and 12 ``fakeregfile_128x64``, inside
                                    the core
-Utilization                        48.02% of the core at the floorplan in release 2.0
-                                   (47.91% in releases 1.0 to 1.3), cells and macros; 52.53%
-                                   in the final layout, with taps, repair and clock buffers
-                                   and spares, fill and decap not counted
+Utilization                        48.21% of the core at the floorplan in release 2.1
+                                   (48.02% in release 2.0, 47.91% in releases 1.0 to 1.3),
+                                   cells and macros; 52.61% in the final layout, with taps,
+                                   repair and clock buffers and spares, fill and decap not
+                                   counted
 Signal layers                      M1 to M7
 Supply layers                      M8 and M9, with the supply pins on M9
 =================================  ==============================================================
@@ -144,6 +152,37 @@ Spare cells         46 islands of release 1.2's mix in new places (section 9)
 A chip that has floorplanned release 1.3 takes release 2.0 in its place. It must read the new
 timing views and SPEF, since every path's figures change, and the new chain order for its test
 program.
+
+1.5 Release 2.1 for the chip
+----------------------------
+
+Release 2.1 is a new mask set with release 2.0's ports, register map, outline, pins and pin
+order, as sign-off's frozen comparison found. Its behaviour at the ports differs from that of
+every earlier release in the three ways below, in each of which the earlier releases break the
+interface specification.
+
+==============================  ==================================================================
+Interface specification         Releases 1.0 to 2.0, and release 2.1
+==============================  ==================================================================
+Section 5, latency              After a stall of ``req_ready``, a result backlog or a template
+                                word in the template slot, every later packet of a full-rate
+                                stream started late, and its latency went over 7 counted edges (up
+                                to 12 in the testbench). In release 2.1 it is at most 7, or 8 when
+                                a template word takes the slot at the packet's last beat
+Section 7, timeouts             A sent slot of the head did not time out while ``req_ready`` held
+                                the packet's later slots. In release 2.1 it times out at
+                                I + ``TIMEOUT`` + 2, and never before I + 4
+Sections 3 and 11, lookup       A queued packet that started at the edge after its first beat read
+enables                         its mask one edge late, so a ring reset acting at that edge took
+                                its lookups away. In release 2.1 the mask is taken at the edge
+                                after the first beat
+==============================  ==================================================================
+
+Firmware that worked round the first fault by spacing headers after a stall, or that waited for
+a held packet's later slots before counting a timeout, needs no such care with release 2.1. The
+chip must read the new timing views, SPEF and chain order, as for release 2.0. The power on the
+sustained workload is 87.25 mW (section 5.3), and the worst setup path inside the block is
++17.2 ps at SS.
 
 2. Clocks and resets
 ====================
@@ -305,25 +344,24 @@ arrival of the group, and skew is the spread of the nominal arrival within it.
 ============================================  ============  ======  =======  =======  =======  =======  =======  =======
 Sinks                                         Clock         Pins    SS min   SS max   SS skew  FF min   FF max   FF skew
 ============================================  ============  ======  =======  =======  =======  =======  =======  =======
-``hdr_*`` port registers                      ``clk``       880     247.3    332.6    39.8     152.7    205.5    26.4
-``req_*`` port registers                      ``clk``       405     248.2    331.2    37.0     153.4    202.0    22.2
-``rsp_*`` port registers                      ``clk``       81      252.3    331.7    33.5     156.6    201.8    18.7
-``res_*`` port registers                      ``clk``       331     267.2    331.2    16.6     161.6    200.3    12.2
-``ring_*`` port registers                     ``clk``       1       280.9    330.0    0.0      174.3    202.9    0.0
-``ring_*`` port registers                     ``ring_clk``  369     264.3    323.6    15.8     138.7    171.4    10.8
-``scan_*`` port registers                     ``clk``       7       248.4    333.6    37.1     154.5    204.0    22.0
-``scan_*`` port registers                     ``ring_clk``  1       278.0    323.4    0.0      147.4    169.8    0.0
-``rst_*`` port registers                      ``clk``       1       248.6    290.2    0.0      154.5    178.5    0.0
-Template SRAMs, ``fakeram_256x128``           ``clk``       5       237.3    275.1    3.7      140.4    164.7    4.4
-Context store, ``fakeregfile_128x64``         ``clk``       8       238.7    283.0    7.0      144.4    169.1    2.8
-Result banks, ``fakeregfile_128x64``          ``clk``       16      231.5    280.6    12.5     139.6    169.9    7.7
-Every register and macro pin                  ``clk``       14803   231.5    338.1    62.9     139.6    206.9    42.0
-Every register and macro pin                  ``ring_clk``  438     264.3    323.6    15.8     138.7    171.4    10.8
+``hdr_*`` port registers                      ``clk``       879     254.4    329.7    28.3     159.7    203.5    16.6
+``req_*`` port registers                      ``clk``       405     249.3    323.3    28.6     154.6    192.5    12.5
+``rsp_*`` port registers                      ``clk``       81      248.9    325.9    31.9     154.2    196.0    16.4
+``res_*`` port registers                      ``clk``       331     271.2    325.8    6.4      164.0    197.6    6.2
+``ring_*`` port registers                     ``clk``       1       279.8    329.6    0.0      174.4    203.4    0.0
+``ring_*`` port registers                     ``ring_clk``  369     277.3    332.4    10.2     145.9    174.3    6.2
+``scan_*`` port registers                     ``clk``       7       248.0    330.8    35.2     154.2    202.5    21.0
+``scan_*`` port registers                     ``ring_clk``  1       281.8    327.9    0.0      149.3    172.1    0.0
+``rst_*`` port registers                      ``clk``       1       272.4    315.2    0.0      166.0    190.0    0.0
+Template SRAMs, ``fakeram_256x128``           ``clk``       5       239.2    294.8    20.4     142.4    172.6    9.7
+Context store, ``fakeregfile_128x64``         ``clk``       8       238.5    282.7    6.9      140.3    169.3    7.4
+Result banks, ``fakeregfile_128x64``          ``clk``       16      231.6    285.3    15.9     137.8    169.1    8.8
+Every register and macro pin                  ``clk``       14816   231.6    333.0    56.8     137.8    205.4    42.5
+Every register and macro pin                  ``ring_clk``  438     277.3    332.4    10.2     145.9    174.3    6.2
 ============================================  ============  ======  =======  =======  =======  =======  =======  =======
 
-The macro clock pins hang on the register tree, each behind its clock gate in release 2.0, and
-are clocked 18.8 to 33.2 ps ahead of the mean register arrival at SS and 16.4 to 24.2 ps at FF,
-as the plan, sections 7 and 17.3, derives (7.2 to 29.6 ps at SS in release 1.3).
+The macro clock pins hang on the register tree, each behind its clock gate as in release 2.0,
+and are clocked ahead of the mean register arrival, as the plan, sections 7 and 17.3, derives.
 
 4.2 Port budgets
 ----------------
@@ -340,21 +378,21 @@ interface's inputs, and the output columns give the latest and the earliest cloc
 Ports         Clock         Budget     Setup    Setup    Hold     Hold     Out max  Out max  Out min  Out min
                             in/out     SS       FF       SS       FF       SS       FF       SS       FF
 ============  ============  =========  =======  =======  =======  =======  =======  =======  =======  =======
-``hdr_*``     ``clk``       330/330    126      55       209      133      611      333      527      297
-``req_*``     ``clk``       420/420    46       18       179      121      516      306      391      227
-``rsp_*``     ``clk``       420/-      -35      -52      185      128      -        -        -        -
-``res_*``     ``clk``       330/330    87       32       194      122      619      326      408      234
-``ring_*``    ``clk``       4500/4500  -226     -146     -        -        -        -        -        -
-``ring_*``    ``ring_clk``  4500/4500  527      240      229      120      489      247      434      223
-``scan_*``    ``clk``       330/330    -40      -58      185      126      602      331      449      270
-``scan_*``    ``ring_clk``  -/330      -        -        -        -        517      260      483      249
-``rst_*``     ``clk``       -/-        -32      -48      -        -        -        -        -        -
+``hdr_*``     ``clk``       330/330    136      50       231      144      630      345      450      264
+``req_*``     ``clk``       420/420    42       -0       197      129      520      293      400      234
+``rsp_*``     ``clk``       420/-      -81      -75      204      138      -        -        -        -
+``res_*``     ``clk``       330/330    64       19       225      134      634      336      410      238
+``ring_*``    ``clk``       4500/4500  -226     -147     -        -        -        -        -        -
+``ring_*``    ``ring_clk``  4500/4500  578      271      236      124      492      248      431      221
+``scan_*``    ``clk``       330/330    -21      -48      196      128      581      316      457      263
+``scan_*``    ``ring_clk``  -/330      -        -        -        -        519      262      487      251
+``rst_*``     ``clk``       -/-        -52      -58      -        -        -        -        -        -
 ============  ============  =========  =======  =======  =======  =======  =======  =======  =======  =======
 
 The Liberty figures include the block's own clock insertion, which the views carry on the clock
-pin: 241 to 317 ps for ``clk`` and 279 to 309 ps for ``ring_clk`` at SS, 145 to 194 ps and 146
-to 163 ps at FF. The one combinational arc, from ``hdr_last`` to ``hdr_ready``, takes 83 to 93
-ps at SS and 45 to 51 ps at FF. The ``ring_*`` input on ``clk`` is the ring reset's second
+pin: 241 to 312 ps for ``clk`` and 293 to 317 ps for ``ring_clk`` at SS, 143 to 193 ps and 154
+to 166 ps at FF. The one combinational arc, from ``hdr_last`` to ``hdr_ready``, takes 81 to 93
+ps at SS and 44 to 49 ps at FF. The ``ring_*`` input on ``clk`` is the ring reset's second
 synchronizer, and ``rst_*`` the core reset's, whose one-period bound stands in the SDC files
 and not in the views.
 
@@ -365,7 +403,7 @@ plan, section 8.
 4.3 Hold margin for the chip
 ----------------------------
 
-Hold at the fast corner is at least +15.3 ps at every endpoint of the block, in both modes. The
+Hold at the fast corner is at least +14.1 ps at every endpoint of the block, in both modes. The
 post-route repair stage holds every endpoint to a margin of 16 ps on its own extraction, which
 sign-off reads up to 0.7 ps lower. The chip's flat timing reads hold inside a block 4 to 6 ps
 worse than the block alone, which leaves about 10 ps of the block's margin for the chip's own
@@ -391,10 +429,10 @@ fed over the full length of every M9 strap, is listed below with the share left 
 grid up to the straps.
 
 ======  ================  ================  ================
-Rail    Block (r28)       Limit             Left to the chip
+Rail    Block (r31)       Limit             Left to the chip
 ======  ================  ================  ================
-VDD     1.03%, 6.5 mV     3%, 18.9 mV       1.97%, 12.4 mV
-VSS     0.86%, 5.4 mV     3%, 18.9 mV       2.14%, 13.5 mV
+VDD     1.09%, 6.9 mV     3%, 18.9 mV       1.91%, 12.0 mV
+VSS     1.09%, 6.9 mV     3%, 18.9 mV       1.91%, 12.0 mV
 ======  ================  ================  ================
 
 The worst drop lies at the result banks in the east half. The drop check adds the
@@ -407,24 +445,24 @@ side.
 
 Sign-off measured the power of the final netlist with its parasitics on the testbench's
 sustained workload, one packet every four cycles with four lookups each, in functional mode at
-SS and 1.2 GHz. The parts are listed below for release 2.0 (run r28) and release 1.3 (run r26,
-equal to run r25). The result is an estimate, because the macros' share rests on the fake SRAM
+SS and 1.2 GHz. The parts are listed below for release 2.1 (run r31), release 2.0 (run r28)
+and release 1.3 (run r26, equal to run r25). The result is an estimate, because the macros' share rests on the fake SRAM
 views.
 
-=======================================  ===========  ===========
-Part                                     Release 1.3  Release 2.0
-=======================================  ===========  ===========
-Fixed macro power of the specification   33.0 mW      33.0 mW
-Result banks' own, 8 register files      52.7 mW      1.0 mW
-Context store's own, 4 register files    26.4 mW      3.8 mW
-Template SRAMs' own, 5 SRAMs             17.3 mW      17.3 mW
-Flip-flops                               12.6 mW      12.7 mW
-Clock, hold and repair buffers           14.6 mW      13.9 mW
-Clock gates                              3.0 mW       3.1 mW
-Other gates                              3.0 mW       2.6 mW
-Total                                    162.5 mW     87.3 mW
-Of the total, leakage                    3.0 mW       2.9 mW
-=======================================  ===========  ===========
+=======================================  ===========  ===========  ===========
+Part                                     Release 1.3  Release 2.0  Release 2.1
+=======================================  ===========  ===========  ===========
+Fixed macro power of the specification   33.0 mW      33.0 mW      33.0 mW
+Result banks' own, 8 register files      52.7 mW      1.0 mW       1.0 mW
+Context store's own, 4 register files    26.4 mW      3.8 mW       3.8 mW
+Template SRAMs' own, 5 SRAMs             17.3 mW      17.3 mW      17.3 mW
+Flip-flops                               12.6 mW      12.7 mW      12.6 mW
+Clock, hold and repair buffers           14.6 mW      13.9 mW      13.9 mW
+Clock gates                              3.0 mW       3.1 mW       3.0 mW
+Other gates                              3.0 mW       2.6 mW       2.6 mW
+Total                                    162.5 mW     87.3 mW      87.2 mW
+Of the total, leakage                    3.0 mW       2.9 mW       2.9 mW
+=======================================  ===========  ===========  ===========
 
 The macros' views charge every edge of a clock pin, 3.23 mW a pin at 1.2 GHz, whatever the
 enables. In release 2.0 a macro pin sees an edge only in a cycle in which its port reads or
@@ -445,29 +483,30 @@ the first global placement. Every register of the block's function is on a chain
 1.1 each of the nine parity registers sits directly behind a nearby ``clk`` flip-flop, in a
 chain chosen so that the chains stay within two flip-flops of each other. Release 1.2 keeps
 release 1.1's chains; its 90 spare flip-flops are on no chain (section 9). Release 1.3 keeps
-them too, and uses no spare flip-flop. Release 2.0 is stitched anew, in another order, and its
-92 spare flip-flops are on no chain. The chain lengths are listed below, and
+them too, and uses no spare flip-flop. Releases 2.0 and 2.1 are each stitched anew, in another
+order, and their 92 and 94 spare flip-flops are on no chain. The chain lengths are listed below, and
 ``scan_chains.txt`` gives each chain's order.
 
-=====================  ============================  ============  ===================  ===========
-Chain                  Ends                          Release 1.0   Releases 1.1 to 1.3  Release 2.0
-=====================  ============================  ============  ===================  ===========
-0 to 2, 4              ``clk`` flip-flops            1,889 each    1,889 each           1,890 each
-3                      ``clk`` flip-flops            1,889         1,890                1,890
-5                      ``clk`` flip-flops            1,888         1,891                1,890
-6                      ``clk`` flip-flops            1,889         1,891                1,890
-7                      ``ring_clk`` flip-flops       1,888         1,891                1,889
-=====================  ============================  ============  ===================  ===========
+=====================  ============================  ============  ===================  ===========  ===========
+Chain                  Ends                          Release 1.0   Releases 1.1 to 1.3  Release 2.0  Release 2.1
+=====================  ============================  ============  ===================  ===========  ===========
+0 to 2                 ``clk`` flip-flops            1,889 each    1,889 each           1,890 each   1,891 each
+3                      ``clk`` flip-flops            1,889         1,890                1,890        1,891
+4                      ``clk`` flip-flops            1,889         1,889                1,890        1,892
+5                      ``clk`` flip-flops            1,888         1,891                1,890        1,891
+6                      ``clk`` flip-flops            1,889         1,891                1,890        1,892
+7                      ``ring_clk`` flip-flops       1,888         1,891                1,889        1,891
+=====================  ============================  ============  ===================  ===========  ===========
 
 Chain 7 ends on the ``ring_clk`` flip-flops behind a lockup latch. The kit's scan flip-flops
 have only an inverting output, so a bit that passes an odd number of flip-flops leaves
 inverted. In shift mode ``scan_en`` is 1, every clock gate is open and both clock pins take one
 100 MHz tester clock. The scan ports have 2 ns each way of the 10 ns cycle, and the block's
 shift paths meet setup with several nanoseconds to spare and hold with the margin of section
-4.3. A shift of 1,891 cycles takes 18.9 us in releases 1.1 to 1.3, and of 1,890 cycles in release
-2.0. The project's scan shift simulation passed a pattern through every chain of the final
-netlist of release 2.0 in run r28, of release 1.3 in run r25, of release 1.2 in run r21, and of
-releases 1.0 and 1.1 in run r18. The spare gates of release 1.3 are driven by registers on the
+4.3. A shift of 1,891 cycles takes 18.9 us in releases 1.1 to 1.3, of 1,890 cycles in release 2.0,
+and of 1,892 cycles in release 2.1. The project's scan shift simulation passed a pattern through
+every chain of the final netlist of release 2.1 in run r31, of release 2.0 in run r28, of
+release 1.3 in run r25, of release 1.2 in run r21, and of releases 1.0 and 1.1 in run r18. The spare gates of release 1.3 are driven by registers on the
 chains and drive one, so a pattern set could test them. No test patterns were generated.
 
 The macros are not on a chain. Their clock gates take ``scan_en`` as their test enable, as every
@@ -497,15 +536,16 @@ been answered or discarded by the controller, or hold the reset until then.
 8. Hand-off views
 =================
 
-``make handoff`` builds the views of release 2.0 below into ``build/release-2.0/handoff/`` from
-the final database of its spare stage, ``make handoff-1.3`` those of release 1.3 into
+``make handoff`` builds the views of release 2.1 below into ``build/release-2.1/handoff/`` from
+the final database of its spare stage. At commit 940da72, ``make handoff`` builds those of
+release 2.0 in the same way, ``make handoff-1.3`` those of release 1.3 into
 ``build/eco2/handoff/`` from the final database of ECO 2, ``make handoff-1.2`` those of release
 1.2 into ``build/spares/handoff/`` from the spare stage's, ``make handoff-1.1`` those of release
 1.1 into ``build/eco1/handoff/`` from the ECO's, and ``make handoff-1.0`` those of release 1.0
 into ``build/handoff/`` from the base's. Each final database is its stage's output after fill
 (release 1.3's is read back from its final DEF), and every release uses the signed-off
 constraints. Each view is listed with the stage and files that it is made from; the spare
-report comes with releases 1.2, 1.3 and 2.0.
+report comes with releases 1.2 and later.
 
 ==============  ================================  ============================  ==================================
 View            File                              Made from                     Note
@@ -546,22 +586,24 @@ each mode and corner, and each port delay holds that register's arrival as a fig
 from the clock pin. An input takes the late arrival for setup and the early one for hold, an
 output the early arrival for setup and the late one for hold, as the timer takes them with the
 5% derates. The arrivals used stand in each file's first lines and are listed below, in ps,
-beside the mean arrival of every register of the clock. Both modes use the same figures.
+beside that register's nominal arrival. Both modes use the same figures.
 
 ============  ======  ========  ========  ==============
-Clock         Corner  Early     Late      Mean, all
+Clock         Corner  Early     Late      Nominal
 ============  ======  ========  ========  ==============
-``clk``       SS      261.20    304.77    282.99
-``ring_clk``  SS      273.59    318.65    296.12
-``clk``       FF      161.20    187.69    174.44
-``ring_clk``  FF      145.45    167.36    156.41
+``clk``       SS      263.76    307.80    285.78
+``ring_clk``  SS      283.43    329.67    306.55
+``clk``       FF      163.21    189.22    176.21
+``ring_clk``  FF      149.62    172.11    160.86
 ============  ======  ========  ========  ==============
 
 ``make handoff`` reads each file back at its corner and compares the worst port slacks with
 those of the constraints that it came from (``sdc_figures.txt``). Inputs and the feed-through
 keep their slack to 0.05 ps. Paths from a register to an output lose the reconvergence credit
-of the clock path that they share with the reference register, 6.5 to 33.0 ps in runs r21 and r25
-and 6.4 to 31.6 ps in run r28, and still meet their budgets. The files keep no comments, so the reasons for the exceptions stand in
+of the clock path that they share with the reference register, 6.4 to 42.1 ps in run r31, and
+still meet their budgets. The feed-through from ``hdr_last`` to ``hdr_ready`` is timed from the
+late launch and early capture arrival in the same way, so the files read it 44 ps worse at SS
+than sign-off: +3.2 ps setup at SS and +8.6 ps hold at FF in run r31. The files keep no comments, so the reasons for the exceptions stand in
 ``constraints/``.
 
 8.2 Timing views
@@ -636,10 +678,11 @@ A metal change uses a spare as follows:
 The base layers stay as they are, since the spares and their tie cells are already placed
 among the fill cells.
 
-Release 2.0 carries islands of its own, placed by the same rule on its new layout: 46 islands,
-one more than release 1.2, as the density rule gives on the new layout, with 828 spares and
-138 tie cells. The 92 spare clock pins sit on 56 leaf nets, and every standard cell
-lies within 32.8 um of a spare of every type (run r28). None is used.
+Releases 2.0 and 2.1 carry islands of their own, placed by the same rule on each new layout.
+Release 2.1 has 47 islands, two more than release 1.2, as the density rule gives on its layout,
+with 846 spares and 141 tie cells. The 94 spare clock pins sit on 55 leaf nets, and every
+standard cell lies within 32.9 um of a spare of every type (run r31). None is used. Release 2.0
+had 46 islands, with a reach of 32.8 um (run r28).
 
 Release 1.3 made the first such change. It uses 14 spares, six and seven in islands 22 and 26
 beside the ring node and the AND2 of island 31 in the join unit (plan, section 16.2), with 28
@@ -660,12 +703,12 @@ The figures above stand on the inputs below, which were not judged, or only in p
 - The 17 memories are the kit's fake SRAMs, which have a LEF and a typical-only Liberty view
   and no layout. Every figure that rests on them is an estimate: the timing of paths into and
   out of the SRAMs, which was derated by 10%, the hold margins at their pins, the macros' share
-  of power, the saving of release 2.0's clock gates and the IR drop. The chip must place real memories of the same size and pins, and
+  of power, the saving of the macro clock gates and the IR drop. The chip must place real memories of the same size and pins, and
   time the block again with their views.
 - The DRC deck of the kit was run on a sample of the die's 450 windows in each sign-off run,
-  90 windows in each. Release 2.0's GDS, new in every window, was checked in 22 draws of run
-  r29, which cover 298 of the 450 windows and none of the 28 windows that lie wholly over a
-  macro. The other windows passed the router's check and sign-off's routing check of the
+  90 windows in each. Release 2.1's GDS, new in every window, was checked in six draws of run
+  r31, which cover 227 of the 450 windows and none of the 28 windows that lie wholly over a
+  macro. Release 2.0's was checked in 22 draws of run r29, which cover 298 windows. The other windows passed the router's check and sign-off's routing check of the
   technology LEF's rules but not the kit's deck. Release 1.3's
   GDS was checked in eight draws of run r25, which cover 248 windows and 15 of the 24 windows
   that hold a wire that release 1.3 changed, and release 1.2's in three draws of run r21.

@@ -41,6 +41,8 @@ r26    41a2621   Release 1.3 rebuilt  +35.9       0          +15.7     0        
 r27    b0cc1b5   Release 2.0 trials   +50.1       0          +15.5     0         0      11,089
 r28    a515f50   Release 2.0          +38.7       0          +15.3     0         0      11,082
 r29    4e9a883   Release 2.0 repeat   +38.7       0          +15.3     0         0      11,082
+r30    cda46ba   Release 2.1 trials   +17.0       0          +14.1     0         0      11,116
+r31    411fd49   Release 2.1          +17.2       0          +14.1     0         0      11,116
 =====  ========  ===================  ==========  =========  ========  ========  =====  ===========
 
 Runs r04 and r05 ran on a layout whose netlist predates the RTL freeze, with the flow of
@@ -116,6 +118,13 @@ further DRC draws on one clean clone of commit a515f50. Its figures stand in
 Run r29 repeated run r28 on a new machine, on one clean clone of commit 4e9a883, with the same
 figures; its ``--record`` wrote ``runs/signoff.csv`` again unchanged.
 
+Run r30 is the series of trials of release 2.1: release 2.0 against the new testbench, the
+mended RTL, and the first layout, whose row gives its whole sign-off, which failed only the
+record check against release 2.0's figures, and whose hand-off failed on the feed-through. Run
+r31 is release 2.1: ``make signoff SIGNOFF_FLAGS=--record``, ``make handoff``, ``make release``
+and further DRC draws on one clean clone of commit 411fd49. Its figures stand in
+``runs/signoff.csv`` under ``galliwasp_kgu_gated``, in place of release 2.0's.
+
 2. Records
 ==========
 
@@ -163,3 +172,8 @@ figures; its ``--record`` wrote ``runs/signoff.csv`` again unchanged.
   clocks and macro paths before and after, the views, the release bars and the DRC draws.
 - ``r29_release_2_0_repeat.rst``: release 2.0 repeated on a new machine, the template SRAM
   input paths of releases 1.3 and 2.0 by threshold flavor, and the DRC draws on one GDS.
+- ``r30_release_2_1_trials.rst``: release 2.0 against the testbench that counts every run's
+  latency, the mended RTL, the first layout of release 2.1, and the feed-through that the
+  layout tool read without reconvergence credit.
+- ``r31_release_2_1.rst``: release 2.1 on one clean checkout, its figures against release 2.0,
+  the views, the release bars and the DRC draws.

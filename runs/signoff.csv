@@ -54,20 +54,20 @@ galliwasp_kgu_gated,bench_cycles_per_packet,4
 galliwasp_kgu_gated,bench_latency_cycles,7
 galliwasp_kgu_gated,bench_workload_end_ns,7850.6
 galliwasp_kgu_gated,bench_workload_start_ns,4438.6
-galliwasp_kgu_gated,cell_area_um2,11081.9
+galliwasp_kgu_gated,cell_area_um2,11116.4
 galliwasp_kgu_gated,core_area_um2,41262.6
 galliwasp_kgu_gated,die_area_um2,43147.5
 galliwasp_kgu_gated,excepted_endpoints,364
 galliwasp_kgu_gated,exceptions,18
-galliwasp_kgu_gated,hold_slack_ns,0.015324
-galliwasp_kgu_gated,logic_power_mw,32.2517
+galliwasp_kgu_gated,hold_slack_ns,0.014135
+galliwasp_kgu_gated,logic_power_mw,32.1305
 galliwasp_kgu_gated,max_delays_ns,0.833
 galliwasp_kgu_gated,period_ns,0.833
-galliwasp_kgu_gated,power_mw,87.3402
-galliwasp_kgu_gated,setup_slack_ns,0.038724
-galliwasp_kgu_gated,synth_cells,50188
-galliwasp_kgu_gated,timed_endpoints,68986
-galliwasp_kgu_gated,wire_length_um,583498
+galliwasp_kgu_gated,power_mw,87.2479
+galliwasp_kgu_gated,setup_slack_ns,0.017232
+galliwasp_kgu_gated,synth_cells,51098
+galliwasp_kgu_gated,timed_endpoints,69034
+galliwasp_kgu_gated,wire_length_um,596376
 galliwasp_kgu_spares,bench_cycles_per_packet,4
 galliwasp_kgu_spares,bench_latency_cycles,7
 galliwasp_kgu_spares,bench_workload_end_ns,7850.6
