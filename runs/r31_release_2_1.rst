@@ -24,7 +24,9 @@ Command                                     Time        Result
 ==========================================  ==========  ==================================================
 
 The continuous integration command, ``.ci/run``, passed on a clean clone of commit 74b9327
-(release 2.1 with the tools README) with an empty HOME in 655 s, beside ``make release``.
+(release 2.1 with the tools README) with an empty HOME in 655 s, beside ``make release``, and
+again on a clean clone of commit 2edb793, which holds the shared simulation runner code and
+this run's records, in 658 s.
 
 2. Figures
 ==========

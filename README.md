@@ -209,8 +209,8 @@ mutant and coverage checks; the macro access and clock edge count (`make macro-a
 synthesis and the layout through placement with its floorplan check and flow faults;
 equivalence of the placed netlist with the RTL; the early sign-off run on the placed DEF; the
 spare report on its committed cases and seven broken copies of them; the scan shift, four-state
-reset and mask-edge simulations; and the faults of the project's own checks. It took 10.9
-minutes (655 s) on a clean clone of commit 74b9327 with an empty HOME (run r31).
+reset and mask-edge simulations; and the faults of the project's own checks. It took 11.0
+minutes (658 s) on a clean clone of commit 2edb793 with an empty HOME (run r31).
 
 `make signoff` signs off release 2.1. It synthesizes `rtl/`, lays the block out on release
 1.3's floorplan and pinout (`flow/pinout.tcl`) through placement, the clock tree with the macro
